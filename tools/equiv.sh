@@ -38,7 +38,7 @@ LEVEL=$level perl -0pe '
 golden_x=free
 if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$work/equiv/in/reference.findings"; then
   golden_x=dont_care
-  echo "$level: the RTL leaves values open, so the check takes them as free:"
+  echo "$level: the RTL leaves these values open, and any value of the netlist passes there:"
   grep -E '^(x|undriven|full_case|parallel_case) ' "$work/equiv/in/reference.findings" | head -5
 fi
 clocks=$(sed -n 's/^ *input \([a-z_]*_clk\);$/'"'"'\1'"'"'/p' "$work/equiv/in/reference.v" | paste -sd, -)

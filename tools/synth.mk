@@ -15,13 +15,14 @@ SYNTH_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 $(addprefix synth-,$(SYNTH_LEVELS)): synth-%: $(BUILD)/%/1_synth/synth.v
 
 $(BUILD)/%/1_synth/synth.v: tools/synth.tcl constraints/%_func.sdc $(wildcard rtl/*.sv)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LIBS="$(SYNTH_LIBS)" \
+	@echo "synthesis of $* into $(@D)"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LIBS="$(SYNTH_LIBS)" \
 		$(SYNTH_TOOL) tools/synth.tcl $* $(@D) $(SYNTH_THREADS) $(SLVT_LIMIT) > $(@D)/synth.log 2>&1 \
 		|| { rm -f $@; grep -E '^(ERROR|Warning)' $(@D)/synth.log | tail -20; exit 1; }
-	grep -E 'FLOW-04[0-2]' $(@D)/synth.log || true
-	cat $(@D)/vt_mix.txt
+	@grep -E 'FLOW-04[0-2]' $(@D)/synth.log || true
+	@cat $(@D)/vt_mix.txt
 
 # EQUIVALENCE
 # make equiv-LEVEL proves the synthesis netlist; EQUIV_NETLIST names another one, such as the placed netlist.
@@ -29,5 +30,6 @@ EQUIV_NETLIST ?=
 
 .PHONY: $(addprefix equiv-,$(SYNTH_LEVELS))
 $(addprefix equiv-,$(SYNTH_LEVELS)): equiv-%: $(or $(EQUIV_NETLIST),$(BUILD)/%/1_synth/synth.v)
-	BUILD=$(BUILD) SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) SYNTH_LIBS="$(SYNTH_LIBS)" \
+	@echo "equivalence of $* with $(or $(EQUIV_NETLIST),$(BUILD)/$*/1_synth/synth.v)"
+	@BUILD=$(BUILD) SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) SYNTH_LIBS="$(SYNTH_LIBS)" \
 		tools/equiv.sh $* $(or $(EQUIV_NETLIST),$(BUILD)/$*/1_synth/synth.v)

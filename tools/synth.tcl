@@ -36,6 +36,12 @@ set_design_rules -same_polarity -keep_macros
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+# Port budgets count from the mean clock arrival at the registers, not from the
+# clock pin, so the registers take the edge at 0 here instead of after an
+# estimated tree.
+set_clock_latency 0 [all_clocks]
+# Aim 5% beyond the sign-off derate, as room for what placement and routing lose.
+set_timing_derate -late 1.10
 # Keep every clock gate of the RTL, also one whose enable is constant.
 set gates [get_cells -hierarchical -quiet *u_icg]
 if {[llength $gates]} {
