@@ -1,0 +1,615 @@
+=====================================
+Guanaco-PWC interface specification
+=====================================
+
+The cache takes 64-byte writes from the receive pipeline, combines them into
+lines and writes the lines to persistent host memory over an AXI4 write
+master, one epoch after another. The host asks for durability with flush
+requests, and the block's registers are reached over a register ring. This
+document gives what verification needs at the top's ports. The structure
+behind it is in the Guanaco-PWC design plan.
+
+Ports
+=====
+
+Every port is timed on the rising edge of its clock. ``core_clk`` runs at
+1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to it.
+
+.. list-table:: Clocks, resets and scan (south edge)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - content
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - 1.0 GHz in functional use, 100 MHz in scan shift
+   * - ``ring_clk``
+     - in
+     - 1
+     - 
+     - 100 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - active low, see Resets
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - active low, see Resets
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - 0 in functional use, 1 in scan shift
+   * - ``scan_in``
+     - in
+     - 11
+     - bits 9:0 ``core_clk``, bit 10 ``ring_clk``
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 11
+     - bits 9:0 ``core_clk``, bit 10 ``ring_clk``
+     - chain outputs
+
+.. list-table:: Receive pipeline (``core_clk``, west edge)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - content
+   * - ``rx_valid``
+     - in
+     - 1
+     - a write is offered
+   * - ``rx_ready``
+     - out
+     - 1
+     - registered
+   * - ``rx_data``
+     - in
+     - 512
+     - byte i is ``rx_data[8i+7:8i]``
+   * - ``rx_byte_en``
+     - in
+     - 64
+     - bit i enables byte i
+   * - ``rx_addr``
+     - in
+     - 46
+     - byte address, bits 5:0 are ignored
+   * - ``rx_conn``
+     - in
+     - 8
+     - connection
+   * - ``rx_epoch``
+     - in
+     - 2
+     - persistence epoch, see Epochs
+
+.. list-table:: AXI4 write master (``core_clk``, east edge)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - content
+   * - ``m_axi_awid``
+     - out
+     - 7
+     - ID of the line, unique among outstanding lines
+   * - ``m_axi_awaddr``
+     - out
+     - 46
+     - line address, bits 5:0 zero
+   * - ``m_axi_awlen``
+     - out
+     - 8
+     - 0
+   * - ``m_axi_awsize``
+     - out
+     - 3
+     - 3'b110 (64 bytes)
+   * - ``m_axi_awburst``
+     - out
+     - 2
+     - 2'b01 (INCR)
+   * - ``m_axi_awcache``
+     - out
+     - 4
+     - 4'b0010 (non-bufferable, modifiable)
+   * - ``m_axi_awprot``
+     - out
+     - 3
+     - 3'b000
+   * - ``m_axi_awvalid``
+     - out
+     - 1
+     - 
+   * - ``m_axi_awready``
+     - in
+     - 1
+     - 
+   * - ``m_axi_wdata``
+     - out
+     - 512
+     - line data
+   * - ``m_axi_wstrb``
+     - out
+     - 64
+     - the line's byte-valid word
+   * - ``m_axi_wlast``
+     - out
+     - 1
+     - 1
+   * - ``m_axi_wvalid``
+     - out
+     - 1
+     - 
+   * - ``m_axi_wready``
+     - in
+     - 1
+     - 
+   * - ``m_axi_bid``
+     - in
+     - 7
+     - 
+   * - ``m_axi_bresp``
+     - in
+     - 2
+     - OKAY and EXOKAY succeed, SLVERR and DECERR are errors
+   * - ``m_axi_bvalid``
+     - in
+     - 1
+     - 
+   * - ``m_axi_bready``
+     - out
+     - 1
+     - registered
+
+.. list-table:: Flush (``core_clk``, north edge)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - content
+   * - ``flush_req_valid``
+     - in
+     - 1
+     - 
+   * - ``flush_req_ready``
+     - out
+     - 1
+     - registered
+   * - ``flush_req_conn``
+     - in
+     - 8
+     - connection
+   * - ``flush_req_epoch``
+     - in
+     - 2
+     - epoch
+   * - ``flush_ack_valid``
+     - out
+     - 1
+     - 
+   * - ``flush_ack_ready``
+     - in
+     - 1
+     - 
+   * - ``flush_ack_conn``
+     - out
+     - 8
+     - connection of the request
+   * - ``flush_ack_epoch``
+     - out
+     - 2
+     - epoch of the request
+   * - ``flush_ack_error``
+     - out
+     - 1
+     - see Errors
+
+.. list-table:: Register ring (``ring_clk``, south edge)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - content
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - 
+   * - ``ring_in_ready``
+     - out
+     - 1
+     - registered
+   * - ``ring_in_data``
+     - in
+     - 32
+     - packet word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - 
+   * - ``ring_out_ready``
+     - in
+     - 1
+     - 
+   * - ``ring_out_data``
+     - out
+     - 32
+     - packet word
+
+Handshakes
+----------
+
+* A transfer takes place in every cycle in which valid and ready are both
+  high.
+* ``rx_ready``, ``flush_req_ready``, ``ring_in_ready`` and ``m_axi_bready``
+  are registered and never depend on the valid of the same cycle. The block
+  takes the payload only in the handshake cycle, so the sender may lower its
+  valid without a transfer.
+* ``m_axi_awvalid``, ``m_axi_wvalid``, ``flush_ack_valid`` and
+  ``ring_out_valid`` stay high with a stable payload until their handshake.
+  None of them waits for its ready before rising.
+* The AW and W of one line are offered together but may be accepted in
+  different cycles, in either order. The block needs neither to be accepted
+  first.
+
+Register ring
+=============
+
+A packet is two 32-bit words, a header followed by a data word. After a ring
+reset the first word is a header, and the words of one packet may be separated
+by idle cycles.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - content
+   * - 31:30
+     - kind
+     - 0 read request, 1 write request, 2 read response, 3 write response
+   * - 29:28
+     - status
+     - ignored in requests. In responses 0 OK, 1 core in reset, 2 no such
+       register.
+   * - 27:20
+     - node
+     - ring node address, ``8'h21`` for this block
+   * - 19:8
+     - tag
+     - carried unchanged
+   * - 7:0
+     - address
+     - byte address of a 32-bit register, bits 1:0 ignored
+
+The data word of a write request is the write data. A read response carries
+the register value (0 on an error), and a read request and a write response
+carry the data word as received.
+
+A request for node ``8'h21`` is served and replaced by its response, with the
+same node, tag and address, kind plus 2, the status and the data word. Every
+other packet, including a response that carries node ``8'h21``, is forwarded
+unchanged. Packets leave in the order they arrived. With ``ring_out_ready``
+high and no earlier packet waiting, the response header of a served request
+leaves no later than 8 ``ring_clk`` cycles after the request's data word was
+accepted. A write takes effect before its response leaves.
+
+Register map
+============
+
+The registers are in the ``core_clk`` domain and reset by a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ID
+     - RO
+     - 0x50574331
+     - constant
+   * - 0x04
+     - EPOCH
+     - RO
+     - 0x00010000
+     - [1:0] newest epoch, [9:8] drain epoch (oldest open), [16] count
+       macros being zeroed, other bits 0
+   * - 0x08
+     - WRITES
+     - RO
+     - 0
+     - rx handshakes, wraps at 2^32
+   * - 0x0C
+     - LINES
+     - RO
+     - 0
+     - AW handshakes, wraps at 2^32
+   * - 0x10
+     - FLUSHES
+     - RO
+     - 0
+     - flush acknowledge handshakes, wraps at 2^32
+   * - 0x14
+     - ERRORS
+     - RO
+     - 0
+     - B handshakes with an error response and an outstanding ID, wraps at
+       2^32
+   * - 0x18
+     - ERROR_CLEAR
+     - WO, reads 0
+     - 
+     - a write clears the closed-epoch error flop of connection data[7:0]
+   * - 0x1C
+     - SCRATCH
+     - RW
+     - 0
+     - 32 bits
+
+A write to a read-only register is ignored and answered with status OK. Any
+other offset answers status 2 with read data 0. A read returns the value in
+the core cycle in which the request is served, which lies between the arrival
+of its data word and the departure of its response.
+
+Epochs
+======
+
+Epoch values are two bits and advance modulo 4. We number the epochs in the
+order they open, which is how the testbench tracks them. After a core reset
+epoch 0 is open and is both the newest and the oldest open epoch. At most four
+epochs are open, and lines are drained only from the oldest, the drain epoch.
+For the rules below an epoch counts as opened at the rx handshake of its first
+write, even if that write then waits in the ingress.
+
+Each accepted write is settled into an epoch in the order of the rx
+handshakes, from its ``rx_epoch`` and the newest epoch left by the writes
+before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rx_epoch``
+     - outcome
+   * - newest
+     - A write of the newest epoch.
+   * - newest + 1, fewer than four open
+     - Opens that epoch, which becomes the newest.
+   * - newest + 1, four open
+     - A fifth epoch. The write is accepted but waits in the ingress until
+       the oldest epoch closes, and every later write waits behind it.
+       ``rx_ready`` falls once two writes wait.
+   * - any other value
+     - Protocol error. The write is handled in every respect as a write of the
+       newest epoch. No register counts the error.
+
+The oldest open epoch closes when a newer epoch is open and every write of it
+is durable. A write is durable once the line holding it has had its B
+handshake, whatever the response. Closing is internal, and the EPOCH register
+shows the drain epoch.
+
+Writes, lines and AXI order
+===========================
+
+A line holds 1 to 63 writes of one connection and one epoch to one 64-byte
+address. Its ``m_axi_wstrb`` is the OR of their byte enables, and each
+enabled byte carries the data of the last of them that enabled it. Whether two
+writes share a line depends on timing and is free, within the rules below. A
+write with no byte enabled is handled like any other and may produce a line
+with ``m_axi_wstrb = 0``.
+
+The host memory result is fixed. Once every line is durable, each byte holds
+the data of the last write accepted on rx that enabled that byte, unless the
+line carrying that write had an error response.
+
+.. list-table:: Where requests meet
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - writes to one address, any connections and epochs
+     - A write combines only into the youngest line of its address, and only
+       if that line has the same connection and epoch, holds fewer than 63
+       writes and has not been picked for drain. Otherwise it goes to a new
+       line behind the youngest. Lines of one address are offered on AXI in
+       the order of their writes, and the later line's AW and W are not
+       offered before the earlier line's B handshake.
+   * - writes of two connections to one address, the first line still open
+       (for example 0x11 by connection 1, 0x22 by connection 2, 0x33 by
+       connection 1)
+     - Three lines in that order. The host ends with 0x33. The third write
+       does not combine into the first line because a line of another
+       connection waits behind it.
+   * - a write against the drain pick of its line
+     - Free. The write either lands in the line before it is read for drain,
+       or goes to a new line behind it. Its bytes are never lost and the
+       host result above holds.
+   * - a write to an address whose line is in flight (AW sent, B not yet
+       returned), or whose B arrives in the same cycle
+     - The write goes to a new line, which is offered on AXI only after that
+       B handshake.
+   * - B responses of different IDs
+     - Any order. Each B makes its own line durable.
+   * - lines of consecutive epochs
+     - No AW or W of a line of epoch e+1 is offered before the B handshake of
+       every line of epoch e and older. Lines of one epoch, apart from the
+       same-address rule, leave in any order.
+
+Each line is one beat. ``m_axi_awid`` is one of 128 IDs, unique among lines
+whose B has not returned, so at most 128 lines are outstanding. The host must
+return exactly one B for each line. A B whose ID is not outstanding is
+accepted and ignored.
+
+Flush
+=====
+
+A flush (c, e) names the latest epoch of value e that was opened by a write
+accepted before the flush handshake. It covers the writes of connection c in
+that epoch and in every older epoch:
+
+* every such write whose rx handshake was in a cycle before the flush
+  handshake, and
+* every such write accepted while the flush is pending. A write of c to a
+  covered epoch accepted 4 or more cycles before ``flush_ack_valid`` rises is
+  always covered, one accepted later may be. A connection that keeps writing
+  to a flushed epoch therefore delays its own flush.
+
+A write to an epoch newer than the named one is not covered. It may still
+delay the acknowledgement while it waits in the ingress. While any write waits
+there, a flush naming the epoch after the newest, or the one after that, is
+held back until no write waits, because that write may open the named epoch.
+
+The acknowledgement carries the request's connection and epoch and rises only
+after every covered write is durable. If the named epoch has closed, or no
+write accepted before the flush opened an epoch of value e, the flush is
+acknowledged without waiting for any write. Flushing an epoch that was never
+opened is a host error, and its acknowledgement guarantees nothing.
+
+Every accepted flush gets exactly one acknowledgement. Acknowledgements may
+leave in any order relative to their requests, and two flushes of the same
+connection and epoch are acknowledged separately.
+
+Up to eight flushes can wait for durable writes. A further flush waits in the
+block's two-entry input buffer until one of them is acknowledged, even if it
+could be acknowledged at once, and ``flush_req_ready`` falls when that buffer
+is full. Flushes are checked in the order they were accepted.
+
+Errors
+======
+
+* An error response (``m_axi_bresp[1] = 1``) makes its line durable all the
+  same, so flushes are released. The line is not sent again, and the ERRORS
+  register counts the response.
+* The block keeps an error flop for each connection and open epoch, set by an
+  error response to one of that connection's lines, and a closed-epoch error
+  flop per connection. When an epoch closes, its flops are ORed into the
+  closed-epoch flops and cleared.
+* Every acknowledgement of connection c returns in ``flush_ack_error`` the OR
+  of the closed-epoch flop of c and the flops of c for the open epochs that
+  the flush covers. A flush of a closed or unopened epoch returns the closed-
+  epoch flop alone. A flush released by an error response returns 1.
+* The closed-epoch flop of c is cleared by a core reset, or by writing c to
+  ERROR_CLEAR. The clear acts in the core cycle in which the request is
+  served. It does not clear the flops of open epochs, so an error in an epoch
+  that closes later is still reported. An epoch that closes with an error in
+  the same cycle as a clear leaves the flop set.
+* Protocol errors (an ``rx_epoch`` that is neither newest nor newest + 1, a B
+  with an ID that is not outstanding) have no effect beyond those described
+  above and are not reported.
+
+Shared resources
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource full
+     - outcome
+   * - a set of a bank (four ways in use)
+     - The write waits at its bank until a way is freed by a drain grant.
+       Every later write waits behind it, whatever its bank, and ``rx_ready``
+       falls once the ingress buffer is full.
+   * - the in-flight list of a bank
+     - That bank's lines wait until a B frees an entry. Other banks go on.
+   * - the 128 AXI IDs
+     - No line is offered on AXI until a B returns an ID.
+   * - the eight pending flushes
+     - See Flush.
+
+None of these loses or reorders a write.
+
+Resets
+======
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous at the pins and are
+synchronized in their own domains, so each takes effect two edges of its
+clock after it falls. Each must be held low for at least 3 cycles of its
+clock, with the clock running. Both must be asserted at power-up.
+
+Core reset alone
+   The cache is emptied. Lines not yet drained are lost, pending flushes are
+   dropped without acknowledgement, all IDs become free, and no B is owed
+   afterwards. The counts, the error flops, the registers and the epochs
+   (epoch 0 open) return to their reset values. ``core_rst_n`` is also the
+   reset of the AXI link, and the host interface's AXI slave must be reset
+   with it. While the core domain is in reset, ``rx_ready``,
+   ``flush_req_ready``, ``m_axi_awvalid``, ``m_axi_wvalid``,
+   ``flush_ack_valid`` and ``m_axi_bready`` are low. The ring keeps running
+   and forwarding, and a request to the core registers completes with
+   status 1. A request that meets the edge of a core reset within 3
+   ``ring_clk`` cycles may complete either way.
+
+Ring reset alone
+   Only the ring node is reset, and the cache keeps running with its
+   registers unchanged. ``ring_in_ready`` and ``ring_out_valid`` are low
+   while the ring domain is in reset. Words inside the node are lost, and a
+   register write in progress may or may not take effect, without a response.
+
+Transfers accepted in the two cycles between the pin falling and the
+synchronized reset are lost with the rest of the domain. No port accepts a
+transfer while the logic behind it is in reset.
+
+First access after a core reset
+   After ``core_rst_n`` rises, the count macros are zeroed over 128 cycles.
+   ``rx_ready`` and ``flush_req_ready`` stay low until that ends and rise no
+   later than 140 ``core_clk`` cycles after ``core_rst_n`` rises. A write or
+   flush presented from the first cycle is accepted in the first cycle of
+   ready and handled normally. A flush of epoch 0 then is acknowledged
+   without error. Register requests are served as soon as the core domain is
+   out of reset, and EPOCH bit 16 shows the zeroing.
+
+First access after a ring reset
+   ``ring_in_ready`` rises no later than 4 ``ring_clk`` cycles after
+   ``ring_rst_n`` rises, and the first word accepted is a header.
+
+Latency and throughput
+======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+   * - flush with nothing pending, handshake in cycle tf
+     - ``flush_ack_valid`` high by cycle tf+5
+   * - flush released by a B handshake in cycle tb
+     - ``flush_ack_valid`` high by cycle tb+6
+   * - writes accepted
+     - one 64-byte write a cycle, 64 GB/s
+   * - lines drained
+     - one line a cycle, 64 GB/s
+
+The two flush bounds hold without contention. For checking, the testbench
+applies them when the cache holds no other write. For tf+5 every accepted
+write has had its B handshake by tf-4. For tb+6 the B in tb is the last one
+outstanding in the cache. In both cases no other flush is pending, no write
+is accepted and no other flush is accepted or acknowledged from 5 cycles
+before tf or tb until the acknowledgement, and ``flush_ack_ready`` is high.
+
+The rates are measured by the testbench's workload run, which prints
+``FIGURE ingress_gbps`` (64 bytes per rx handshake) and
+``FIGURE drain_gbps`` (64 bytes per W handshake) over its timed window. The
+goal is 63.4 GB/s for each. The workload scatters its addresses over the
+banks, keeps ``m_axi_awready`` and ``m_axi_wready`` high, and answers every
+line 120 cycles after its W handshake. Each change of the drain epoch leaves
+AXI idle for the B latency plus about 10 cycles, so the workload keeps epoch
+changes out of its timed window or makes epochs long enough (about 13,700
+lines at 120 cycles) for them to cost under 1%.

@@ -1,0 +1,882 @@
+=======================
+Guanaco-PWC design plan
+=======================
+
+The persistent write cache (PWC) sits between the NIC's receive pipeline and
+its host interface. It accepts one 64-byte RDMA write per cycle, combines
+writes to the same line, and drains lines to persistent host memory over a
+512-bit AXI4 write master, oldest persistence epoch first. A flush of a
+connection and epoch is acknowledged once every write it covers has a durable
+B response.
+
+We close the block in ASAP7 at 1.0 GHz. Setup is timed at SS (0.63 V, 100 C),
+hold at FF, power and IR drop at TT. What the block shows at its pins,
+including every ordering rule that verification checks, is specified in the
+Guanaco-PWC interface specification. Clock, reset and hookup details for the
+chip are in the Guanaco-PWC integration notes.
+
+Data flow
+=========
+
+A write passes through these steps:
+
+#. The receive pipeline hands it over on ``rx_``. It lands in a two-entry skid
+   buffer in ``pwc_ingress``.
+#. When it leaves the skid buffer, the ingress settles its epoch, hashes its
+   line address onto one of four banks and spends a credit of that bank. In
+   the same cycle it sends the write to the bank and an increment for
+   (connection, epoch) to the epoch partition.
+#. The bank runs the write through W0 to W3. It either combines into an open
+   line of the same address, connection and epoch, or takes a new way.
+#. The bank picks lines of the drain epoch and reads them into its candidate
+   queue. ``pwc_drain`` grants the banks round-robin, takes an AXI ID from
+   the epoch partition and sends AW and W together.
+#. The B response goes to the epoch partition. It frees the ID, adds the
+   line's merge count to the durable count, and releases the line's entry in
+   the bank's in-flight list.
+
+A flush compares, per connection and epoch slot, the count of accepted writes
+(A) with the count of durable writes (D).
+
+Levels
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module and instances
+     - own cells (estimate)
+     - SRAM macros in each
+   * - top
+     - ``pwc``
+     - 11,000
+     - none
+   * - bank partition
+     - ``pwc_bank``, ``u_bank0`` to ``u_bank3``
+     - 21,000
+     - 4 ``fakeregfile_32x46`` (tags, one per way), 8 ``fakeregfile_128x64``
+       (line data, 64 bits of each line in each), 1 ``fakeregfile_128x64``
+       (byte valid)
+   * - epoch partition
+     - ``pwc_epoch``, ``u_epoch``
+     - 19,000
+     - 4 ``fakeregfile_128x64`` (counts), 1 ``fakeregfile_128x64`` (ID table)
+
+That is about 114,000 cells and 57 macros. Both partitions are hardened blocks
+with their own sign-off configuration. All sizes come from ``pwc_pkg``, and
+the partitions take no parameter override. ``LINES`` (lines per bank) is 128
+as planned and may be set between 64 and 128 once the first synthesis has
+counted the cells, but below 128 only if the scattered workload at a 120-cycle
+B latency keeps full rate. It changes the per-line flops and the drain pick,
+not the macro count.
+
+SRAMs, clock gates and synchronizers are used only through ``pwc_ram_128x64``,
+``pwc_ram_32x46``, ``pwc_clock_gate``, ``pwc_sync`` and ``pwc_reset_sync``.
+The macros have a registered read (address in cycle t, data in t+1). A read of
+the row being written in the same cycle returns the old word, so every reader
+that can meet a write of its row forwards the new value itself.
+
+Top units
+=========
+
+``pwc_ingress``
+   Takes ``rx_`` into a two-entry skid buffer with a registered ready. When a
+   write leaves the buffer it applies the epoch rules (below), computes the
+   bank and sends the write if it holds a credit for that bank and
+   ``inc_stall`` is low. The line address is ``la = addr[45:6]``, the bank is
+   the XOR fold of ``la`` in 2-bit pieces, and the bank receives
+   ``wr_line = la[39:2]``. Consecutive lines therefore go to different banks.
+   The ingress shows writes that wait in its buffer on ``held_valid`` and
+   ``held_conn`` (entry 0 is the older), driven from registers in the same
+   cycle as ``inc_*``, so that at the epoch partition every accepted write is
+   either held, in the increment arriving now, or already counted.
+
+``pwc_drain``
+   Counts the candidates of each bank, with their epochs in a small FIFO per
+   bank, and grants round-robin. A bank is granted only when its oldest
+   candidate belongs to ``drain_epoch``, an ID token is at hand, and the
+   drain has room for every line granted and not yet sent. It takes the
+   payload three cycles after the grant, muxed in two stages (west pair,
+   then east pair), sends ``issue_*`` to the epoch partition and writes AW and
+   W into their queues in the same cycle. Each queue is four lines ahead of
+   the two-entry output buffer and is passed through while empty. The drain
+   rebuilds ``la[1:0]`` as the bank number XOR the 2-bit fold of
+   ``la[39:2]`` and sends ``awaddr = {la, 6'b0}``. A token is used from its
+   port register in the cycle it arrives, ahead of the token FIFO.
+
+``pwc_ring_node`` and ``pwc_regs``
+   The ring node runs on ``ring_clk``. It forwards ring packets and serves
+   those for its node address from ``pwc_regs``, which runs on ``core_clk``.
+   The crossing is a request and acknowledge handshake on ``pwc_sync``
+   synchronizers with the request data held stable. The ring node also
+   synchronizes the core reset state, so that a request meeting a core in
+   reset completes with status 1.
+
+Every channel that the top sends with valid and ready (AW, W, flush
+acknowledge, ring out) leaves a two-entry output buffer whose ready input
+loads only the read pointer, and the data reaches the pin through a 2:1 mux of
+the two entries. Every input with a valid (rx, flush request, ring in) is
+captured by a two-entry skid buffer with a registered ready.
+
+Bank
+====
+
+Write pipeline
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - W0
+     - Head of the input queue (``WR_CREDITS`` entries). The bank pulses
+       ``wr_credit`` each time an entry leaves. A write arriving at an empty
+       queue leaves it in the cycle after its port register captured it.
+   * - W1
+     - Tag read of the set in all four tag macros. The in-flight list compare
+       starts here, from flops.
+   * - W2
+     - Address and connection compare against the four tags, with the results
+       of W2, W3, the drain pick and the B release forwarded. Hit, wait target
+       and way select.
+   * - W3
+     - Masked write of the eight data macros and the byte-valid macro, tag
+       write on allocation, line state update.
+
+Inside the bank ``set = wr_line[SET_W-1:0]`` and
+``tag = wr_line[BANK_LINE_W-1:SET_W]`` (33 bits at ``LINES = 128``). The tag
+word holds ``{conn, tag}`` and spare bits. Validity, state (``INVALID``,
+``OPEN``, ``CANDIDATE``), epoch, merge count (1 to 63) and wait link are in
+flops, one set per line.
+
+An allocation writes the byte enables whole into the byte-valid macro and the
+data under the enables. A combine writes ones under the enables and the data
+under the enables, so each byte keeps the last write that enabled it.
+
+Combining and waiting
+---------------------
+
+A write combines into a line only if the line is ``OPEN``, has the same
+address, connection and epoch, holds fewer than 63 writes, and is the youngest
+line of that address (nothing waits behind it). In every other case where the
+write meets its address, in a line of any state or in the in-flight list, it
+takes a new way that waits behind the youngest line or entry of the address.
+The chain of lines and entries of one address therefore follows the order in
+which the writes were accepted, whatever their connections and epochs.
+
+A write that finds its set full stays at the head of the input queue, so the
+bank's credits stop and the ingress stops behind it.
+
+Drain pick and candidates
+-------------------------
+
+The pick chooses an ``OPEN`` line of ``drain_epoch`` that waits behind nothing
+and that no write in W1 to W3 targets. It reads the line's tag, data and byte
+valid word into the candidate queue (``CAND_DEPTH`` entries), marks the line
+``CANDIDATE`` and pulses ``cand_push`` once the entry is complete. The tag
+read port is shared with W1. W1 goes first, but a drain read that has waited
+one cycle takes the port and holds W1 for that cycle.
+
+Only when the bank holds no line and no queued or in-pipeline write of
+``drain_epoch``, and ``next_open`` is 1, may it push a candidate of
+``drain_epoch + 1``. Such a candidate waits in the queue until the epoch
+advances. The drain pick and the B release write line state, so they are
+forwarded into W2 like W2 and W3 themselves. A release that meets its waiter
+in W2 or W3 clears the wait there.
+
+In-flight list
+--------------
+
+A pushed candidate reserves an entry of the in-flight list (``INFLIGHT``
+entries). At the grant the bank frees the way and the line address moves to
+the entry, which W2 compares like a tag, so that later writes to that address
+wait behind it. ``rel_valid`` with ``rel_entry`` frees the entry and releases
+its waiter. A full list stops the bank's candidates.
+
+Epoch partition
+===============
+
+Counts
+------
+
+A and D are 16-bit modular counts per connection and epoch slot. The four
+count macros are A even, A odd, D even and D odd. ``conn[0]`` selects the
+macro, ``conn[7:1]`` the row, and the row holds slots 0 to 3 at 16 bits each,
+written one slot at a time under the mask. A counts writes (+1 each), D adds
+the merge count of each line made durable. Each slot also keeps in flops the
+total outstanding count over all connections (sum of A minus D, 20 bits),
+which closes the slot.
+
+The A pipeline applies one increment a cycle and the D pipeline one B a cycle.
+They never share a read port. Each has a short queue in front of it, and a
+flush takes one read slot in both queues at once. The partition raises
+``inc_stall`` while the A queue has room for no more than the three increments
+already on their way, and holds ``m_axi_bready`` low for a cycle when the D
+queue has room only for the one B already on its way. A read that follows a
+write of the same row within the macro latency takes the forwarded value.
+
+The increment updates ``newest``, the slot totals and the copies in the
+pending table in the cycle it arrives, ahead of the A queue. All three must
+come from the same point of the increment stream, otherwise the oldest epoch
+can close while one of its increments is still queued.
+
+After every core reset the four count macros are written to zero, all 128
+rows, one row per cycle in all four at once. ``init_busy`` is high meanwhile.
+
+Flush check and pending table
+-----------------------------
+
+A flush (c, e) whose epoch e is open covers slots oldest to e of connection c.
+Its zero check runs from the registered A and D rows of c, with the increments
+still in the A queue or pipeline and the one arriving in that cycle forwarded,
+and the held writes of c counted as outstanding. If A equals D in every
+covered slot, the flush is acknowledged. Otherwise it takes one of the
+``PENDING`` entries with a copy of A for the covered slots. Every later
+increment of c to a covered slot updates the copy, every D update of c is
+compared with it, and a slot is dropped from all entries when its epoch
+closes. An entry is released when D equals the copy in every remaining covered
+slot, or when no covered slot is left. It is never released in a cycle in
+which a write of c is held or an increment of c to a covered slot arrives,
+because the copy takes that increment only at the end of the cycle.
+
+A held write of any connection may be the one that opens epoch
+``newest + 1`` or ``newest + 2`` (the skid buffer holds two). A flush naming
+one of those two values is therefore checked only in a cycle in which no write
+is held. A flush whose epoch is not open at its check, counting an increment
+that arrives in that cycle, is acknowledged at once with the connection's
+closed-epoch error flop. When all eight entries are in use the next flush
+waits at the head of the flush input buffer, and ``flush_req_ready`` falls
+once that buffer is full.
+
+ID unit
+-------
+
+The 128 free IDs are kept in flops. The unit pushes free IDs to the drain as
+tokens (``id_push``, ``id_value``), at most ``ID_TOKENS`` not yet returned
+by an issue. A B response frees its ID in the cycle after its port register
+captured it, and that ID may be pushed as a token in the same cycle, so a
+returned ID reaches the drain three cycles after its B handshake. At issue
+the unit writes (bank, entry, conn, epoch, merge) into the ID table row of the
+ID. At B it reads the row back. The row output addresses the D row of the
+connection directly, through the read-slot mux and without a register, to
+save the cycle that the release latency needs (a macro-to-macro path of about
+240 + 40 + 30 + 55 = 365 ps, estimate).
+
+A B response with an ID that is not outstanding is ignored. ``bresp[1] = 1``
+(SLVERR, DECERR) sets the sticky error flop of (connection, slot), 1,024 flops
+in all. When a slot closes, its error flops are ORed into the closed-epoch
+error flop of each connection (256 flops) and cleared. The closed-epoch flop
+is cleared only by core reset or by ERROR_CLEAR.
+
+Epoch order
+-----------
+
+The partition keeps ``newest`` and ``oldest``. ``oldest`` is the drain epoch.
+It advances when ``oldest != newest`` and the total outstanding count of its
+slot is zero. ``next_open = (newest != oldest)``. ``drain_epoch``,
+``next_open`` and ``newest_epoch`` are registers broadcast to the banks and
+the top.
+
+The ingress keeps its own ``newest`` and decides each write's epoch when the
+write leaves the skid buffer, using the ``drain_epoch`` it receives. A late
+``drain_epoch`` only makes a fifth-epoch write wait longer. The rules at the
+pins are in the Guanaco-PWC interface specification, section Epochs.
+
+Spine channels
+==============
+
+If a register drives a spine signal in cycle t, the receiving port register
+captures it at the end of t, and the receiving logic sees it in t+1. A signal
+from logic in one unit to logic in another thus takes two cycles. Every
+partition port is registered next to its pin (each input captured before any
+logic uses it, each output driven straight from a register), and the top's own
+ends of the spine are registered too. ``flush_req_*``, ``flush_ack_*`` and
+``m_axi_b*`` are wired straight through the top, and the epoch partition's
+port registers are the only registers on them. All pulses are one cycle per
+event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - signals (width)
+     - from, to
+     - protocol
+   * - write
+     - ``wr_valid`` (1 per bank), ``wr_line`` (38), ``wr_conn`` (8),
+       ``wr_epoch`` (2), ``wr_byte_en`` (64), ``wr_data`` (512)
+     - ingress, banks
+     - Payload broadcast to all four banks. Sent only with a credit.
+       ``wr_epoch`` is the settled epoch.
+   * - write credit
+     - ``wr_credit`` (1)
+     - bank, ingress
+     - Pulse per entry leaving the bank's input queue. The ingress starts
+       with ``WR_CREDITS`` per bank after reset.
+   * - increment
+     - ``inc_valid`` (1), ``inc_conn`` (8), ``inc_epoch`` (2)
+     - ingress, epoch
+     - One per write, in the cycle the write is sent to its bank.
+   * - increment stall
+     - ``inc_stall`` (1)
+     - epoch, ingress
+     - While the ingress sees it high, it sends no write and no increment.
+   * - held writes
+     - ``held_valid`` (2), ``held_conn`` (16)
+     - ingress, epoch
+     - Writes waiting in the skid buffer, entry 0 the older.
+   * - epoch order
+     - ``drain_epoch`` (2), ``next_open`` (1), ``newest_epoch`` (2),
+       ``init_busy`` (1)
+     - epoch, banks and top
+     - Levels. ``init_busy`` is high from reset until the count macros are
+       zeroed, and ``rx_ready`` stays low meanwhile.
+   * - candidate push
+     - ``cand_push`` (1), ``cand_push_epoch`` (2)
+     - bank, drain
+     - Pulse per complete candidate entry.
+   * - candidate grant
+     - ``cand_grant`` (1 per bank)
+     - drain, bank
+     - Grant in cycle t. The bank pops its head and its ``cand_valid`` and
+       payload registers carry it in t+2. The drain captures the payload at
+       the end of t+2 and uses it in t+3.
+   * - candidate payload
+     - ``cand_valid`` (1), ``cand_line`` (38), ``cand_data`` (512),
+       ``cand_strb`` (64), ``cand_conn`` (8), ``cand_epoch`` (2),
+       ``cand_merge`` (6), ``cand_entry`` (``ENTRY_W``)
+     - bank, drain
+     - ``cand_valid`` is high exactly in t+2. ``cand_merge`` is 1 to 63.
+   * - ID tokens
+     - ``id_push`` (1), ``id_value`` (7)
+     - epoch, drain
+     - At most ``ID_TOKENS`` pushed and not yet issued.
+   * - issue
+     - ``issue_valid`` (1), ``issue_id`` (7), ``issue_bank`` (2),
+       ``issue_entry`` (``ENTRY_W``), ``issue_conn`` (8), ``issue_epoch`` (2),
+       ``issue_merge`` (6)
+     - drain, epoch
+     - In the cycle the drain writes AW and W into their queues.
+   * - release
+     - ``rel_valid`` (1 per bank), ``rel_entry`` (``ENTRY_W``)
+     - epoch, banks
+     - Pulse per B response with an outstanding ID.
+   * - status
+     - ``stat_flush`` (1), ``stat_error`` (1)
+     - epoch, registers
+     - Pulse per flush acknowledge handshake, and per error B.
+   * - error clear
+     - ``error_clear_valid`` (1), ``error_clear_conn`` (8)
+     - registers, epoch
+     - Clears the closed-epoch error flop of that connection.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - logic
+     - func
+     - shift
+   * - ``core_clk``
+     - everything but the ring node, both partitions
+     - 1.0 GHz
+     - 100 MHz
+   * - ``ring_clk``
+     - ``pwc_ring_node`` and its synchronizers
+     - 100 MHz, asynchronous to ``core_clk``
+     - 100 MHz
+
+* Every register is clocked on the rising edge.
+* Modes are ``func`` (``scan_en = 0``) and ``shift`` (``scan_en = 1``), each
+  with its own SDC. In ``shift`` the tester drives both clock ports at 10 ns.
+* Setup uncertainty is 30 ps and hold uncertainty 5 ps (10 ps in B0). Maximum
+  transition is 130 ps (100 ps in B0). Derates are 5% early and late, and 10%
+  on the macros, whose Liberty is a typical view only.
+* The only crossings are the ring node's request and acknowledge, the core
+  reset state into the ring domain, and the two reset pins. Each crossing data
+  path is bounded by one core period, so the held request data has settled
+  before the synchronized request is acted on.
+* ``core_rst_n`` and ``ring_rst_n`` are synchronized in their own domains by
+  ``pwc_reset_sync`` and then used synchronously, because the kit's scan flops
+  have no asynchronous reset. The partitions take the synchronized core reset
+  on their ``core_rst_n`` pin. Only control state is reset, and wide data
+  registers are left without reset.
+* Full scan with muxed scan flops, and chains never mix the two clocks. Clock
+  gates are ICG cells with SE on ``scan_en``, used on wide registers that load
+  on an event (queue, candidate and pending entries).
+* Each partition builds its own clock tree from its ``core_clk`` pin. The top
+  tree balances the top's spine registers against the partitions' port
+  registers, allowing for the insertion delay that the partitions' views give.
+  The macros' clock pins hang early in each tree (about 40 ps at FF), which
+  meets hold at their inputs with few buffers and gives W2 the same 40 ps.
+
+Resets of each domain alone, and what they do at the pins, are specified in
+the Guanaco-PWC interface specification, section Resets.
+
+Floorplan
+=========
+
+Partitions
+----------
+
+Both partitions are sized at 56% utilization with a 1:2 outline. We count an
+average cell at about 0.14 um2 (a scan flop is 0.36 um2, a two-input gate
+0.06 um2, and about one cell in six is a flop). The macros are 8.36 x 33.6 um
+(128x64, 280.9 um2) and 6.08 x 16.8 um (32x46, 102.1 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - cells
+     - macros
+     - core area at 56%
+     - outline
+   * - bank
+     - 21,000 x 0.14 = 2,940 um2
+     - 9 x 280.9 + 4 x 102.1 = 2,936 um2
+     - 5,876 / 0.56 = 10,490 um2
+     - 146 x 73 um, landscape
+   * - epoch
+     - 19,000 x 0.14 = 2,660 um2
+     - 5 x 280.9 = 1,404 um2
+     - 4,064 / 0.56 = 7,260 um2
+     - 60 x 120 um, upright
+
+In a bank the pin edge is the long edge facing the spine. All 1,278 pins sit
+on it on M5 (48 nm pitch, 3,040 tracks on 146 um, so a pin every second track
+uses 84% of them). The macros stand upright in one row along the opposite
+edge, away from the spine. Their pins are on one edge on M4, so the west half
+of the row faces east and the east half west, and each pin edge keeps a
+channel for the pin wires and the hold buffers that the macro inputs need
+(about 1,700 inputs a bank). The logic fills the 39 um between the macro row
+and the spine edge.
+
+The epoch partition has the flush pins on its north edge and the B pins on its
+east edge, both on the die edge. Its spine pins take the lower part of its
+west edge and its south edge, towards the drain. The five macros stand in one
+row along the north edge, away from the spine, with the ID table at the east
+end next to the B pins.
+
+Top
+---
+
+The banks form a 2 by 2 array with a horizontal spine between the rows. Bank k
+sits in column k mod 2 and row k / 2 (``u_bank0`` south-west, ``u_bank3``
+north-east). The north row is mirrored so that every bank's pin edge faces the
+spine. The epoch partition stands upright in the north-east corner, abutting
+the north and east edges.
+
+::
+
+   +------------+--+------------+--+---------+
+   | u_bank2    |  | u_bank3    |  |         |
+   | (mirrored) |  | (mirrored) |  | u_epoch |
+   +------------+--+------------+--+         |
+   |                               |         |
+   | ingress ===== spine =======>  +---------+
+   |                                   drain |
+   +------------+--+------------+--+         |
+   | u_bank0    |  | u_bank1    |  ring node |
+   |            |  |            |            |
+   +------------+--+------------+------------+
+
+The flush pins are on the north edge above ``u_epoch``, the B pins on the east
+edge beside it, and the AW and W pins on the east edge below it. The ``rx_``
+pins are on the west edge at the spine.
+
+* The width is two banks, the epoch partition and two plain channels of 8 um
+  (146 + 8 + 146 + 8 + 60 = 368 um). At 1.6:1 the height is 230 um, and the
+  spine gets 230 - 2 x 73 = 84 um.
+* About 1,300 wires cross the middle of the spine: the ingress broadcast to
+  the east banks (630), the west pair's drain payload (640) and about 40
+  others. M4 and M6 give 20.8 + 15.6 = 36.4 tracks per um, of which we count
+  on 70% (25 per um), so the wires need about 52 um. The remaining 32 um holds
+  the ingress, the drain's capture registers and the repeaters.
+* ``pwc_ingress`` sits at the west end of the spine next to the 634 ``rx_``
+  pins. ``pwc_drain`` and the AW and W queues sit at the east end below the
+  epoch partition, next to the 654 AW and W pins on the 110 um of the east
+  edge below it.
+* ``core_clk`` enters at the south end of the channel between the south banks,
+  which leads straight to the middle of the spine where the clock tree starts.
+  The ring node, ``ring_clk``, the resets and the scan ports are on the south
+  edge east of ``u_bank1``.
+* Plain channels between partitions are at most 8 um wide. The spine is top
+  logic, not a plain channel.
+
+Layers and power
+----------------
+
+Partitions route M1 to M6, with pins on M4 to M6 and their grid up to M6. The
+top routes M1 to M7, its grid uses M8 and M9, and it reaches the partitions'
+M6 straps through M7. The static IR limit of 3% is shared as 1% inside a
+partition and 2% at the top, since their drops add (7 mV and 14 mV at the TT
+supply of 0.7 V). For IR analysis each 128x64 macro is modelled at 2 mW and
+each 32x46 macro at 0.8 mW, which gives 21.2 mW of macro power in a bank and
+10 mW in the epoch partition.
+
+Sizes and margins
+=================
+
+Cycle budget
+------------
+
+A core cycle at SS has 1,000 - 30 = 970 ps after setup uncertainty. The 5%
+late derate on the data path and early derate on the capture clock leave
+about 920 ps for clock-to-output, logic and setup. A scan flop's
+clock-to-output is about 75 ps and its setup about 30 ps at SS, and a gate
+level with its local wire about 35 ps, so a register-to-register path holds
+about 20 gate levels. We plan for 12 to 15 to keep room for placement.
+
+The macros have a typical view only (218 ps clock-to-output, 50 ps setup and
+50 ps hold, the same at every corner). We derate it by 10% at SS, which gives
+240 ps and 55 ps. Every figure below that rests on it is an estimate, and the
+first synthesis and placement replace them. SLVT (at most 25% of cells) goes
+first to the W2 compare and the count update.
+
+.. list-table:: W2 cycle (estimate)
+   :header-rows: 1
+
+   * - step
+     - ps
+   * - tag macro clock-to-output, derated
+     - 240
+   * - forwarding mux (W2, W3, pick, release)
+     - 35
+   * - 41-bit compare (tag 33, connection 8), XNOR and a three-level AND tree
+     - 140
+   * - hit qualified by line state (state, epoch, merge count, youngest)
+     - 35
+   * - way select (hit, else free way, and wait target)
+     - 105
+   * - next-state mux into the W3 registers
+     - 70
+   * - setup and local wire
+     - 65
+   * - total, of 920
+     - 690
+
+The in-flight list compare (``INFLIGHT`` entries of 38 bits) starts in W1
+from flops and only its result joins the way select.
+
+.. list-table:: Count update cycle (estimate)
+   :header-rows: 1
+
+   * - step
+     - ps
+   * - count register clock-to-output
+     - 75
+   * - forwarding mux (three sources)
+     - 70
+   * - 16-bit add of 1 or the merge count
+     - 175
+   * - compare with the pending copies, four slots of 16 bits
+     - 140
+   * - combine over covered slots and entry
+     - 70
+   * - pick of the released entry, load into the acknowledge buffer
+     - 105
+   * - setup and local wire
+     - 65
+   * - total, of 920
+     - 700
+
+Hold into a macro needs 50 ps plus the hold uncertainty. An FF register drives
+a macro input in about 41 ps, so without help every input would take one or
+two buffers. Hanging the macro clock pins about 40 ps early gives
+40 + 41 = 81 ps against 55 ps (60 ps in B0). Hold buffers must stay under 10%
+of cell area at every level.
+
+Count width
+-----------
+
+A line holds at most 63 writes. The writes of one connection and slot that
+can be outstanding sit in the 512 lines of the four banks, in at most 128
+lines in flight (each holds an ID or a token), in the bank input queues
+(4 x ``WR_CREDITS`` = 16) and in W0 to W3 (16). That is at most
+640 x 63 + 32 = 40,352 writes, below 2^16 = 65,536, so the 16-bit modular
+counts never alias. The same bound holds for the sum over all connections, so
+the 20-bit slot totals have room to spare.
+
+Round trips and queue depths
+----------------------------
+
+Each loop below is counted with the spine convention (two cycles per
+crossing). L is the B latency, from the AW and W handshake of a line to its B
+handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - loop
+     - cycles
+     - what it sets
+   * - write credit: decision, ``wr_valid``, bank port register, leaves the
+       queue, ``wr_credit``, top port register, next decision
+     - 4
+     - ``WR_CREDITS = 4`` gives one write a cycle into one bank only if the
+       bank passes an arriving write on while its queue is empty. Each extra
+       cycle in the bank needs one more credit.
+   * - candidate: grant, pop, pick, macro read, ``cand_push``, drain count,
+       next grant
+     - 6
+     - ``CAND_DEPTH = 2`` gives a bank 2 lines in 6 cycles (0.33 a cycle), so
+       three banks with candidates keep AXI busy. Scattered addresses keep all
+       four busy.
+   * - drain room: grant decision, payload in the drain (t+3), queue, AW and
+       W handshake, room seen again
+     - 6
+     - Six lines of room. The drain keeps a line queue of four entries ahead
+       of the two-entry AW and W output buffers.
+   * - ID token: ``id_push``, drain, grant, issue, epoch, next push
+     - 8
+     - ``ID_TOKENS = 8``. With 4 the drain would issue at most one line every
+       two cycles.
+   * - ID: grant decision, AW at the pin (5), B (L), ID free and token back
+       at the drain (3)
+     - L + 8
+     - 128 IDs give one line a cycle up to L = 120.
+   * - in-flight entry: pick, grant (4), AW (4), B (L), release seen by the
+       bank (4)
+     - L + 12
+     - At a quarter of a line a cycle per bank, (L + 12) / 4 = 33 entries at
+       L = 120, and 32 would cap the drain at 4 x 32 / 132 = 0.97 lines a
+       cycle. Lines spread over the banks with a standard deviation of about
+       5 in such a window, so ``INFLIGHT = 48``.
+   * - increment stall: raised at s, the ingress stops at s+2, increments
+       decided at s and s+1 still arrive (seen at s+2 and s+3) along with the
+       one seen at s+1
+     - 3 in flight
+     - A queue of at least 4 entries (3 in flight and the flush slot).
+   * - B back-pressure: ``m_axi_bready`` register loaded low at s, low at the
+       pin in s+1
+     - 1 in flight
+     - D queue of at least 2 entries.
+
+At L = 120 the ID loop has one cycle of slack against the workload goal
+(128 / 129 lines a cycle is 63.5 GB/s), so the drain uses a token from its
+port register in the cycle it arrives.
+
+Epoch changes on AXI
+--------------------
+
+A line of the next epoch is granted only after every B of older epochs has
+returned. After the last B of epoch e (cycle tb) the ID table read gives the
+merge count in tb+2, the slot total reaches zero and ``oldest`` advances at
+the end of tb+3, the drain sees it in tb+5 and grants a prefetched candidate,
+and that line's AW is at the pin in tb+10. Each change of drain epoch
+therefore leaves AW idle for L + 10 cycles (about 130 at L = 120). With N
+lines per epoch the drain runs at N / (N + 130), so the 63.4 GB/s goal
+(99.06% of a line a cycle) needs epochs of about 13,700 lines or more, or no
+epoch change in the timed window.
+
+Flush latencies
+---------------
+
+Nothing pending, flush handshake in cycle tf:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - tf
+     - Flush handshake. The epoch partition's input register captures it.
+   * - tf+1
+     - The flush takes the A and D read slots. Row ``conn[7:1]`` is addressed
+       in the macros of ``conn[0]``.
+   * - tf+2
+     - The rows are registered. From this cycle on, every write whose rx
+       handshake was in tf-1 or earlier is held, arriving or counted.
+   * - tf+3
+     - Range check and zero check over the covered slots, with the queued
+       increments, the increment arriving now and the held writes of the
+       connection. The acknowledge is loaded into the output buffer.
+   * - tf+4
+     - ``flush_ack_valid`` at the pin, one cycle inside the limit of tf+5.
+
+Release, last B handshake in cycle tb:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - tb
+     - B handshake. The epoch partition's port register captures it.
+   * - tb+1
+     - ID table read at ``bid``. The ID is freed.
+   * - tb+2
+     - The table row addresses the D row of its connection. ``rel_valid`` is
+       loaded.
+   * - tb+3
+     - The D row is registered.
+   * - tb+4
+     - D plus the merge count, written back. The pending entries of the
+       connection are compared with their copies, and the released one is
+       loaded into the output buffer.
+   * - tb+5
+     - ``flush_ack_valid`` at the pin, one cycle inside the limit of tb+6.
+
+The spare cycle in each may be spent on a register where timing asks for one,
+for example after the release compare. A flush meets contention when its read
+slot is taken, when another acknowledge waits in the output buffer, or when a
+write waits in the ingress.
+
+Port budgets
+------------
+
+The top's outside budgets are given in the Guanaco-PWC integration notes,
+section Port budgets. Each top port has its register next to the pin, so the
+inside share needs only a buffer and a clock-to-output or setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside (ps)
+     - inside after 30 ps (ps)
+     - inside need (ps, estimate)
+   * - ``rx_`` inputs and ``rx_ready``
+     - 400
+     - 570
+     - 120
+   * - AW and W outputs (register, 2:1 mux, pin)
+     - 550
+     - 420
+     - 170
+   * - ``awready``, ``wready`` (read pointer only)
+     - 550
+     - 420
+     - 110
+   * - ``m_axi_b*`` into the epoch partition
+     - 500
+     - 470
+     - 110
+   * - ``m_axi_bready`` from the epoch partition
+     - 550
+     - 420
+     - 130
+   * - flush into and out of the epoch partition
+     - 450
+     - 520
+     - 130
+
+We give every spine port 350 ps inside its partition and 650 ps to the top. A
+port register needs about 150 ps on an output (clock-to-output, buffer, skew
+to the mean arrival) and 110 ps on an input (buffer, setup, skew). On the
+epoch partition the flush and B ports take the top's budget plus 50 ps for the
+top's wire to the abutted edge (500 ps for flush, 550 ps for B in, 600 ps for
+``m_axi_bready``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - spine path
+     - wire at the top (ps)
+     - longest route (um, estimate)
+   * - partition to a top register, or a top register to a partition
+     - 650 - 75 - 30 = 545
+     - 300
+   * - partition to partition (``drain_epoch``, ``next_open``, ``rel_*``),
+       with no top register
+     - 1,000 - 350 - 350 - 30 = 270
+     - 280 (epoch partition to ``u_bank0``)
+
+The partition-to-partition paths are the tight ones. Flat timing across the
+hierarchy checks them.
+
+Register and cell estimates
+---------------------------
+
+The statement of work gives 11,000 + 4 x 21,000 + 19,000 = 114,000 cells. The
+wide registers alone suggest where that will move.
+
+.. list-table:: Wide registers (flops, estimate)
+   :header-rows: 1
+
+   * - level
+     - registers
+     - flops
+   * - bank
+     - port registers (1,271), input queue (4 x 625), W1 to W3 (3 x 625),
+       candidate queue (2 x 636), line state (128 x 18), in-flight list
+       (48 x 40)
+     - 11,100
+   * - top
+     - rx skid buffer (2 x 632), write register (628), candidate capture
+       (640), drain line queue (4 x 629), AW and W buffers (2 x 629), ring
+       node and registers (400)
+     - 6,700
+   * - epoch
+     - port registers (131), pending table (8 x 80), free and outstanding
+       IDs (256), error flops (1,280), count pipelines and totals (500)
+     - 2,800
+
+At 0.36 um2 a scan flop, a bank's flops alone take 4,000 um2, more than the
+2,940 um2 counted above for all its cells. The bank and the top will likely
+exceed their estimates and the epoch partition stay under. The floorplan sizes
+each outline from the synthesized area, not from these tables, and the first
+synthesis sets ``LINES``.
+
+Package values
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``pwc_pkg``
+     - value
+     - reason
+   * - ``LINES``
+     - 128
+     - planned size, 64 to 128 after the first synthesis
+   * - ``WR_CREDITS``
+     - 4
+     - write credit loop
+   * - ``CAND_DEPTH``
+     - 2
+     - candidate loop
+   * - ``INFLIGHT``
+     - 48 (``ENTRY_W = 6``)
+     - in-flight loop at L = 120
+   * - ``AXI_IDS``
+     - 128
+     - ID loop at L = 120
+   * - ``ID_TOKENS``
+     - 8
+     - ID token loop
+   * - ``PENDING``
+     - 8
+     - pending flushes before ``flush_req_ready`` falls
+   * - ``COUNT_W``
+     - 16
+     - count width
+
+Protocol models
+===============
+
+Two small Murphi models run with ``make model``, outside CI. They are built at
+the smallest size at which requests collide, and a message that a state does
+not expect is an error.
+
+* The message model covers writes, combining, drain, B responses in any
+  order, error responses, flush and core reset, at two connections, two
+  addresses and two epochs. It checks ownership (only the youngest line of an
+  address takes a combine), data (host memory ends with the last accepted
+  data of each byte, and an acknowledged flush has every covered write
+  durable), order (lines of one address and epochs at AXI) and deadlock.
+* The pipeline model runs cycle by cycle, with all its tables and only the
+  stalls and bypasses stated in this plan. It covers the bank's W1 to W3 with
+  the drain pick and the B release, and the count update with its forwarding
+  and the pending table.
+
+A model that runs past five minutes is cut down, and what it leaves out is
+listed here with its results. The findings of the models, and what their
+writer had to decide, are recorded in this section, and each counterexample
+also becomes a bench test. No result has been recorded yet.
