@@ -1,0 +1,247 @@
+=========================
+Guanaco-PWC design review
+=========================
+
+The plan was reviewed before any design work, by reviewers who had no part in
+it and who were given only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets and reported only faults they could
+show, each with its failing case. The plan was then fixed, and no requirement
+was eased. Each finding is covered by a testbench run, a model or a flow
+script, named below.
+
+First review
+============
+
+Three reviewers each looked for one kind of failure: ordinary operation,
+limits with errors and mode changes, and the budgets. Eleven findings remain
+after merging those found twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 37 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A flush of (c, e) records A = 42 with D = 40. A later write of (c, e)
+       goes to a new line whose B returns first, since AXI orders nothing
+       between IDs. D reaches 42 and the flush is acknowledged while an
+       earlier write is still in a bank.
+     - high
+     - Pending entries keep a copy of A that every later increment of their
+       connection and slots updates, and are released when D equals it. A
+       flush therefore also waits for later writes to its epochs.
+     - message model, ``flush`` (B out of order with a write after the
+       flush)
+   * - R2
+     - A write in W2 hits open line L while the drain picks L. It lands in W3
+       after the candidate read, so its bytes are lost but counted durable. A
+       write in W2 that waits behind an in-flight entry whose B is applied in
+       the same cycle is never released.
+     - high
+     - The drain pick and the B release write line state and are forwarded
+       into W2. The drain never picks a line that a write in W1 to W3
+       targets. A release that meets its waiter in W2 or W3 clears the wait.
+     - pipeline model, ``order`` (write to the line being picked, write to an
+       address whose B arrives in the same cycle)
+   * - R3
+     - With ``awready`` and ``wready`` held high and registered, the output
+       registers see the acceptance a cycle late and offer line 0 again. The
+       host writes it twice and the second B frees a later line early. Flush
+       acknowledge and ring words fail alike.
+     - high
+     - Each sending channel leaves a two-entry output buffer whose ready
+       input loads only the read pointer, with a 2:1 mux to the pin.
+     - ``handshake`` (every ready toggled each cycle and held low for long,
+       with AXI4 handshake assertions)
+   * - R4
+     - Through the top pin register, the partition port register, the macro
+       read, the registered counts and the output registers, a flush with
+       nothing pending is acknowledged in cycle 6 (limit 5) and a release in
+       cycle 7 (limit 6). A stream of writes and B responses on one parity
+       keeps both count read ports busy, so a flush never gets a read.
+     - high
+     - The epoch partition abuts the north and east edges and its port
+       registers are the only registers on flush and B, which gives 4 and 5
+       cycles. An increment sent the cycle before a flush is forwarded into
+       its check. A short queue in front of each count pipeline gives the
+       flush a read slot and holds back increments and ``m_axi_bready`` for
+       a cycle.
+     - ``flush`` (assertions on 5 and 6 cycles without contention, and a
+       flush during a one-connection stream)
+   * - R5
+     - After a core reset alone, IDs freed by the reset are reissued while
+       their old B responses are still owed, so an old B frees a new line
+       before its data is durable. A W owed after an accepted AW is dropped.
+       The count macros keep their old differences (random at power-up), so
+       the first flush never acknowledges.
+     - high
+     - ``core_rst_n`` is the reset of the AXI link and the host's slave port
+       is reset with it. After every core reset the count macros are zeroed
+       over 128 cycles with ``rx_ready`` and ``flush_req_ready`` low.
+     - ``resets`` (core reset in mid-traffic with all IDs outstanding, and an
+       access in the first cycle after reset), gate-level simulation from a
+       random start state
+   * - R6
+     - One connection writes one line every cycle. Every write combines and
+       W1 wins the tag port every cycle, so no line of that bank is picked and
+       the drain epoch stops. The merge count wraps, and after 65,536 writes
+       A minus D aliases to zero and a flush is acknowledged early.
+     - high
+     - The merge count stops at 63 and the next write takes a new way behind
+       the full line. A drain read that has waited one cycle takes the tag
+       port from W1. Outstanding writes per slot then stay below 2^16.
+     - ``hammer`` (single-line hammer across an epoch change, with a flush)
+   * - R7
+     - SLVERR for the only write of (c, e) arrives at cycle 120 and counts as
+       durable. A flush of (c, e) at cycle 200 finds A equal to D and is
+       acknowledged without error.
+     - high
+     - A sticky error flop per connection and slot, set by an error B, sets
+       ``flush_ack_error`` on every flush that covers the slot, immediate
+       acknowledgements included. The second review's case 5 extends it
+       past the close of the slot.
+     - ``errors`` (error B before the flush, and during a pending flush)
+   * - R8
+     - Grant, the grant's return and the next read take four cycles per bank
+       with one candidate register, so four banks give at most one line a
+       cycle with no slack. Lost tag reads bring it to about 0.92 lines a
+       cycle, and a retiming stage on the west banks to 0.8.
+     - medium
+     - A candidate queue of at least two entries in each bank, read ahead,
+       with the drain counting candidates so that one bank can be granted in
+       consecutive cycles.
+     - ``workload`` (``drain_gbps`` goal)
+   * - R9
+     - At 120 cycles of B latency about 130 lines hold ways. 2.1% of
+       scattered writes find a full set and stall the in-order ingress for
+       about 26 cycles, which gives about 0.8 writes a cycle (about 0.6 at
+       ``LINES = 64``).
+     - medium
+     - The way is freed at grant and the address moves to a per-bank
+       in-flight list compared in W2, which keeps same-address writes in
+       order. A full list stops the bank's candidates. ``LINES`` below 128 is
+       taken only if the scattered workload keeps full rate.
+     - ``workload`` (scattered addresses at a 120-cycle B latency)
+   * - R10
+     - An FF register drives a macro input in about 41 ps against 50 ps of
+       hold plus uncertainty. Every input of about 1,700 in a bank then takes
+       one or two buffers, about 11% of the bank's cell area with the scan
+       hold fixes, over the 10% cap.
+     - medium
+     - The macros' clock pins hang early in the clock tree (about 40 ps at
+       FF), so their inputs meet hold with few buffers. Closing A0 to the B0
+       figures in advance was not adopted, because A0 is closed to its own
+       targets and the tighter figures are met by the ECO.
+     - hold-buffer area script at A0 and B0, flat timing at FF
+   * - R11
+     - The drain epoch moves only after the last line's issue reaches the
+       epoch partition and the new epoch reaches the banks, so each change
+       leaves AXI idle for five cycles, and 16-line epochs run at 0.76 lines
+       a cycle.
+     - medium
+     - A bank with no line of the drain epoch left loads a candidate of the
+       next open epoch, marked as such. Since the second review's case 4 that
+       candidate is granted only after every B of older epochs, so a change
+       costs the B latency plus about 10 cycles. The prefetch keeps it from
+       costing more.
+     - ``workload`` (rate with epoch changes), ``epochs``
+
+The reviewers also checked and found sound the split of the A and D macros
+across the two count pipelines, the ID table's one write and one read a cycle,
+the rx skid buffer against its registered ready, fifth-epoch detection with
+epochs in order, scan chains separated by clock, the outlines, the wires
+through the spine and the pins on the bank's spine edge, the top's west and
+east pin counts, the W2 cycle at about 690 of 920 ps, and a partition's IR
+share with stock straps.
+
+Second review
+=============
+
+A second review read the plan and the requirements and worked six cases
+through them, without running anything. Each case held for the plan as it
+then stood, and each is settled in the current plan and the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - case
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - 1
+     - With AXI stalled, connection 1 writes 0x11 to X (line L1), connection
+       2 writes 0x22 to X (line L2, behind L1), and connection 1 writes 0x33
+       to X, which combines into L1. L1 drains first and the host keeps 0x22,
+       although 0x33 was accepted last.
+     - high
+     - Fixed in the plan. A write combines only into the youngest line of its
+       address, which nothing waits behind. Otherwise it takes a new way
+       behind the youngest line or in-flight entry.
+     - message model, ``order`` (the three writes with AXI stalled)
+   * - 2
+     - Connection 7 has nothing outstanding and bank 0 has no credit. Its
+       write waits in the ingress skid buffer from cycle 0, and its flush in
+       cycle 2 finds A equal to D and is acknowledged with the data not yet
+       in a bank. Counting at the rx handshake instead makes a write held for
+       a fifth epoch count in the oldest slot, which then never closes.
+     - high
+     - Fixed in the plan. The increment is sent when a write leaves the skid
+       buffer, the ingress shows waiting writes on ``held_valid`` and
+       ``held_conn``, and the epoch partition treats those of the flush's
+       connection as outstanding. A flush of an epoch that a waiting write
+       may open is checked only once no write waits.
+     - ``flush`` (a write waiting for a credit, then a flush of its
+       connection)
+   * - 3
+     - Epochs 0 and 1 are open and connection 1 has an open epoch 1 line at
+       X. Connection 2 writes X in epoch 0, and the new line waits behind the
+       epoch 1 line, which cannot drain before epoch 0 is empty. With epochs 0
+       to 3 open, a write marked 0 is either late or the first of a fifth
+       epoch.
+     - high
+     - Fixed in the plan. ``rx_epoch`` must be the newest epoch or the next
+       one. The next one waits while four are open, and any other value is a
+       protocol error handled as the newest.
+     - message model, ``epochs`` (wrong epoch values and a fifth epoch)
+   * - 4
+     - Line P is the last of epoch 0 (ID 5) and Q the first of epoch 1 (ID
+       6), granted in the next cycle. The host makes Q durable first and
+       power fails before P is, so memory holds epoch 1 data without the
+       epoch 0 data it depends on.
+     - high
+     - Fixed in the plan. A line of the next epoch is granted only after
+       every B of older epochs has returned, its candidates stay prefetched,
+       and the rate is measured with epoch changes included.
+     - ``epochs`` (no AW or W of epoch e+1 before the last B of older
+       epochs, checked against B rather than AW order), ``workload``
+   * - 5
+     - Connection 7 writes a line in epoch 0, which returns SLVERR, and one in
+       epoch 1, which succeeds. Epoch 0 closes. A flush of epoch 1 reads only
+       slot 1 and returns no error, and the flop of slot 0 is cleared when the
+       slot reopens.
+     - high
+     - Fixed in the plan. When an epoch closes, its error flops are ORed into
+       a closed-epoch error flop per connection, which every later
+       acknowledgement of that connection returns. Only a core reset or
+       ERROR_CLEAR clears it.
+     - ``errors`` (error in a closed epoch, then a flush of a newer one, and
+       ERROR_CLEAR)
+   * - 6
+     - Epoch 0 has closed and connection 7 writes steadily to epoch 1. A flush
+       of epoch 0 covers slots 1, 2, 3 and 0 and follows every new write, so
+       it is not acknowledged while the traffic lasts. A pending flush of
+       epoch 1 keeps slot 0 after it closes and reopens, and new writes there
+       hold it back.
+     - high
+     - Fixed in the plan. A flush of an epoch outside the open range is
+       acknowledged at once, flushing an unopened epoch is a host error, and
+       a slot is dropped from every pending flush when its epoch closes.
+     - ``flush`` (flush of a closed epoch within 5 cycles, and a pending
+       flush across the close and reopening of a covered slot)
