@@ -26,11 +26,11 @@ package pwc_pkg;
   // QUEUES AND TABLES
   localparam int WR_CREDITS = 4;                  // bank input queue entries
   localparam int CAND_DEPTH = 2;                  // bank candidate queue entries
-  localparam int INFLIGHT = 32;                   // in-flight list entries per bank
+  localparam int INFLIGHT = 48;                   // in-flight list entries per bank, B latency 120
   localparam int ENTRY_W = $clog2(INFLIGHT);
   localparam int AXI_IDS = 128;
   localparam int ID_W = 7;
-  localparam int ID_TOKENS = 4;                   // free IDs offered ahead to the drain
+  localparam int ID_TOKENS = 8;                   // free IDs offered ahead to the drain
   localparam int PENDING = 8;                     // pending flush table entries
   localparam int COUNT_W = 16;
 
