@@ -1,0 +1,46 @@
+# FLOORPLAN
+set utilization 0.56
+set aspect 0.5                          ;# height over width
+set macro_edge bottom                   ;# away from the pins on the spine edge
+set macro_halo 1.0
+set hold_buffer BUFx2_ASAP7_75t_R
+set hold_buffers_per_input 5
+set hold_room_density 0.25              ;# share of the pin channels that placement may fill
+set tap_distance 25
+
+# One row per interface: edge, share of the edge from and to, port patterns.
+# Every port faces the spine, on the vertical pin layer of that edge.
+set pin_layers {M4 M6 M5}
+set pin_groups {
+  {top 0 1 {*}}
+}
+
+# ROUTING
+set routing_layers M2-M6
+
+# POWER
+# Straps as width, pitch and offset; the supply pins are the M6 straps, which
+# the top reaches through M7. The register files get M5 straps of their own
+# across their M4 supply pins.
+set grid_pin_layer M6
+set grid_straps {
+  {M5 0.12 5.4 0.3}
+  {M6 0.288 5.4 0.513}
+}
+set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
+set macro_cells {fakeregfile_.*}
+set macro_straps {
+  {M5 0.12 2.16 0.3}
+}
+set macro_connects {{M4 M5} {M5 M6}}
+
+# PLACEMENT
+set placement_density 0.65
+
+# SCAN
+set scan_clock core_clk
+set scan_chains 2
+set scan_band 2.16                      ;# serpentine band height in um
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24

@@ -1,0 +1,24 @@
+source [file dirname [info script]]/setup.tcl
+
+set corner_name $::env(VIEW_CORNER)
+set views $results/views
+file mkdir $views
+
+# A driving cell on the clock port would be counted into every arc of the view.
+set channel [open $::env(FUNC_SDC)]
+set lines [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\s*set_driving_cell}]
+close $channel
+set view_sdc $views/${level}_view.sdc
+set channel [open $view_sdc w]
+puts $channel [join $lines \n]
+close $channel
+
+read_db $results/place.odb
+read_constraints $view_sdc
+run_hooks views
+estimate_parasitics -placement
+
+write_timing_model -library_name ${level}_$corner_name -cell_name $level $views/${level}_$corner_name.lib
+if {$corner_name eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+}
