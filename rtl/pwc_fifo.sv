@@ -1,0 +1,57 @@
+// Small flop FIFO that also takes a push and a pop together while it is empty.
+module pwc_fifo #(
+  parameter int DEPTH = 4,
+  parameter int WIDTH = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       push,
+  input  logic [WIDTH-1:0]           push_data,
+  input  logic                       pop,
+  output logic [WIDTH-1:0]           head,
+  output logic                       empty
+);
+
+  localparam int POINTER_W = DEPTH > 1 ? $clog2(DEPTH) : 1;
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+
+  logic [WIDTH-1:0]     entry [DEPTH];
+  logic [POINTER_W-1:0] read_pointer;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [COUNT_W-1:0]   count;
+
+  function automatic logic [POINTER_W-1:0] advance(input logic [POINTER_W-1:0] pointer);
+    if (pointer == POINTER_W'(DEPTH - 1)) begin
+      return '0;
+    end
+    return pointer + 1'b1;
+  endfunction
+
+  assign head = entry[read_pointer];
+  assign empty = count == '0;
+
+  // ENTRIES
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_pointer] <= push_data;
+    end
+  end
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= advance(write_pointer);
+      end
+      if (pop) begin
+        read_pointer <= advance(read_pointer);
+      end
+      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+    end
+  end
+
+endmodule
