@@ -20,6 +20,15 @@ proc snap {value step} {
   return [expr {round(ceil($value / $step - 1e-6)) * $step}]
 }
 
+proc lcm {a b} {
+  set x $a
+  set y $b
+  while {$y} {
+    lassign [list $y [expr {$x % $y}]] x y
+  }
+  return [expr {$a / $x * $b}]
+}
+
 proc master_area {master} {
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
@@ -122,15 +131,14 @@ proc hold_room {master} {
 }
 
 # Ports of the design for each group of pin_groups, each port in the first group that matches.
-proc ports_by_group {} {
+proc ports_by_group {taken} {
   set groups {}
-  set taken {}
   foreach group $::pin_groups {
     set names {}
     foreach pattern [lindex $group 3] {
       foreach bterm [$::block getBTerms] {
         set name [$bterm getName]
-        if {[$bterm getSigType] eq "SIGNAL" && [string match $pattern $name] && ![dict exists $taken $name]} {
+        if {[$bterm getSigType] eq "SIGNAL" && ($pattern eq $name || [string match $pattern $name]) && ![dict exists $taken $name]} {
           dict set taken $name 1
           lappend names $name
         }
@@ -288,6 +296,84 @@ if {$::env(PARTITIONS) eq ""} {
     }
   }
 
+} else {
+
+  # TOP OUTLINE
+  # Banks in a 2 by 2 array with the spine between the rows, the north row
+  # mirrored so that every pin edge faces the spine, and the epoch partition
+  # upright in the north-east corner. The spine takes what the 1.6:1 outline
+  # leaves, and at least what its wires need on the horizontal layers: the
+  # broadcast inputs of the banks and the outputs of one bank.
+  set banks [macros_of pwc_bank]
+  set epoch [lindex [macros_of pwc_epoch] 0]
+  set bank_master [[lindex $banks 0] getMaster]
+  set bank_width [microns [$bank_master getWidth]]
+  set bank_height [microns [$bank_master getHeight]]
+  set epoch_width [microns [[$epoch getMaster] getWidth]]
+  set epoch_height [microns [[$epoch getMaster] getHeight]]
+
+  set broadcast 0
+  set bank_outputs 0
+  foreach iterm [[lindex $banks 0] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      incr bank_outputs
+      continue
+    }
+    set reached 0
+    foreach other [$net getITerms] {
+      if {[[$other getInst] getMaster] eq $bank_master} {
+        incr reached
+      }
+    }
+    if {$reached == [llength $banks]} {
+      incr broadcast
+    }
+  }
+  set tracks 0.0
+  foreach layer $spine_layers {
+    set tracks [expr {$tracks + $dbu / double([[[$db getTech] findLayer $layer] getPitch])}]
+  }
+  set spine_min [expr {($broadcast + $bank_outputs) / ($tracks * $spine_track_share)}]
+
+  # Partition corners stay on the tracks of their pin layers, so their pins
+  # line up with the top's tracks: x on the vertical pin layer and the sites,
+  # y on both horizontal pin layers.
+  set x_grid [microns [lcm [$site getWidth] [[[$db getTech] findLayer M5] getPitch]]]
+  set y_grid [microns [lcm [[[$db getTech] findLayer M4] getPitch] [[[$db getTech] findLayer M6] getPitch]]]
+
+  set row_width [expr {2 * $bank_width + 2 * $channel + $epoch_width}]
+  set height [expr {max($row_width * $aspect, 2 * $bank_height + $spine_min)}]
+  set west [snap [expr {$height / $aspect - $row_width}] $x_grid]
+  set east_x [snap [expr {$west + $bank_width + $channel}] $x_grid]
+  set epoch_x [snap [expr {$east_x + $bank_width + $channel}] $x_grid]
+  set width [expr {$epoch_x + $epoch_width}]
+  set height [snap [expr {$width * $aspect}] $row_height]
+  set north_y [expr {$height - $bank_height}]
+  set epoch_y [expr {floor(($height - $epoch_height) / $y_grid + 1e-6) * $y_grid}]
+  initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
+  source $platform/openRoad/make_tracks.tcl
+  puts [format "outline %.3f x %.3f um, spine %.1f um, its wires need %.1f (%d broadcast, %d from one bank)" \
+    $width $height [expr {$height - 2 * $bank_height}] $spine_min $broadcast $bank_outputs]
+
+  # PARTITION PLACEMENT
+  # Bank k sits in column k mod 2 and row k / 2.
+  for {set k 0} {$k < [llength $banks]} {incr k} {
+    set x [expr {$k % 2 ? $east_x : $west}]
+    set name [[lindex $banks $k] getName]
+    if {$k / 2 == 0} {
+      place_macro -macro_name $name -location "$x 0" -orientation R0 -exact
+    } else {
+      place_macro -macro_name $name -location "$x $north_y" -orientation MX -exact
+    }
+  }
+  place_macro -macro_name [$epoch getName] -location "$epoch_x $epoch_y" -orientation R0 -exact
+  foreach inst [concat $banks $epoch] {
+    $inst setPlacementStatus FIRM
+  }
 }
 
 check_macros
@@ -358,7 +444,44 @@ proc free_spans {edge from to} {
   return [list [microns [lindex $longest 0]] [microns [lindex $longest 1]]]
 }
 
-set groups [ports_by_group]
+# PASS-THROUGH PINS
+# A port wired only to a partition pin that faces the die edge takes the shape
+# of that pin, drawn out to the edge. The partition covers the edge there, so
+# the pin placer would move such a port away.
+set through {}
+set die [$block getDieArea]
+set reach [expr {round($macro_halo * $dbu)}]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set box [$iterm getBBox]
+  set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+  if {$vertical && $y2 >= [$die yMax] - $reach} {
+    set y2 [$die yMax]
+  } elseif {$vertical && $y1 <= [$die yMin] + $reach} {
+    set y1 [$die yMin]
+  } elseif {!$vertical && $x2 >= [$die xMax] - $reach} {
+    set x2 [$die xMax]
+  } elseif {!$vertical && $x1 <= [$die xMin] + $reach} {
+    set x1 [$die xMin]
+  } else {
+    continue
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus FIRM
+  dict set through [$bterm getName] 1
+}
+
+set groups [ports_by_group $through]
 for {set i 0} {$i < [llength $pin_groups]} {incr i} {
   lassign [lindex $pin_groups $i] edge from to
   set names [lindex $groups $i]
@@ -368,6 +491,6 @@ for {set i 0} {$i < [llength $pin_groups]} {incr i} {
   lassign [free_spans $edge $from $to] begin end
   set_io_pin_constraint -pin_names $names -region $edge:$begin-$end
 }
-place_pins -hor_layers [lrange $pin_layers 0 end-1] -ver_layers [lindex $pin_layers end]
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 save_stage floorplan

@@ -44,26 +44,50 @@ proc first_stage {inst clock} {
   return 0
 }
 
-proc serpentine {flops} {
+# Of the four ways through the bands, the one that starts nearest to what
+# feeds the chain and ends nearest to its scan_out port is taken, since the
+# scan ports have budgets in functional mode too.
+proc serpentine {flops source target} {
   set band [expr {$::scan_band * $::dbu}]
   set rows {}
   foreach flop $flops {
     lassign [location [$flop findITerm CLK]] x y
     dict lappend rows [expr {int($y / $band)}] [list $flop $x]
   }
-  set ordered {}
-  set forward 1
-  foreach row [lsort -integer [dict keys $rows]] {
-    set line [lsort -integer -index 1 [dict get $rows $row]]
-    if {!$forward} {
-      set line [lreverse $line]
+  set best {}
+  set best_distance 0
+  foreach upward {1 0} {
+    foreach forward {1 0} {
+      set ordered {}
+      set keys [lsort -integer [dict keys $rows]]
+      if {!$upward} {
+        set keys [lreverse $keys]
+      }
+      set direction $forward
+      foreach row $keys {
+        set line [lsort -integer -index 1 [dict get $rows $row]]
+        if {!$direction} {
+          set line [lreverse $line]
+        }
+        foreach entry $line {
+          lappend ordered [lindex $entry 0]
+        }
+        set direction [expr {!$direction}]
+      }
+      if {[llength $ordered] == 0} {
+        return {}
+      }
+      lassign [location [[lindex $ordered 0] findITerm CLK]] x0 y0
+      lassign [location [[lindex $ordered end] findITerm CLK]] x y
+      set distance [expr {abs($x0 - [lindex $source 0]) + abs($y0 - [lindex $source 1])
+                          + abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $ordered
+        set best_distance $distance
+      }
     }
-    foreach entry $line {
-      lappend ordered [lindex $entry 0]
-    }
-    set forward [expr {!$forward}]
   }
-  return $ordered
+  return $best
 }
 
 # Splits flops into groups of equal count along x.
@@ -82,6 +106,68 @@ proc columns {flops count} {
   return $groups
 }
 
+# Where a net meets its port, or else its driver.
+proc net_point {net} {
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set box [$iterm getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return {0 0}
+}
+
+# The partition output that drives a net, through any buffers that repair put in.
+proc partition_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[[[$driver getInst] getMaster] isBlock]} {
+      return $driver
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  error "[$net getName] is not driven by a partition"
+}
+
+# Takes out the cells that drove a net which nothing reads any more, and
+# then those behind them.
+proc remove_dead {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set inputs {}
+    foreach input [$inst getITerms] {
+      if {[[$input getMTerm] getSigType] eq "SIGNAL" && [[$input getMTerm] getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
+        lappend inputs [$input getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
 set flops_by_clock {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -89,80 +175,71 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each chain: its flops, the net that feeds its first SI, the port whose net its last QN drives.
+# Each chain: its flops, the net that feeds its first SI, and its scan_out
+# port. Where the net is left empty, the chain carries on from what drives the
+# port now, which is a partition's own chain.
 set chains {}
 if {$::env(PARTITIONS) eq ""} {
   set groups [columns [dict get $flops_by_clock $scan_clock] $scan_chains]
   for {set i 0} {$i < $scan_chains} {incr i} {
     lappend chains [list [lindex $groups $i] [[$block findBTerm "scan_in\[$i\]"] getNet] "scan_out\[$i\]"]
   }
-  set other_clocks [dict remove $flops_by_clock $scan_clock]
 } else {
-  # The top's own flops of a clock follow the partition chains that they lie
-  # nearest to, between the partition's scan_out and the top's port.
-  set followers {}
+  # The top's own flops of a clock join the partition chain that passes
+  # nearest, between the partition's scan_out and the top's port, so that
+  # each chain ends close to its port.
+  set ends {}
+  for {set i 0} {$i < $scan_chains} {incr i} {
+    set net [[$block findBTerm "scan_out\[$i\]"] getNet]
+    set box [[partition_source $net] getBBox]
+    set source [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend ends [list $source [net_point $net]]
+  }
+  set chain_flops [lrepeat $scan_chains {}]
   foreach flop [dict get $flops_by_clock $scan_clock] {
     lassign [location [$flop findITerm CLK]] x y
-    set nearest ""
-    set best 0
-    foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock]} {
-        continue
-      }
-      set box [$inst getBBox]
-      set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
-      set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
-      if {$nearest eq "" || $dx + $dy < $best} {
-        set nearest $inst
-        set best [expr {$dx + $dy}]
+    set nearest 0
+    set best ""
+    for {set i 0} {$i < $scan_chains} {incr i} {
+      lassign [lindex $ends $i] source port
+      set detour [expr {abs($x - [lindex $source 0]) + abs($y - [lindex $source 1])
+                        + abs($x - [lindex $port 0]) + abs($y - [lindex $port 1])}]
+      if {$best eq "" || $detour < $best} {
+        set nearest $i
+        set best $detour
       }
     }
-    dict lappend followers [$nearest getName] $flop
+    lset chain_flops $nearest [concat [lindex $chain_flops $nearest] [list $flop]]
   }
   for {set i 0} {$i < $scan_chains} {incr i} {
-    set port_term [$block findBTerm "scan_out\[$i\]"]
-    set iterm ""
-    foreach candidate [[$port_term getNet] getITerms] {
-      if {[[$candidate getInst] getMaster] isBlock]} {
-        set iterm $candidate
-      }
-    }
-    set partition [$iterm getInst]
-    set siblings {}
-    foreach candidate [$partition getITerms] {
-      if {[string match "scan_out*" [[$candidate getMTerm] getName]]} {
-        lappend siblings [[$candidate getMTerm] getName]
-      }
-    }
-    set siblings [lsort -dictionary $siblings]
-    set own {}
-    if {[dict exists $followers [$partition getName]]} {
-      set own [dict get $followers [$partition getName]]
-    }
-    set share [lindex [columns $own [llength $siblings]] [lsearch $siblings [[$iterm getMTerm] getName]]]
-    set start [odb::dbNet_create $block "scan_from_[$partition getName]_[[$iterm getMTerm] getName]"]
-    $iterm disconnect
-    $iterm connect $start
-    lappend chains [list $share $start "scan_out\[$i\]"]
+    lappend chains [list [lindex $chain_flops $i] "" "scan_out\[$i\]"]
   }
-  set other_clocks [dict remove $flops_by_clock $scan_clock]
   set i $scan_chains
-  dict for {clock flops} $other_clocks {
+  dict for {clock flops} [dict remove $flops_by_clock $scan_clock] {
     lappend chains [list $flops [[$block findBTerm "scan_in\[$i\]"] getNet] "scan_out\[$i\]"]
     incr i
   }
-  set other_clocks {}
 }
-if {[dict size $other_clocks] > 0} {
-  error "flops of clocks without a chain: [dict keys $other_clocks]"
+set unchained [dict keys [dict remove $flops_by_clock $scan_clock]]
+if {$::env(PARTITIONS) eq "" && [llength $unchained] > 0} {
+  error "flops of clocks without a chain: $unchained"
 }
 
-# The last QN reaches the port through a buffer of its own, in place of
-# the tie that drove the port until now.
+# The last QN reaches the port through a buffer of its own. The tie and
+# buffers that drove a partition's scan_out until now are taken out.
 set index 0
 foreach chain $chains {
   lassign $chain flops start port
-  set flops [serpentine $flops]
+  set bterm [$block findBTerm $port]
+  set old [$bterm getNet]
+  set out [odb::dbNet_create $block scan_chain_$index]
+  $bterm connect $out
+  if {$start eq ""} {
+    set start $old
+  } else {
+    remove_dead $old
+  }
+  set flops [serpentine $flops [net_point $start] [net_point $out]]
   set previous $start
   set clock ""
   if {[llength $flops] > 0} {
@@ -177,33 +254,15 @@ foreach chain $chains {
       set previous [[$flop findITerm QN] getNet]
     }
   }
-  set out [[$block findBTerm $port] getNet]
-  foreach iterm [$out getITerms] {
-    set driver [$iterm getInst]
-    if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [[$driver getMaster] isBlock]} {
-      error "$port is read inside the design or still driven by a partition"
-    }
-    $iterm disconnect
-    foreach input [$driver getITerms] {
-      set net [$input getNet]
-      if {[[$input getMTerm] getSigType] eq "SIGNAL" && $net ne "NULL"} {
-        $input disconnect
-        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-          odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
-        }
-      }
-    }
-    odb::dbInst_destroy $driver
-  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] scan_out_buffer_$index]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $out
-  set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  lassign [net_point $out] x y
   set core [$block getCoreArea]
   set width [[$buffer getMaster] getWidth]
   set height [[$buffer getMaster] getHeight]
-  $buffer setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - $width)}] \
-    [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - $height)}]
+  $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
   $buffer setPlacementStatus PLACED
   puts "scan chain $index: [llength $flops] flops of $clock into $port"
   incr index

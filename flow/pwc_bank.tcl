@@ -9,9 +9,12 @@ set hold_room_density 0.25              ;# share of the pin channels that placem
 set tap_distance 25
 
 # One row per interface: edge, share of the edge from and to, port patterns.
-# Every port faces the spine, on the vertical pin layer of that edge.
-set pin_layers {M4 M6 M5}
+# Every port faces the spine, on the vertical pin layer of that edge. Scan
+# ports keep to the east end, nearest the top's scan pins.
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
 set pin_groups {
+  {top 0.85 1 {scan_*}}
   {top 0 1 {*}}
 }
 

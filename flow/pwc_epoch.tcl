@@ -9,13 +9,13 @@ set hold_room_density 0.25
 set tap_distance 25
 
 # One row per interface: edge, share of the edge from and to, port patterns.
-# Flush and B pass straight through the top to the north and east die edges.
-# The lower third of the west edge faces the spine below the north-east bank.
-set pin_layers {M4 M6 M5}
+# Flush and B pass straight through the top to the north and east die edges;
+# the rest faces the spine and the drain on the south edge.
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
 set pin_groups {
   {top 0 1 {flush_*}}
   {right 0 1 {m_axi_b*}}
-  {left 0 0.33 {inc_* held_* newest_epoch drain_epoch next_open init_busy rel_* error_clear_*}}
   {bottom 0 1 {*}}
 }
 

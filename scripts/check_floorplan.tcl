@@ -142,7 +142,7 @@ foreach group $pin_groups {
     }
     set matched 0
     foreach pattern $patterns {
-      if {[string match $pattern $name]} {
+      if {($pattern eq $name || [string match $pattern $name])} {
         set matched 1
       }
     }

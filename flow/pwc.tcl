@@ -1,0 +1,57 @@
+# FLOORPLAN
+set aspect 0.625                        ;# height over width, 1.6:1
+set channel 4.32                        ;# between partitions side by side
+set max_channel 8.0
+set spine_layers {M4 M6}
+set spine_track_share 0.6               ;# of the horizontal tracks left to the spine's buses
+set macro_halo 1.0
+set tap_distance 25
+
+# One row per interface: edge, share of the edge from and to, port patterns.
+# Each keeps to the part of its edge that no partition covers; flush and B
+# ports sit on the epoch partition's own pins, which abut the die edge. The
+# chains of the west banks (0 and 2) enter in the channel between the south
+# banks, the others in the south-east corner.
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_groups {
+  {left 0 1 {rx_*}}
+  {right 0 1 {m_axi_aw* m_axi_w*}}
+  {right 0 1 {m_axi_b*}}
+  {top 0 1 {flush_*}}
+  {bottom 0.3 0.6 {scan_in[0] scan_in[1] scan_in[4] scan_in[5] scan_out[0] scan_out[1] scan_out[4] scan_out[5]}}
+  {bottom 0 1 {*}}
+}
+
+# ROUTING
+set routing_layers M2-M7
+
+# POWER
+# The top's M7 straps cross the partitions and meet their M6 supply pins; M8
+# and M9 carry the supply from the pins on M9. The cut pitches keep the vias
+# between straps apart by what the rules ask.
+set grid_pin_layer M9
+set grid_straps {
+  {M5 0.12 5.4 0.3}
+  {M6 0.288 5.4 0.513}
+  {M7 0.544 10.8 1.0}
+  {M8 1.6 21.6 2.0}
+  {M9 1.6 21.6 2.0}
+}
+set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
+set macro_cells {pwc_bank pwc_epoch}
+set macro_straps {}
+set macro_connects {{M6 M7 0.078}}
+
+# PLACEMENT
+set placement_density 0.6
+
+# SCAN
+# Chains 0 to 9 carry on from the partitions' chains; the ring clock has one of its own.
+set scan_clock core_clk
+set scan_chains 10
+set top_only_chains {ring_clk}
+set scan_band 2.16
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
