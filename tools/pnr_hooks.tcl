@@ -1,0 +1,8 @@
+# Timing from global placement on reads as the sign-off will at the slow
+# corner. The setting stays in the database, so the partition views, which
+# the top times as plain Liberty, are written without it.
+if {$::stage in {gpl place}} {
+  set_signoff_aim
+} elseif {$::stage eq "views"} {
+  set_signoff_aim -off
+}
