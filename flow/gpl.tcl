@@ -44,6 +44,22 @@ proc first_stage {inst clock} {
   return 0
 }
 
+# The flop nearest the port moves to the end of the chain, for one longer
+# hop inside the chain and a short way out.
+proc nearest_to_end {flops target} {
+  set nearest 0
+  set best ""
+  for {set i 0} {$i < [llength $flops]} {incr i} {
+    lassign [location [[lindex $flops $i] findITerm CLK]] x y
+    set distance [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]
+    if {$best eq "" || $distance < $best} {
+      set nearest $i
+      set best $distance
+    }
+  }
+  return [concat [lreplace $flops $nearest $nearest] [list [lindex $flops $nearest]]]
+}
+
 # Of the four ways through the bands, the one that starts nearest to what
 # feeds the chain and ends nearest to its scan_out port is taken, since the
 # scan ports have budgets in functional mode too.
@@ -77,6 +93,7 @@ proc serpentine {flops source target} {
       if {[llength $ordered] == 0} {
         return {}
       }
+      set ordered [nearest_to_end $ordered $target]
       lassign [location [[lindex $ordered 0] findITerm CLK]] x0 y0
       lassign [location [[lindex $ordered end] findITerm CLK]] x y
       set distance [expr {abs($x0 - [lindex $source 0]) + abs($y0 - [lindex $source 1])

@@ -4,8 +4,9 @@ load_stage place gpl
 set_routing_layers -signal $routing_layers
 
 # REPAIR
+# A tenth of the slew and load limits is kept in hand for the moves of legalization.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 
 # LEGALIZATION
 detailed_placement
