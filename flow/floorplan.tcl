@@ -118,6 +118,21 @@ proc pins_on_left {master} {
   return [expr {$sum / $count < [$master getWidth] / 2.0}]
 }
 
+# Clock pins of a master lie in its upper half.
+proc clock_on_top {master} {
+  set sum 0.0
+  set count 0
+  foreach mterm [$master getMTerms] {
+    set port [get_lib_pins -quiet "[$master getName]/[$mterm getName]"]
+    if {[$mterm getSigType] eq "CLOCK" || ($port ne "" && [get_property $port is_register_clock])} {
+      set box [$mterm getBBox]
+      set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  return [expr {$count > 0 && $sum / $count > [$master getHeight] / 2.0}]
+}
+
 # Area of hold buffers for the inputs of one macro, over the density they may take.
 proc hold_room {master} {
   set inputs 0
@@ -249,7 +264,9 @@ if {$::env(PARTITIONS) eq ""} {
   # MACRO PLACEMENT
   # The west half faces east and the east half west, so the two middle
   # columns share one channel. Each pin side keeps room for hold buffers,
-  # and the width left over is shared out among the pin channels.
+  # and the width left over is shared out among the pin channels. Clock
+  # pins turn towards the logic, where the register tree can reach them
+  # early.
   set spare [expr {($width - $needed) / [llength $columns]}]
   set split [expr {([llength $columns] + 1) / 2}]
   set left 0.0
@@ -278,7 +295,9 @@ if {$::env(PARTITIONS) eq ""} {
       set right [expr {$x - $room}]
       set channel [list $right $x]
     }
-    set orient [expr {[pins_on_left $master] == $faces_east ? "MY" : "R0"}]
+    set mirror [expr {[pins_on_left $master] == $faces_east}]
+    set flip [expr {[clock_on_top $master] == ($macro_edge eq "top")}]
+    set orient [lindex {R0 MY MX R180} [expr {$mirror + 2 * $flip}]]
     set stack_height [expr {[llength $column] * $macro_height}]
     for {set j 0} {$j < [llength $column]} {incr j} {
       if {$macro_edge eq "bottom"} {

@@ -11,8 +11,7 @@ foreach partition [split $::env(PARTITIONS)] {
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Misc/Instances/Names" visible false
-save_image -width 1200 $::env(IMAGE)
+# The longer side gets 800 pixels.
+set die [[ord::get_db_block] getDieArea]
+set width [expr {round(800.0 * min(1.0, double([$die dx]) / [$die dy]))}]
+save_image -width $width $::env(IMAGE)
