@@ -53,10 +53,12 @@ $(BUILD)/$(1)/gpl.odb: $(BUILD)/$(1)/stamps/gpl
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/stamps/place
 	$$(call run_stage,$(1),place)
 	@head -2 $(BUILD)/$(1)/reports/place_timing.rpt
+	@grep -h 'GRT-9041' $(BUILD)/$(1)/logs/place.log || true
 
 # Pictures come from the DEF, drawn by OpenROAD without a display.
 $(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/place.odb flow/picture.tcl
-	$(call layout_env,$(1)) DEF=$(BUILD)/$(1)/place.def IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
+	@echo "picture of $(1)"
+	@$(call layout_env,$(1)) DEF=$(BUILD)/$(1)/place.def IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
 		openroad -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
 		|| { tail -5 $(BUILD)/$(1)/logs/picture.log; exit 1; }
 
@@ -69,7 +71,10 @@ place-$(1): $(BUILD)/$(1)/place.odb
 picture-$(1): $(BUILD)/$(1)/layout.png
 
 check-floorplan-$(1): $(BUILD)/$(1)/place.odb scripts/check_floorplan.tcl
-	$(call layout_env,$(1)) DATABASE=$(BUILD)/$(1)/place.odb $(PNR_TOOL) -exit scripts/check_floorplan.tcl
+	@echo "floorplan check of $(1)"
+	@$(call layout_env,$(1)) DATABASE=$(BUILD)/$(1)/place.odb $(PNR_TOOL) -exit scripts/check_floorplan.tcl \
+		> $(BUILD)/$(1)/reports/check_floorplan.log 2>&1; status=$$$$?; \
+		grep -E '^(PASS|FAIL|Error)' $(BUILD)/$(1)/reports/check_floorplan.log; exit $$$$status
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))

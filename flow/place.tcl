@@ -23,10 +23,11 @@ check_constrained
 set report $results/reports/place_timing.rpt
 report_worst_slack -max > $report
 report_tns >> $report
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} >> $report
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded -fields {slew capacitance fanout} >> $report
 report_checks -path_delay min -group_path_count 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area > $results/reports/place_area.rpt
 report_cell_usage >> $results/reports/place_area.rpt
+run_hooks place_reports
 
 save_stage place
