@@ -6,3 +6,9 @@ if {$::stage in {gpl place}} {
 } elseif {$::stage eq "views"} {
   set_signoff_aim -off
 }
+
+# Congestion of the placed design, from a global route of a copy
+if {$::stage eq "place_reports"} {
+  set_routing_layers -signal $::routing_layers
+  check_routability -allow_congestion -report_file $::results/reports/place_congestion.rpt
+}
