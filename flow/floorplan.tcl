@@ -133,7 +133,7 @@ proc clock_on_top {master} {
   return [expr {$count > 0 && $sum / $count > [$master getHeight] / 2.0}]
 }
 
-# Area of hold buffers for the inputs of one macro, over the density they may take.
+# Area that the hold buffers of one macro's inputs take at their packing density.
 proc hold_room {master} {
   set inputs 0
   foreach mterm [$master getMTerms] {
@@ -142,7 +142,7 @@ proc hold_room {master} {
     }
   }
   set buffer [$::db findMaster $::hold_buffer]
-  return [expr {$inputs * $::hold_buffers_per_input * [master_area $buffer] / 0.5}]
+  return [expr {$inputs * $::hold_buffers_per_input * [master_area $buffer] / $::hold_buffer_density}]
 }
 
 # Ports of the design for each group of pin_groups, each port in the first group that matches.
@@ -200,11 +200,11 @@ if {$::env(PARTITIONS) eq ""} {
     lappend keyed [list $inst {*}[flow_key $inst] [[$inst getMaster] getName]]
   }
   set data_bus ""
-  set widest 0
+  set highest 0
   foreach entry $keyed {
-    if {[lindex $entry 1] ne "" && [lindex $entry 2] >= $widest} {
+    if {[lindex $entry 1] ne "" && [lindex $entry 2] >= $highest} {
       set data_bus [lindex $entry 1]
-      set widest [lindex $entry 2]
+      set highest [lindex $entry 2]
     }
   }
   set data {}
@@ -358,11 +358,19 @@ if {$::env(PARTITIONS) eq ""} {
   }
   set spine_min [expr {($broadcast + $bank_outputs) / ($tracks * $spine_track_share)}]
 
-  # Partition corners stay on the tracks of their pin layers, so their pins
-  # line up with the top's tracks: x on the vertical pin layer and the sites,
-  # y on both horizontal pin layers.
-  set x_grid [microns [lcm [$site getWidth] [[[$db getTech] findLayer M5] getPitch]]]
-  set y_grid [microns [lcm [[[$db getTech] findLayer M4] getPitch] [[[$db getTech] findLayer M6] getPitch]]]
+  # Partition corners stay on the tracks of the partitions' pin layers, so
+  # that their pins line up with the top's tracks: x on the sites and the
+  # lowest vertical pin layer, y on the horizontal pin layers.
+  set x_grid [$site getWidth]
+  foreach layer [lrange $pin_layers_vertical 0 0] {
+    set x_grid [lcm $x_grid [[[$db getTech] findLayer $layer] getPitch]]
+  }
+  set y_grid 1
+  foreach layer $pin_layers_horizontal {
+    set y_grid [lcm $y_grid [[[$db getTech] findLayer $layer] getPitch]]
+  }
+  set x_grid [microns $x_grid]
+  set y_grid [microns $y_grid]
 
   set row_width [expr {2 * $bank_width + 2 * $channel + $epoch_width}]
   set height [expr {max($row_width * $aspect, 2 * $bank_height + $spine_min)}]
@@ -413,9 +421,11 @@ foreach channel $channels {
 }
 
 # PINS
-# Each interface keeps to the longest stretch of its edge that no partition covers.
+# Each interface keeps to the longest stretch of its edge that no partition
+# reaches to within a halo.
 proc free_spans {edge from to} {
   set die [$::block getDieArea]
+  set reach [expr {round($::macro_halo * $::dbu)}]
   if {$edge in {top bottom}} {
     set low [$die xMin]
     set high [$die xMax]
@@ -432,8 +442,8 @@ proc free_spans {edge from to} {
     }
     set box [$inst getBBox]
     set touches [dict create \
-      bottom [expr {[$box yMin] == [$die yMin]}] top [expr {[$box yMax] == [$die yMax]}] \
-      left [expr {[$box xMin] == [$die xMin]}] right [expr {[$box xMax] == [$die xMax]}]]
+      bottom [expr {[$box yMin] <= [$die yMin] + $reach}] top [expr {[$box yMax] >= [$die yMax] - $reach}] \
+      left [expr {[$box xMin] <= [$die xMin] + $reach}] right [expr {[$box xMax] >= [$die xMax] - $reach}]]
     if {![dict get $touches $edge]} {
       continue
     }

@@ -5,6 +5,7 @@ set macro_edge bottom                   ;# away from the pins on the spine edge
 set macro_halo 1.0
 set hold_buffer BUFx2_ASAP7_75t_R
 set hold_buffers_per_input 5
+set hold_buffer_density 0.5             ;# how closely the hold buffers pack beside the pins
 set hold_room_density 0.25              ;# share of the pin channels that placement may fill
 set tap_distance 25
 

@@ -49,6 +49,7 @@ proc read_constraints {sdc} {
     error "constraints $sdc: [join $warnings "\n"]"
   }
   source $::platform/setRC.tcl
+  # The platform prices clock wires at 51 ohm/um; the tree will run on M5, which has 19.
   set_wire_rc -clock -layer M5
 }
 
