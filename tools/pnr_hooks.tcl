@@ -1,8 +1,10 @@
 # Timing from global placement on reads as the sign-off will at the slow
-# corner. The setting stays in the database, so the partition views, which
-# the top times as plain Liberty, are written without it.
+# corner. Crosstalk is left out, because sign-off times extracted wires
+# without it; counted, it doubled the top's repair buffers and its crowding.
+# The setting stays in the database, so the partition views, which the top
+# times as plain Liberty, are written without it.
 if {$::stage in {gpl place}} {
-  set_signoff_aim
+  set_signoff_aim -coupling 1
 } elseif {$::stage eq "views"} {
   set_signoff_aim -off
 }
