@@ -4,7 +4,7 @@ set channel 4.32                        ;# between partitions side by side
 set max_channel 8.0
 set spine_layers {M4 M6}
 set spine_track_share 0.6               ;# of the horizontal tracks left to the spine's buses
-set macro_halo 1.0
+set macro_halo [expr {$channel / 2}]    ;# plain channels keep no rows
 set tap_distance 25
 
 # One row per interface: edge, share of the edge from and to, port patterns.
