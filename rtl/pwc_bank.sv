@@ -175,6 +175,7 @@ module pwc_bank
   pwc_bank_input_queue u_input_queue (
     .core_clk          (core_clk),
     .core_rst_n        (reset_n),
+    .scan_en           (scan_en),
     .in_valid          (in_valid),
     .in_line           (in_line),
     .in_conn           (in_conn),
@@ -201,6 +202,7 @@ module pwc_bank
   pwc_bank_write_pipe u_write_pipe (
     .core_clk         (core_clk),
     .core_rst_n       (reset_n),
+    .scan_en          (scan_en),
     .head_valid       (head_valid),
     .head_line        (head_line),
     .head_conn        (head_conn),
@@ -282,6 +284,7 @@ module pwc_bank
   pwc_bank_inflight u_inflight (
     .core_clk         (core_clk),
     .core_rst_n       (reset_n),
+    .scan_en          (scan_en),
     .head_line        (head_line),
     .head_match       (head_match),
     .entry_free       (entry_free),
@@ -344,6 +347,7 @@ module pwc_bank
   pwc_bank_cand_queue u_cand_queue (
     .core_clk        (core_clk),
     .core_rst_n      (reset_n),
+    .scan_en         (scan_en),
     .arrive_valid    (arrive_valid),
     .arrive_set      (arrive_set),
     .arrive_way      (arrive_way),

@@ -4,6 +4,7 @@ module pwc_bank_cand_queue
 (
   input  logic                        core_clk,
   input  logic                        core_rst_n,
+  input  logic                        scan_en,
 
   // ARRIVAL
   input  logic                        arrive_valid,
@@ -55,16 +56,28 @@ module pwc_bank_cand_queue
   // always finds one.
   assign arrive_word = tag_word[arrive_way][TAG_W+CONN_W-1:0];
 
-  always_ff @(posedge core_clk) begin
-    if (arrive_valid) begin
-      slot_line[write_pointer] <= {arrive_word[TAG_W-1:0], arrive_set};
-      slot_way[write_pointer] <= arrive_way;
-      slot_conn[write_pointer] <= arrive_word[TAG_W +: CONN_W];
-      slot_epoch[write_pointer] <= arrive_epoch;
-      slot_merge[write_pointer] <= arrive_merge;
-      slot_entry[write_pointer] <= arrive_entry;
-      slot_data[write_pointer] <= line_data;
-      slot_strb[write_pointer] <= line_strb;
+  for (genvar k = 0; k < CAND_DEPTH; k++) begin : g_slot
+    logic load;
+    logic slot_clk;
+
+    assign load = arrive_valid & (write_pointer == SLOT_W'(k));
+
+    pwc_clock_gate u_gate (
+      .clk       (core_clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_line[k] <= {arrive_word[TAG_W-1:0], arrive_set};
+      slot_way[k] <= arrive_way;
+      slot_conn[k] <= arrive_word[TAG_W +: CONN_W];
+      slot_epoch[k] <= arrive_epoch;
+      slot_merge[k] <= arrive_merge;
+      slot_entry[k] <= arrive_entry;
+      slot_data[k] <= line_data;
+      slot_strb[k] <= line_strb;
     end
   end
 

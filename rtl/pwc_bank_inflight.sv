@@ -4,6 +4,7 @@ module pwc_bank_inflight
 (
   input  logic                        core_clk,
   input  logic                        core_rst_n,
+  input  logic                        scan_en,
 
   // W1 COMPARE
   input  logic [BANK_LINE_W-1:0]      head_line,
@@ -58,6 +59,7 @@ module pwc_bank_inflight
     logic                   grant_here;
     logic                   link_here;
     logic                   release_here;
+    logic                   line_clk;
 
     assign reserve_here = reserve_valid & (reserve_entry == ENTRY_W'(e));
     assign grant_here = grant_valid & (grant_entry == ENTRY_W'(e));
@@ -88,9 +90,19 @@ module pwc_bank_inflight
       end
     end
 
+    pwc_clock_gate u_line_gate (
+      .clk       (core_clk),
+      .enable    (grant_here),
+      .scan_en   (scan_en),
+      .gated_clk (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line <= grant_line;
+    end
+
     always_ff @(posedge core_clk) begin
       if (grant_here) begin
-        line <= grant_line;
         next_way <= grant_next_way;
       end
       if (link_here) begin

@@ -4,6 +4,7 @@ module pwc_bank_input_queue
 (
   input  logic                          core_clk,
   input  logic                          core_rst_n,
+  input  logic                          scan_en,
 
   // WRITE PORT REGISTER
   input  logic                          in_valid,
@@ -59,13 +60,26 @@ module pwc_bank_input_queue
   assign head_slot = read_pointer;
 
   // SLOTS
-  always_ff @(posedge core_clk) begin
-    if (in_valid) begin
-      slot_line[write_pointer] <= in_line;
-      slot_conn[write_pointer] <= in_conn;
-      slot_epoch[write_pointer] <= in_epoch;
-      slot_byte_en[write_pointer] <= in_byte_en;
-      slot_data[write_pointer] <= in_data;
+  // Each slot has its own clock gate, enabled from registers only.
+  for (genvar k = 0; k < WR_CREDITS; k++) begin : g_slot
+    logic load;
+    logic slot_clk;
+
+    assign load = in_valid & (write_pointer == SLOT_W'(k));
+
+    pwc_clock_gate u_gate (
+      .clk       (core_clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_line[k] <= in_line;
+      slot_conn[k] <= in_conn;
+      slot_epoch[k] <= in_epoch;
+      slot_byte_en[k] <= in_byte_en;
+      slot_data[k] <= in_data;
     end
   end
 

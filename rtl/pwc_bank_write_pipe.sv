@@ -4,6 +4,7 @@ module pwc_bank_write_pipe
 (
   input  logic                            core_clk,
   input  logic                            core_rst_n,
+  input  logic                            scan_en,
 
   // W1
   input  logic                            head_valid,
@@ -100,6 +101,7 @@ module pwc_bank_write_pipe
   logic [INFLIGHT-1:0]      entry_match;
   logic                     entry_found;
   logic [ENTRY_W-1:0]       entry_index;
+  logic                     w3_clk;
 
   // W1: FREE WAY FOR THE HEAD
   // The way reserved by W2 counts as taken even when W2 will combine, since
@@ -245,19 +247,24 @@ module pwc_bank_write_pipe
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (w2_valid) begin
-      w3_alloc <= ~combine;
-      w3_way <= combine ? combine_way : w2_reserve;
-      w3_set <= w2_set;
-      w3_tag <= w2_tag;
-      w3_conn <= w2_conn;
-      w3_epoch <= w2_epoch;
-      w3_merge <= combine ? merge_plus_one[combine_way] : MERGE_W'(1);
-      w3_slot <= w2_slot;
-      w3_holder_way <= tail_way;
-      w3_holder_entry <= tail_granted ? grant_entry : entry_index;
-    end
+  pwc_clock_gate u_w3_gate (
+    .clk       (core_clk),
+    .enable    (w2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (w3_clk)
+  );
+
+  always_ff @(posedge w3_clk) begin
+    w3_alloc <= ~combine;
+    w3_way <= combine ? combine_way : w2_reserve;
+    w3_set <= w2_set;
+    w3_tag <= w2_tag;
+    w3_conn <= w2_conn;
+    w3_epoch <= w2_epoch;
+    w3_merge <= combine ? merge_plus_one[combine_way] : MERGE_W'(1);
+    w3_slot <= w2_slot;
+    w3_holder_way <= tail_way;
+    w3_holder_entry <= tail_granted ? grant_entry : entry_index;
   end
 
   // A release of the holder entry in the W3 cycle finds no link yet, so
