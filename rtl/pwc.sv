@@ -147,6 +147,7 @@ module pwc
   pwc_ingress u_ingress (
     .core_clk       (core_clk),
     .core_rst_n     (core_reset_n),
+    .scan_en        (scan_en),
     .rx_valid       (rx_valid),
     .rx_ready       (rx_ready),
     .rx_data        (rx_data),
@@ -364,6 +365,7 @@ module pwc
   pwc_drain u_drain (
     .core_clk        (core_clk),
     .core_rst_n      (core_reset_n),
+    .scan_en         (scan_en),
     .drain_epoch     (drain_epoch),
     .id_push         (id_push),
     .id_value        (id_value),
@@ -408,6 +410,7 @@ module pwc
   pwc_regs u_regs (
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
+    .scan_en           (scan_en),
     .reg_request       (reg_request),
     .reg_write         (reg_write),
     .reg_index         (reg_index),
@@ -430,6 +433,7 @@ module pwc
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_reset_n),
     .core_rst_n      (core_reset_n),
+    .scan_en         (scan_en),
     .ring_in_valid   (ring_in_valid),
     .ring_in_ready   (ring_in_ready),
     .ring_in_data    (ring_in_data),

@@ -4,6 +4,7 @@ module pwc_drain
 (
   input  logic                                core_clk,
   input  logic                                core_rst_n,
+  input  logic                                scan_en,
 
   // EPOCH ORDER AND ID TOKENS
   input  logic [EPOCH_W-1:0]                  drain_epoch,
@@ -147,6 +148,7 @@ module pwc_drain
     ) u_cand_epochs (
       .clk       (core_clk),
       .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
       .push      (cand_push_q[k]),
       .push_data (cand_push_epoch_q[k]),
       .pop       (grant_next[k]),
@@ -168,6 +170,7 @@ module pwc_drain
   ) u_tokens (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .push      (id_push_q),
     .push_data (id_value_q),
     .pop       (take),
@@ -271,6 +274,7 @@ module pwc_drain
   ) u_aw_queue (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (take),
     .in_data   ({token_head, taken_line}),
     .out_valid (m_axi_awvalid),
@@ -286,6 +290,7 @@ module pwc_drain
   ) u_w_queue (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (take),
     .in_data   ({taken.strb, taken.data}),
     .out_valid (m_axi_wvalid),

@@ -5,6 +5,7 @@ module pwc_fifo #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
   input  logic                       pop,
@@ -31,9 +32,21 @@ module pwc_fifo #(
   assign empty = count == '0;
 
   // ENTRIES
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= push_data;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic load;
+    logic entry_clk;
+
+    assign load = push && write_pointer == POINTER_W'(i);
+
+    pwc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[i] <= push_data;
     end
   end
 

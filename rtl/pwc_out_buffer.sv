@@ -4,6 +4,7 @@ module pwc_out_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,        // only when room is high
   input  logic [WIDTH-1:0] in_data,
   output logic             room,
@@ -38,9 +39,21 @@ module pwc_out_buffer #(
   end
 
   // ENTRIES
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      entry[write_pointer] <= in_data;
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic load;
+    logic entry_clk;
+
+    assign load = in_valid && write_pointer == 1'(i);
+
+    pwc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[i] <= in_data;
     end
   end
 

@@ -4,6 +4,7 @@ module pwc_regs
 (
   input  logic               core_clk,
   input  logic               core_rst_n,
+  input  logic               scan_en,
 
   // REQUESTS FROM THE RING NODE
   input  logic               reg_request,       // ring_clk level
@@ -65,6 +66,11 @@ module pwc_regs
   logic [31:0]        request_data_q;
   logic [31:0]        read_value;
   logic               known;
+  logic               request_load;
+  logic               scratch_load;
+  logic               request_clk;
+  logic               reply_clk;
+  logic               scratch_clk;
 
   // SPINE INPUTS
   always_ff @(posedge core_clk) begin
@@ -144,12 +150,19 @@ module pwc_regs
 
   // The request fields are held by the ring node, and are taken in only on
   // the cycle the synchronized request rises.
-  always_ff @(posedge core_clk) begin
-    if (settle_q[1] && request_sync && !taken_q) begin
-      request_write_q <= reg_write;
-      request_index_q <= reg_index;
-      request_data_q <= reg_wdata;
-    end
+  assign request_load = settle_q[1] && request_sync && !taken_q;
+
+  pwc_clock_gate u_request_gate (
+    .clk       (core_clk),
+    .enable    (request_load),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_write_q <= reg_write;
+    request_index_q <= reg_index;
+    request_data_q <= reg_wdata;
   end
 
   // READ MUX
@@ -173,15 +186,11 @@ module pwc_regs
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       reg_acknowledge <= 1'b0;
-      scratch_q <= '0;
       error_clear_valid <= 1'b0;
     end else begin
       error_clear_valid <= 1'b0;
       if (serve_q) begin
         reg_acknowledge <= 1'b1;
-        if (!fresh_q && known && request_write_q && request_index_q == REG_SCRATCH) begin
-          scratch_q <= request_data_q;
-        end
         if (!fresh_q && known && request_write_q && request_index_q == REG_ERROR_CLEAR) begin
           error_clear_valid <= 1'b1;
         end
@@ -191,19 +200,44 @@ module pwc_regs
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (serve_q) begin
-      error_clear_conn <= request_data_q[CONN_W-1:0];
-      if (fresh_q) begin
-        reg_status <= STATUS_RESET;
-        reg_rdata <= '0;
-      end else if (!known) begin
-        reg_status <= STATUS_NO_REGISTER;
-        reg_rdata <= '0;
-      end else begin
-        reg_status <= STATUS_OK;
-        reg_rdata <= request_write_q ? 32'd0 : read_value;
-      end
+  pwc_clock_gate u_reply_gate (
+    .clk       (core_clk),
+    .enable    (serve_q),
+    .scan_en   (scan_en),
+    .gated_clk (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
+    error_clear_conn <= request_data_q[CONN_W-1:0];
+    if (fresh_q) begin
+      reg_status <= STATUS_RESET;
+      reg_rdata <= '0;
+    end else if (!known) begin
+      reg_status <= STATUS_NO_REGISTER;
+      reg_rdata <= '0;
+    end else begin
+      reg_status <= STATUS_OK;
+      reg_rdata <= request_write_q ? 32'd0 : read_value;
+    end
+  end
+
+  // SCRATCH
+  // Its clock gate is also open in reset, so that the reset reaches it.
+  assign scratch_load = !core_rst_n
+                      || (serve_q && !fresh_q && known && request_write_q && request_index_q == REG_SCRATCH);
+
+  pwc_clock_gate u_scratch_gate (
+    .clk       (core_clk),
+    .enable    (scratch_load),
+    .scan_en   (scan_en),
+    .gated_clk (scratch_clk)
+  );
+
+  always_ff @(posedge scratch_clk) begin
+    if (!core_rst_n) begin
+      scratch_q <= '0;
+    end else begin
+      scratch_q <= request_data_q;
     end
   end
 

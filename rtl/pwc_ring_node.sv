@@ -5,6 +5,7 @@ module pwc_ring_node
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        core_rst_n,               // core_clk level, synchronized here
+  input  logic        scan_en,
 
   // REGISTER RING
   input  logic        ring_in_valid,
@@ -53,6 +54,12 @@ module pwc_ring_node
   logic [31:0] data_q;
   logic [1:0]  reply_status_q;
   logic [31:0] reply_data_q;
+  logic        header_load;
+  logic        data_load;
+  logic        reply_load;
+  logic        header_clk;
+  logic        data_clk;
+  logic        reply_clk;
 
   // RING INPUT AND OUTPUT
   pwc_skid_buffer #(
@@ -60,6 +67,7 @@ module pwc_ring_node
   ) u_in (
     .clk        (ring_clk),
     .rst_n      (ring_rst_n),
+    .scan_en    (scan_en),
     .enable     (1'b1),
     .in_valid   (ring_in_valid),
     .in_ready   (ring_in_ready),
@@ -76,6 +84,7 @@ module pwc_ring_node
   ) u_out (
     .clk       (ring_clk),
     .rst_n     (ring_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (out_push),
     .in_data   (out_data),
     .room      (out_room),
@@ -201,21 +210,46 @@ module pwc_ring_node
   // REQUEST AND REPLY FIELDS
   // The core answers status 1 itself when it was reset under a request, and
   // the node does so when it sees the core in reset.
-  always_ff @(posedge ring_clk) begin
-    if (state_q == HEADER && in_valid && ours) begin
-      header_q <= in_data;
-    end
-    if (state_q == DATA && in_valid) begin
-      data_q <= in_data;
-    end
-    if (state_q == REQUEST) begin
-      if (acknowledge_sync) begin
-        reply_status_q <= reg_status;
-        reply_data_q <= header_q[30] ? data_q : reg_rdata;
-      end else if (!core_running) begin
-        reply_status_q <= STATUS_RESET;
-        reply_data_q <= header_q[30] ? data_q : 32'd0;
-      end
+  assign header_load = state_q == HEADER && in_valid && ours;
+  assign data_load = state_q == DATA && in_valid;
+  assign reply_load = state_q == REQUEST && (acknowledge_sync || !core_running);
+
+  pwc_clock_gate u_header_gate (
+    .clk       (ring_clk),
+    .enable    (header_load),
+    .scan_en   (scan_en),
+    .gated_clk (header_clk)
+  );
+
+  pwc_clock_gate u_data_gate (
+    .clk       (ring_clk),
+    .enable    (data_load),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  pwc_clock_gate u_reply_gate (
+    .clk       (ring_clk),
+    .enable    (reply_load),
+    .scan_en   (scan_en),
+    .gated_clk (reply_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_q <= in_data;
+  end
+
+  always_ff @(posedge data_clk) begin
+    data_q <= in_data;
+  end
+
+  always_ff @(posedge reply_clk) begin
+    if (acknowledge_sync) begin
+      reply_status_q <= reg_status;
+      reply_data_q <= header_q[30] ? data_q : reg_rdata;
+    end else begin
+      reply_status_q <= STATUS_RESET;
+      reply_data_q <= header_q[30] ? data_q : 32'd0;
     end
   end
 

@@ -5,6 +5,7 @@ module pwc_send_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,        // the sender keeps count of the room
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
@@ -32,6 +33,7 @@ module pwc_send_queue #(
   ) u_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (fifo_push),
     .push_data (in_data),
     .pop       (fifo_pop),
@@ -45,6 +47,7 @@ module pwc_send_queue #(
   ) u_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (buffer_load),
     .in_data   (buffer_data),
     .room      (buffer_room),

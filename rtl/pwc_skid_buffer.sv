@@ -4,6 +4,7 @@ module pwc_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             enable,          // lets ready rise
   input  logic             in_valid,
   output logic             in_ready,
@@ -45,12 +46,22 @@ module pwc_skid_buffer #(
 
   // ENTRIES
   // The free entry at the write pointer follows the input on every cycle, so
-  // its load enable comes from registers only and never from in_valid.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (!valid[i] && write_pointer == i[0]) begin
-        entry[i] <= in_data;
-      end
+  // its clock gate is enabled from registers only and never from in_valid.
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic load;
+    logic entry_clk;
+
+    assign load = !valid[i] && write_pointer == 1'(i);
+
+    pwc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[i] <= in_data;
     end
   end
 
