@@ -7,15 +7,20 @@ BENCH_PERIOD_NS = 1
 TB_RTL = rtl/pwc_pkg.sv $(sort $(wildcard rtl/macros/*.sv)) \
          $(filter-out rtl/pwc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TB_FILES = tb/pwc_ref_model.sv tb/pwc_tb_axi.sv tb/pwc_tb_ring.sv tb/pwc_tb.sv
+
+# The kit's clock gate: a behavioural model for Verilator, the kit's cell
+# model for the four-state simulator.
+TB_CELLS = tb/kit_cells.sv
+
 TB_BUILD = $(BUILD)/tb
 TB_THREADS = 2
 
 TB_BINARY = $(TB_BUILD)/obj/pwc_tb
 
-$(TB_BINARY): $(TB_RTL) $(TB_FILES)
+$(TB_BINARY): $(TB_CELLS) $(TB_RTL) $(TB_FILES)
 	mkdir -p $(TB_BUILD)
 	verilator --binary --timing -j $(TB_THREADS) -Wno-fatal --timescale 1ns/1ps \
-	  --top-module pwc_tb -Mdir $(TB_BUILD)/obj -o pwc_tb $(TB_RTL) $(TB_FILES) \
+	  --top-module pwc_tb -Mdir $(TB_BUILD)/obj -o pwc_tb $(TB_CELLS) $(TB_RTL) $(TB_FILES) \
 	  > $(TB_BUILD)/build.log 2>&1 || (tail -n 30 $(TB_BUILD)/build.log; exit 1)
 
 # A run passes when the last line the bench prints is BENCH PASS and no line
@@ -40,8 +45,7 @@ bench: $(TB_BINARY)
 	done; \
 	exit $$failed
 
-# The same runs in the four-state simulator. The clock gate wrapper needs the
-# kit's cell model there.
+# The same runs in the four-state simulator.
 TB_SIM_LIST = $(TB_BUILD)/sim.f
 
 .PHONY: bench-sim
@@ -51,7 +55,7 @@ bench-sim:
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  test=$${run%%:*}; seed=$${run##*:}; log=$(TB_BUILD)/sim.$$test.$$seed.log; \
-	  $(SIM_RUN) -f $(TB_SIM_LIST) --top pwc_tb --seed $$seed --timescale 1ns/1ps \
+	  $(SIM_RUN) -f $(TB_SIM_LIST) --top pwc_tb --seed $$seed --timescale 1ns/1ps --threads $(TB_THREADS) \
 	    +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  if [ "$$($(TB_VERDICT))" = "BENCH PASS" ] && [ "$$($(TB_FAILURES))" = 0 ]; then \
 	    echo "PASS  $$test seed $$seed"; \
