@@ -1,0 +1,91 @@
+source [file dirname [info script]]/setup.tcl
+set timing_corners {slow fast}
+source $flow_dir/corners.tcl
+load_timed_stage cts place 0
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $routing_layers
+
+# REGISTER FILE CLOCK PINS
+# They leave the clock net while the tree is built, so that the tree balances
+# the registers alone, and are hung on it again afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in [split $::env(PARTITIONS)]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set port [get_lib_pins -quiet "[$master getName]/[[$iterm getMTerm] getName]"]
+    if {$port ne "" && [get_property $port is_clock]} {
+      dict lappend macro_clocks $inst [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+
+# CLOCK TREE
+# Skew and the slew at the registers are bounded where the tree builder takes
+# limits, which its hook turns into options.
+set max_skew 30
+set max_sink_slew 60
+set tree_options {}
+set macro_tree_options {}
+run_hooks clock_tree
+estimate_parasitics -placement
+clock_tree_synthesis {*}$tree_options
+
+# REGISTER FILE CLOCKS
+# The register files get a tree of their own, from a buffer on the clock input
+# net beside the root of the register tree. It is built for the least latency
+# and has a level less than the register tree, so their clock comes ahead of
+# the registers. Their inputs then meet hold with few buffers, and their read
+# data gains the same time.
+set macro_root_buffer BUFx16f_ASAP7_75t_R
+set branch_pins {}
+dict for {inst pins} $macro_clocks {
+  foreach pin $pins {
+    lassign $pin iterm net
+    dict lappend branch_pins [$net getName] [sta::db_to_sta_pin $iterm]
+  }
+}
+dict for {source pins} $branch_pins {
+  set register_root [get_cells -of_objects [get_pins -of_objects [get_nets $source] -filter "direction == input"]]
+  lassign [[sta::sta_to_db_inst $register_root] getLocation] x y
+  foreach pin $pins {
+    [sta::sta_to_db_pin $pin] connect [$block findNet $source]
+  }
+  set macro_root [insert_buffer -buffer_cell $macro_root_buffer -load_pins $pins \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name macro_clock_root -net_name macro_clock_root]
+  clock_tree_synthesis -clk_nets [get_nets -of_objects [get_pins -of_objects $macro_root -filter "direction == output"]] \
+    {*}$macro_tree_options
+}
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# TIMING REPAIR
+# Port budgets follow the tree once it is built, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+estimate_parasitics -placement
+repair_timing -setup
+set hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose -report_file_name $results/reports/cts_legal.rpt
+
+# CHECKS
+connect_supplies
+check_macros
+estimate_parasitics -placement
+check_constrained
+
+# REPORTS
+report_timing_summary $results/reports/cts_timing.rpt
+report_clocks $results/reports/cts_clock.rpt
+report_design_area > $results/reports/cts_area.rpt
+report_cell_usage >> $results/reports/cts_area.rpt
+
+save_stage cts
