@@ -1,0 +1,12 @@
+source [file dirname [info script]]/setup.tcl
+load_stage fill drt
+
+# FILLERS
+# Every gap in the rows takes a filler of its implant; the taps stay where they are.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# CHECKS
+check_placement -verbose -report_file_name $results/reports/fill_legal.rpt
+connect_supplies
+
+save_stage fill

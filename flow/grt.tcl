@@ -1,0 +1,52 @@
+source [file dirname [info script]]/setup.tcl
+set timing_corners {slow fast}
+source $flow_dir/corners.tcl
+load_timed_stage grt cts 1
+
+set_routing_layers -signal $routing_layers
+
+# GLOBAL ROUTE
+# Overflow stops the stage, with the congestion map in the report.
+global_route -verbose -congestion_report_file $results/reports/grt_congestion.rpt
+
+# TIMING REPAIR
+# Repairs move and add cells, whose routes are mended when the session of edits ends.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+set hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules and no diode cell: the check
+# must find nothing, and the router cures any that it could make.
+if {[check_antennas -report_file $results/reports/grt_antenna.rpt] > 0} {
+  error "antenna violations on the global routes: see $results/reports/grt_antenna.rpt"
+}
+
+# CHECKS
+check_placement -verbose -report_file_name $results/reports/grt_legal.rpt
+connect_supplies
+check_macros
+check_constrained
+
+# REPORTS
+report_timing_summary $results/reports/grt_timing.rpt
+report_clocks $results/reports/grt_clock.rpt
+run_hooks grt_reports
+report_design_area > $results/reports/grt_area.rpt
+report_cell_usage >> $results/reports/grt_area.rpt
+write_guides $results/grt.guide
+
+# Detailed routing gains some setup slack back, but not a far miss, which the
+# placement or the constraints must mend first.
+set setup_floor -20
+if {[sta::worst_slack_cmd max] < $setup_floor} {
+  error "setup misses by over [expr {-$setup_floor}] ps on the global routes: see $results/reports/grt_timing.rpt"
+}
+
+save_stage grt
