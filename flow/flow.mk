@@ -79,11 +79,72 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 
+# CLOCK TREE TO GDS
+# The stages after placement run pinned to LAYOUT_CPUS, with the same hash
+# stamps. The GDS merges the cells' own layouts into the final DEF, and the
+# top takes the partitions' GDS as they stand.
+LAYOUT_CPUS ?= 8-11
+ROUTE_STAGES = cts grt drt fill final
+
+define route_rules
+$(BUILD)/$(1)/stamps/cts: $(BUILD)/$(1)/place.odb $$(FLOW_INPUTS_$(1)) flow/corners.tcl flow/cts.tcl FORCE
+	$$(call stamp,$(1),$$(filter-out FORCE,$$^))
+$(BUILD)/$(1)/stamps/grt: $(BUILD)/$(1)/cts.odb $$(FLOW_INPUTS_$(1)) flow/corners.tcl flow/grt.tcl FORCE
+	$$(call stamp,$(1),$$(filter-out FORCE,$$^))
+$(BUILD)/$(1)/stamps/drt: $(BUILD)/$(1)/grt.odb $$(FLOW_INPUTS_$(1)) flow/corners.tcl flow/drt.tcl FORCE
+	$$(call stamp,$(1),$$(filter-out FORCE,$$^))
+$(BUILD)/$(1)/stamps/fill: $(BUILD)/$(1)/drt.odb $$(FLOW_INPUTS_$(1)) flow/fill.tcl FORCE
+	$$(call stamp,$(1),$$(filter-out FORCE,$$^))
+$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/fill.odb $$(FLOW_INPUTS_$(1)) flow/corners.tcl flow/final.tcl FORCE
+	$$(call stamp,$(1),$$(filter-out FORCE,$$^))
+$(BUILD)/$(1)/stamps/gds: $(BUILD)/$(1)/final.odb flow/gds.py \
+		$(foreach partition,$(PARTITIONS_$(1)),$(BUILD)/$(partition)/final/final.gds) FORCE
+	$$(call stamp,$(1),$$(filter-out FORCE,$$^))
+
+$(addprefix $(BUILD)/$(1)/,$(addsuffix .odb,$(ROUTE_STAGES))): PNR_TOOL := taskset -c $(LAYOUT_CPUS) $(PNR_TOOL)
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/stamps/cts
+	$$(call run_stage,$(1),cts)
+	@head -4 $(BUILD)/$(1)/reports/cts_clock.rpt
+$(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/stamps/grt
+	$$(call run_stage,$(1),grt)
+	@grep -h 'GRT-9011' $(BUILD)/$(1)/logs/grt.log || true
+	@head -7 $(BUILD)/$(1)/reports/grt_timing.rpt | grep -v '^$$$$'
+$(BUILD)/$(1)/drt.odb: $(BUILD)/$(1)/stamps/drt
+	$$(call run_stage,$(1),drt)
+$(BUILD)/$(1)/fill.odb: $(BUILD)/$(1)/stamps/fill
+	$$(call run_stage,$(1),fill)
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/stamps/final
+	$$(call run_stage,$(1),final)
+	@head -7 $(BUILD)/$(1)/reports/final_timing.rpt | grep -v '^$$$$'
+
+$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/stamps/gds
+	@echo "GDS of $(1)"
+	@$(call layout_env,$(1)) klayout -zz -r flow/gds.py > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+		|| { tail -5 $(BUILD)/$(1)/logs/gds.log; rm -f $$@; exit 1; }
+
+$(BUILD)/$(1)/final/layout.png: $(BUILD)/$(1)/final.odb flow/picture.tcl
+	@echo "picture of the routed $(1)"
+	@$(call layout_env,$(1)) DEF=$(BUILD)/$(1)/final/final.def IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/picture.tcl > $(BUILD)/$(1)/logs/final_picture.log 2>&1 \
+		|| { tail -5 $(BUILD)/$(1)/logs/final_picture.log; exit 1; }
+
+.PHONY: $(addsuffix -$(1),$(ROUTE_STAGES)) gds-$(1) routed-picture-$(1)
+cts-$(1): $(BUILD)/$(1)/cts.odb
+grt-$(1): $(BUILD)/$(1)/grt.odb
+drt-$(1): $(BUILD)/$(1)/drt.odb
+fill-$(1): $(BUILD)/$(1)/fill.odb
+final-$(1): $(BUILD)/$(1)/final.odb
+gds-$(1): $(BUILD)/$(1)/final/final.gds
+routed-picture-$(1): $(BUILD)/$(1)/final/layout.png
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call route_rules,$(level))))
+
 # PARTITION VIEWS
 # An abstract LEF and one Liberty view per corner, each corner in a session of
-# its own, from the placed partition.
+# its own, from the routed partition and its extracted parasitics.
 define view_rules
-$(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/place.odb flow/setup.tcl flow/$(1).tcl flow/views.tcl \
+$(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/final.odb flow/setup.tcl flow/$(1).tcl flow/views.tcl \
 		$(SDC_DIR)/$(1)_func.sdc $(PNR_HOOKS) FORCE
 	$$(call stamp,$(1),$$(filter-out FORCE,$$^))
 
