@@ -14,3 +14,30 @@ if {$::stage eq "place_reports"} {
   set_routing_layers -signal $::routing_layers
   check_routability -allow_congestion -report_file $::results/reports/place_congestion.rpt
 }
+
+# Skew and slew limits of the tree builder. The register files' own tree
+# comes out as early as it can, not balanced to the registers'.
+if {$::stage eq "clock_tree"} {
+  set ::tree_options [list -max_skew $::max_skew -max_sink_slew $::max_sink_slew]
+  set ::macro_tree_options [list -no_tree_balance -max_sink_slew $::max_sink_slew]
+}
+
+# Registers that miss setup on the global routes, and where their time goes
+if {$::stage eq "grt_reports"} {
+  report_failing_paths -format tsv -slack_max 0 -file $::results/reports/grt_failing.tsv
+}
+
+# The router mends the markers that detailed routing leaves, then checks again.
+if {$::stage in {route_finish routed_repair}} {
+  if {$::stage eq "routed_repair"} {
+    repair_routed_timing -hold_margin $::hold_margin \
+      -extract_args [list -ext_model_file $::platform/rcx_patterns.rules -exact]
+  }
+  finish_route
+  detailed_route -check_only -output_drc $::drc_report
+}
+
+# Opens and broken wires, by metal alone
+if {$::stage eq "route_checks" && [check_wiring] > 0} {
+  error "open or broken wires after detailed routing"
+}
