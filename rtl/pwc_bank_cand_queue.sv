@@ -57,8 +57,16 @@ module pwc_bank_cand_queue
   assign arrive_word = tag_word[arrive_way][TAG_W+CONN_W-1:0];
 
   for (genvar k = 0; k < CAND_DEPTH; k++) begin : g_slot
-    logic load;
-    logic slot_clk;
+    logic                   load;
+    logic                   slot_clk;
+    logic [BANK_LINE_W-1:0] line;
+    logic [WAY_W-1:0]       way;
+    logic [CONN_W-1:0]      conn;
+    logic [EPOCH_W-1:0]     epoch;
+    logic [MERGE_W-1:0]     merge;
+    logic [ENTRY_W-1:0]     entry;
+    logic [DATA_W-1:0]      data;
+    logic [STRB_W-1:0]      strb;
 
     assign load = arrive_valid & (write_pointer == SLOT_W'(k));
 
@@ -70,15 +78,24 @@ module pwc_bank_cand_queue
     );
 
     always_ff @(posedge slot_clk) begin
-      slot_line[k] <= {arrive_word[TAG_W-1:0], arrive_set};
-      slot_way[k] <= arrive_way;
-      slot_conn[k] <= arrive_word[TAG_W +: CONN_W];
-      slot_epoch[k] <= arrive_epoch;
-      slot_merge[k] <= arrive_merge;
-      slot_entry[k] <= arrive_entry;
-      slot_data[k] <= line_data;
-      slot_strb[k] <= line_strb;
+      line <= {arrive_word[TAG_W-1:0], arrive_set};
+      way <= arrive_way;
+      conn <= arrive_word[TAG_W +: CONN_W];
+      epoch <= arrive_epoch;
+      merge <= arrive_merge;
+      entry <= arrive_entry;
+      data <= line_data;
+      strb <= line_strb;
     end
+
+    assign slot_line[k] = line;
+    assign slot_way[k] = way;
+    assign slot_conn[k] = conn;
+    assign slot_epoch[k] = epoch;
+    assign slot_merge[k] = merge;
+    assign slot_entry[k] = entry;
+    assign slot_data[k] = data;
+    assign slot_strb[k] = strb;
   end
 
   always_ff @(posedge core_clk) begin

@@ -62,8 +62,13 @@ module pwc_bank_input_queue
   // SLOTS
   // Each slot has its own clock gate, enabled from registers only.
   for (genvar k = 0; k < WR_CREDITS; k++) begin : g_slot
-    logic load;
-    logic slot_clk;
+    logic                   load;
+    logic                   slot_clk;
+    logic [BANK_LINE_W-1:0] line;
+    logic [CONN_W-1:0]      conn;
+    logic [EPOCH_W-1:0]     epoch;
+    logic [STRB_W-1:0]      byte_en;
+    logic [DATA_W-1:0]      data;
 
     assign load = in_valid & (write_pointer == SLOT_W'(k));
 
@@ -75,12 +80,18 @@ module pwc_bank_input_queue
     );
 
     always_ff @(posedge slot_clk) begin
-      slot_line[k] <= in_line;
-      slot_conn[k] <= in_conn;
-      slot_epoch[k] <= in_epoch;
-      slot_byte_en[k] <= in_byte_en;
-      slot_data[k] <= in_data;
+      line <= in_line;
+      conn <= in_conn;
+      epoch <= in_epoch;
+      byte_en <= in_byte_en;
+      data <= in_data;
     end
+
+    assign slot_line[k] = line;
+    assign slot_conn[k] = conn;
+    assign slot_epoch[k] = epoch;
+    assign slot_byte_en[k] = byte_en;
+    assign slot_data[k] = data;
   end
 
   // POINTERS

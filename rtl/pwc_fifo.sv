@@ -33,8 +33,9 @@ module pwc_fifo #(
 
   // ENTRIES
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic load;
-    logic entry_clk;
+    logic             load;
+    logic             entry_clk;
+    logic [WIDTH-1:0] data;
 
     assign load = push && write_pointer == POINTER_W'(i);
 
@@ -46,8 +47,10 @@ module pwc_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry[i] <= push_data;
+      data <= push_data;
     end
+
+    assign entry[i] = data;
   end
 
   // POINTERS

@@ -40,8 +40,9 @@ module pwc_out_buffer #(
 
   // ENTRIES
   for (genvar i = 0; i < 2; i++) begin : g_entry
-    logic load;
-    logic entry_clk;
+    logic             load;
+    logic             entry_clk;
+    logic [WIDTH-1:0] data;
 
     assign load = in_valid && write_pointer == 1'(i);
 
@@ -53,8 +54,10 @@ module pwc_out_buffer #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry[i] <= in_data;
+      data <= in_data;
     end
+
+    assign entry[i] = data;
   end
 
   // POINTERS AND VALID

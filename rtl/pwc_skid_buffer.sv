@@ -48,8 +48,9 @@ module pwc_skid_buffer #(
   // The free entry at the write pointer follows the input on every cycle, so
   // its clock gate is enabled from registers only and never from in_valid.
   for (genvar i = 0; i < 2; i++) begin : g_entry
-    logic load;
-    logic entry_clk;
+    logic             load;
+    logic             entry_clk;
+    logic [WIDTH-1:0] data;
 
     assign load = !valid[i] && write_pointer == 1'(i);
 
@@ -61,8 +62,10 @@ module pwc_skid_buffer #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry[i] <= in_data;
+      data <= in_data;
     end
+
+    assign entry[i] = data;
   end
 
   // POINTERS AND READY
