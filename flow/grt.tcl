@@ -6,7 +6,10 @@ load_timed_stage grt cts 1
 set_routing_layers -signal $routing_layers
 
 # GLOBAL ROUTE
-# Overflow stops the stage, with the congestion map in the report.
+# A quarter of each layer's tracks is kept back for the detailed router's way
+# into pins and round the register files' straps. Overflow stops the stage,
+# with the congestion map in the report.
+set_global_routing_layer_adjustment $routing_layers 0.25
 global_route -verbose -congestion_report_file $results/reports/grt_congestion.rpt
 
 # TIMING REPAIR
