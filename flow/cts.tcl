@@ -7,6 +7,21 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $routing_layers
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every input that switches and the logic
+# behind it, and the placement repairs left some inputs driving logic
+# directly. Each of these gets a buffer of its own, kept from later repairs.
+set port_buffer BUFx4_ASAP7_75t_R
+foreach port [all_inputs -no_clocks] {
+  set net [get_nets -of_objects $port]
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {![get_property [get_property [get_cells -of_objects $load] liberty_cell] is_buffer]} {
+      set_dont_touch [insert_buffer -buffer_cell $port_buffer -net $net -buffer_name port_buffer -net_name port_buffer]
+      break
+    }
+  }
+}
+
 # REGISTER FILE CLOCK PINS
 # They leave the clock net while the tree is built, so that the tree balances
 # the registers alone, and are hung on it again afterwards.

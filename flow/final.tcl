@@ -19,5 +19,7 @@ read_spef $results/final/final.spef
 # REPORTS
 report_timing_summary $results/reports/final_timing.rpt
 report_clocks $results/reports/final_clock.rpt
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/final_limits.rpt
 report_design_area > $results/reports/final_area.rpt
 report_cell_usage >> $results/reports/final_area.rpt

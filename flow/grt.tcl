@@ -13,10 +13,16 @@ set_global_routing_layer_adjustment $routing_layers 0.25
 global_route -verbose -congestion_report_file $results/reports/grt_congestion.rpt
 
 # TIMING REPAIR
-# Repairs move and add cells, whose routes are mended when the session of edits ends.
+# Repairs move and add cells, whose routes are mended when the session of
+# edits ends. The scan enable is constant in either mode, and a constant net
+# takes no slew from its driver in the repair's timer, while sign-off times
+# the real edges of its tree: slew and load are repaired with the case
+# analysis lifted.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+read_constraints $::env(FUNC_SDC)
 repair_timing -setup
 set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin
