@@ -60,6 +60,7 @@ module pwc_epoch_flush
   logic                   arriving_relevant;
   logic [1:0][EPOCH_W:0]  held_steps;        // epochs beyond newest a held write may open
   logic [1:0]             held_relevant;
+  logic [EPOCH_W:0]       steps_needed;
   logic [WAIT_W-1:0]      position;
 
   // COUNT READ
@@ -106,6 +107,10 @@ module pwc_epoch_flush
     end
   end
 
+  // With four epochs open the fifth takes the oldest one's value, so a flush of an open epoch
+  // also waits for held writes that may open an epoch of its value before it.
+  assign steps_needed = (steps == '0) ? (EPOCH_W+1)'(4) : (EPOCH_W+1)'(steps);
+
   assign held_steps[0] = (EPOCH_W+1)'(known_steps) + 1'b1;
   assign held_steps[1] = held_steps[0] + (EPOCH_W+1)'(held_valid[0]);
 
@@ -115,7 +120,7 @@ module pwc_epoch_flush
     end
     arriving_relevant = arriving_valid && !epoch_open && arriving_slot == check_epoch;
     for (int j = 0; j < 2; j++) begin
-      held_relevant[j] = held_valid[j] && !epoch_open && held_steps[j] >= (EPOCH_W+1)'(steps);
+      held_relevant[j] = held_valid[j] && held_steps[j] >= steps_needed;
     end
   end
 
