@@ -10,3 +10,27 @@ include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
+
+# CONTINUOUS INTEGRATION
+# The function checks of every level, the bank through global placement with
+# its floorplan check and the proof of its placed netlist, and the early
+# constraint checks of every level.
+SIGNOFF_LEVELS = pwc_bank pwc_epoch pwc
+CI_CHECKS ?= lock,design,bench,mutants
+CI_OUT = $(BUILD)/signoff
+
+.PHONY: ci ci-function ci-layout ci-early
+ci: ci-function ci-layout ci-early
+
+ci-function:
+	@for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(CI_OUT)/ci-$$level || exit 1; \
+	done
+
+ci-layout: gpl-pwc_bank check-floorplan-pwc_bank check-floorplan-bad
+	$(MAKE) equiv-pwc_bank EQUIV_NETLIST=$(BUILD)/pwc_bank/3_1_gpl/netlist.v
+
+ci-early: gpl-pwc_bank synth-pwc_epoch synth-pwc
+	signoff run signoff/pwc_bank.toml --early $(BUILD)/pwc_bank/gpl.def --out $(CI_OUT)/early-pwc_bank
+	signoff run signoff/pwc_epoch.toml --early $(BUILD)/pwc_epoch/1_synth/synth.v --out $(CI_OUT)/early-pwc_epoch
+	signoff run signoff/pwc.toml --early $(BUILD)/pwc/1_synth/synth.v --out $(CI_OUT)/early-pwc
