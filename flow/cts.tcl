@@ -53,10 +53,10 @@ clock_tree_synthesis {*}$tree_options
 
 # REGISTER FILE CLOCKS
 # The register files get a tree of their own, from a buffer on the clock input
-# net beside the root of the register tree. It is built for the least latency
-# and has a level less than the register tree, so their clock comes ahead of
-# the registers. Their inputs then meet hold with few buffers, and their read
-# data gains the same time.
+# net beside the root of the register tree. It is built for the least latency,
+# so where the register tree is deeper, as in the bank, their clock comes
+# ahead of the registers: their inputs then meet hold with few buffers, and
+# their read data gains the same time. The clock report gives the lead.
 set macro_root_buffer BUFx16f_ASAP7_75t_R
 set branch_pins {}
 dict for {inst pins} $macro_clocks {
