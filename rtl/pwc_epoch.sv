@@ -130,6 +130,10 @@ module pwc_epoch
   logic [CONN_W-1:0]           request_conn;
   logic [EPOCH_W-1:0]          request_epoch;
   logic                        request_taken;
+  logic [1:0][FLUSH_W-1:0]     request_entries;
+  logic [1:0][EPOCH_W-1:0]     request_entry_epoch;
+  logic                        request_head;
+  logic [1:0]                  request_loaded;
   logic                        flush_read;
   logic [CONN_W-1:0]           flush_conn;
   logic [CONN_W-1:0]           check_conn;
@@ -139,6 +143,7 @@ module pwc_epoch
   logic                        enter_valid;
   logic [CONN_W-1:0]           enter_conn;
   logic [EPOCH_W-1:0]          enter_epoch;
+  logic                        enter_named_open;
   logic [WAIT_W-1:0]           enter_wait;
   logic [3:0][COUNT_W-1:0]     enter_outstanding;
   logic [3:0]                  enter_drained;
@@ -374,16 +379,25 @@ module pwc_epoch
   pwc_epoch_skid #(
     .WIDTH (FLUSH_W)
   ) u_request (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .enable    (!init_busy),
-    .in_valid  (flush_req_valid),
-    .in_ready  (flush_req_ready),
-    .in_data   ({flush_req_conn, flush_req_epoch}),
-    .out_valid (request_valid),
-    .out_data  ({request_conn, request_epoch}),
-    .out_pop   (request_taken)
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .enable       (!init_busy),
+    .in_valid     (flush_req_valid),
+    .in_ready     (flush_req_ready),
+    .in_data      ({flush_req_conn, flush_req_epoch}),
+    .out_valid    (request_valid),
+    .out_data     ({request_conn, request_epoch}),
+    .out_pop      (request_taken),
+    .entry_data   (request_entries),
+    .out_pointer  (request_head),
+    .entry_loaded (request_loaded)
   );
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      request_entry_epoch[i] = request_entries[i][EPOCH_W-1:0];
+    end
+  end
 
   pwc_epoch_flush #(
     .QUEUE_DEPTH (INCREMENT_DEPTH),
@@ -395,6 +409,9 @@ module pwc_epoch
     .request_conn      (request_conn),
     .request_epoch     (request_epoch),
     .request_taken     (request_taken),
+    .buffer_epoch      (request_entry_epoch),
+    .buffer_head       (request_head),
+    .buffer_loaded     (request_loaded),
     .free_count        (free_count),
     .flush_read        (flush_read),
     .flush_conn        (flush_conn),
@@ -408,11 +425,16 @@ module pwc_epoch
     .arriving_valid    (inc_valid_q),
     .arriving_slot     (inc_epoch_q),
     .held_valid        (held_valid_q),
-    .newest            (newest_epoch),
+    .increment_valid   (increment_valid),
+    .increment_slot    (increment_slot),
     .oldest            (drain_epoch),
+    .newest_next       (newest_next),
+    .close_valid       (close_valid),
+    .close_slot        (close_slot),
     .enter_valid       (enter_valid),
     .enter_conn        (enter_conn),
     .enter_epoch       (enter_epoch),
+    .enter_named_open  (enter_named_open),
     .enter_wait        (enter_wait),
     .enter_outstanding (enter_outstanding),
     .enter_drained     (enter_drained),
@@ -427,7 +449,6 @@ module pwc_epoch
   ) u_pending (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
-    .newest_next       (newest_next),
     .oldest_next       (oldest_next),
     .close_valid       (close_valid),
     .close_slot        (close_slot),
@@ -440,6 +461,7 @@ module pwc_epoch
     .durable_conn      (durable_queue_conn),
     .durable_slot      (durable_queue_slot),
     .increment_valid   (increment_valid),
+    .applied_slot      (increment_slot),
     .durable_amount    (durable_amount),
     .durable_error     (durable_error),
     .uncounted_valid   ({inc_valid_q, increment_queue_valid}),
@@ -451,6 +473,7 @@ module pwc_epoch
     .enter_valid       (enter_valid),
     .enter_conn        (enter_conn),
     .enter_epoch       (enter_epoch),
+    .enter_named_open  (enter_named_open),
     .enter_wait        (enter_wait),
     .enter_outstanding (enter_outstanding),
     .enter_drained     (enter_drained),

@@ -9,7 +9,6 @@ module pwc_epoch_pending
   input  logic                              rst_n,
 
   // EPOCH ORDER
-  input  logic [EPOCH_W-1:0]                newest_next,
   input  logic [EPOCH_W-1:0]                oldest_next,
   input  logic                              close_valid,
   input  logic [EPOCH_W-1:0]                close_slot,
@@ -26,6 +25,7 @@ module pwc_epoch_pending
 
   // COUNT UPDATES APPLIED NOW
   input  logic                              increment_valid,
+  input  logic [EPOCH_W-1:0]                applied_slot,     // slot of increment_valid
   input  logic [MERGE_W-1:0]                durable_amount,
   input  logic                              durable_error,
 
@@ -41,6 +41,7 @@ module pwc_epoch_pending
   input  logic                              enter_valid,
   input  logic [CONN_W-1:0]                 enter_conn,
   input  logic [EPOCH_W-1:0]                enter_epoch,
+  input  logic                              enter_named_open,
   input  logic [WAIT_W-1:0]                 enter_wait,
   input  logic [3:0][COUNT_W-1:0]           enter_outstanding,
   input  logic [3:0]                        enter_drained,
@@ -62,6 +63,7 @@ module pwc_epoch_pending
   logic [PENDING-1:0]                         valid;
   logic [PENDING-1:0][CONN_W-1:0]             conn;
   logic [PENDING-1:0][EPOCH_W-1:0]            epoch;
+  logic [PENDING-1:0]                         named_open;   // the epoch the flush names is open
   logic [PENDING-1:0][WAIT_W-1:0]             wait_count;   // increments still to pass the counter
   logic [PENDING-1:0][SLOTS-1:0][COUNT_W-1:0] outstanding;  // accepted minus durable per slot
   logic [PENDING-1:0][SLOTS-1:0]              drained;
@@ -74,6 +76,7 @@ module pwc_epoch_pending
   logic [PENDING-1:0]                         entering;
   logic [PENDING-1:0][CONN_W-1:0]             conn_next;
   logic [PENDING-1:0][EPOCH_W-1:0]            epoch_next;
+  logic [PENDING-1:0]                         named_open_next;
   logic [PENDING-1:0][WAIT_W-1:0]             wait_next;
   logic [PENDING-1:0][SLOTS-1:0][COUNT_W-1:0] outstanding_next;
   logic [PENDING-1:0][SLOTS-1:0]              drained_next;
@@ -90,19 +93,16 @@ module pwc_epoch_pending
   logic [INDEX_W-1:0]                         pick;
   logic                                       pick_found;
 
-  // Slots from the oldest open epoch up to the flushed one, none if the flushed epoch is not open.
+  // Slots from the oldest open epoch up to the flushed one.
   function automatic logic [SLOTS-1:0] coverage(
     input logic [EPOCH_W-1:0] flushed,
-    input logic [EPOCH_W-1:0] first,
-    input logic [EPOCH_W-1:0] last
+    input logic [EPOCH_W-1:0] first
   );
     logic [SLOTS-1:0]   result;
     logic [EPOCH_W-1:0] reach;
-    logic [EPOCH_W-1:0] span;
     reach = flushed - first;
-    span = last - first;
     for (int s = 0; s < SLOTS; s++) begin
-      result[s] = reach <= span && EPOCH_W'(EPOCH_W'(s) - first) <= reach;
+      result[s] = EPOCH_W'(EPOCH_W'(s) - first) <= reach;
     end
     return result;
   endfunction
@@ -127,6 +127,21 @@ module pwc_epoch_pending
     end
   end
 
+  // NAMED EPOCH
+  // The entry covers slots only while the epoch it names is open. A write ahead of the flush that
+  // carries the flushed value opens it, or a fifth epoch of that value, and the slot's close ends
+  // it. Writes after the flush come after the wait count has run out, so they never open it.
+  always_comb begin
+    for (int i = 0; i < PENDING; i++) begin
+      if (entering[i]) begin
+        named_open_next[i] = enter_named_open;
+      end else begin
+        named_open_next[i] = (named_open[i] && !(close_valid && close_slot == epoch[i]))
+                           || (increment_valid && wait_count[i] != '0 && applied_slot == epoch[i]);
+      end
+    end
+  end
+
   // UPDATE MATCHES AND COVERED SLOTS
   // Both are registered a cycle ahead to keep the connection compare and the range check out of
   // the adders and the release pick.
@@ -146,7 +161,7 @@ module pwc_epoch_pending
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < PENDING; i++) begin
-      covered[i] <= coverage(epoch_next[i], oldest_next, newest_next);
+      covered[i] <= named_open_next[i] ? coverage(epoch_next[i], oldest_next) : '0;
     end
   end
 
@@ -178,6 +193,7 @@ module pwc_epoch_pending
     for (int i = 0; i < PENDING; i++) begin
       conn[i] <= conn_next[i];
       epoch[i] <= epoch_next[i];
+      named_open[i] <= named_open_next[i];
       if (entering[i]) begin
         wait_count[i] <= enter_wait;
         outstanding[i] <= enter_outstanding;
