@@ -19,6 +19,11 @@ sdc = ["constraints/pwc_epoch_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# The banks' tag memories stand in the top's bench, which tests this partition where it stands.
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
