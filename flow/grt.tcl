@@ -41,7 +41,6 @@ if {[check_antennas -report_file $results/reports/grt_antenna.rpt] > 0} {
 check_placement -verbose -report_file_name $results/reports/grt_legal.rpt
 connect_supplies
 check_macros
-check_constrained
 
 # REPORTS
 report_timing_summary $results/reports/grt_timing.rpt
@@ -54,7 +53,7 @@ write_guides $results/grt.guide
 # Detailed routing gains some setup slack back, but not a far miss, which the
 # placement or the constraints must mend first.
 set setup_floor -20
-if {[sta::worst_slack_cmd max] < $setup_floor} {
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_floor} {
   error "setup misses by over [expr {-$setup_floor}] ps on the global routes: see $results/reports/grt_timing.rpt"
 }
 
