@@ -7,10 +7,16 @@ set_routing_layers -signal $routing_layers
 
 # GLOBAL ROUTE
 # A quarter of each layer's tracks is kept back for the detailed router's way
-# into pins and round the register files' straps. Overflow stops the stage,
-# with the congestion map in the report.
+# into pins and round the register files' straps. The router may end with
+# overflow and only warn, so the congestion report, which it writes only
+# when overflow is left, stops the stage.
 set_global_routing_layer_adjustment $routing_layers 0.25
-global_route -verbose -congestion_report_file $results/reports/grt_congestion.rpt
+set congestion_report $results/reports/grt_congestion.rpt
+file delete -force $congestion_report
+global_route -verbose -congestion_report_file $congestion_report
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  error "global routing left overflow: see $congestion_report"
+}
 
 # TIMING REPAIR
 # Repairs move and add cells, whose routes are mended when the session of
