@@ -11,12 +11,17 @@ set_routing_layers -signal $routing_layers
 # overflow and only warn, so the congestion report, which it writes only
 # when overflow is left, stops the stage.
 set_global_routing_layer_adjustment $routing_layers 0.25
+
+proc check_overflow {report} {
+  if {[file exists $report] && [file size $report] > 0} {
+    error "global routing left overflow: see $report"
+  }
+}
+
 set congestion_report $results/reports/grt_congestion.rpt
 file delete -force $congestion_report
 global_route -verbose -congestion_report_file $congestion_report
-if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
-  error "global routing left overflow: see $congestion_report"
-}
+check_overflow $congestion_report
 
 # TIMING REPAIR
 # Repairs move and add cells, whose routes are mended when the session of
@@ -34,6 +39,7 @@ set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+check_overflow $congestion_report
 estimate_parasitics -global_routing
 
 # ANTENNAS
