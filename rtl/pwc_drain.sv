@@ -47,13 +47,10 @@ module pwc_drain
   output logic                                line_issued
 );
 
-  // A grant holds its place in the AW and W queues for six cycles, from the
-  // decision until its entry leaves at the pin. Four FIFO entries ahead of
-  // each two-entry output buffer keep one line a cycle going.
+  // A grant holds a place in the line FIFO for four cycles, from the decision
+  // until its payload arrives and moves on into the output buffers.
   localparam int SEND_FIFO = 4;
-  localparam int SEND_SLOTS = SEND_FIFO + 2;
-  localparam int SLOT_W = $clog2(SEND_SLOTS + 1);
-  localparam int TOKEN_W = $clog2(ID_TOKENS + 1);
+  localparam int ROOM_W = $clog2(SEND_FIFO + 1);
 
   typedef struct packed {
     logic [BANK_LINE_W-1:0] line;
@@ -64,6 +61,17 @@ module pwc_drain
     logic [STRB_W-1:0]      strb;
     logic [DATA_W-1:0]      data;
   } candidate_t;
+
+  typedef struct packed {
+    logic [1:0]             bank;
+    logic [ENTRY_W-1:0]     entry;
+    logic [CONN_W-1:0]      conn;
+    logic [EPOCH_W-1:0]     epoch;
+    logic [MERGE_W-1:0]     merge;
+    logic [LINE_ADDR_W-1:0] address;
+    logic [STRB_W-1:0]      strb;
+    logic [DATA_W-1:0]      data;
+  } line_t;
 
   function automatic logic [1:0] fold(input logic [BANK_LINE_W-1:0] line);
     logic [1:0] result;
@@ -85,13 +93,11 @@ module pwc_drain
   logic [BANKS-1:0]                cand_empty;
   logic [BANKS-1:0][EPOCH_W-1:0]   cand_head_epoch;
   logic [BANKS-1:0]                eligible;
-  logic [TOKEN_W-1:0]              tokens_free_q;
+  logic                            tokens_empty;
   logic                            token_ready;
   logic [ID_W-1:0]                 token_head;
-  logic [SLOT_W-1:0]               aw_slots_q;
-  logic [SLOT_W-1:0]               w_slots_q;
-  logic                            aw_leaves;
-  logic                            w_leaves;
+  logic [ID_W-1:0]                 send_id;
+  logic [ROOM_W-1:0]               room_q;
   logic                            grant_allowed;
   logic [1:0]                      last_q;
   logic [BANKS-1:0]                grant_next;
@@ -102,7 +108,9 @@ module pwc_drain
   logic [1:0]                      take_bank;
   candidate_t                      west;
   candidate_t                      taken;
-  logic [LINE_ADDR_W-1:0]          taken_line;
+  line_t                           queued;
+  logic                            sending;
+  line_t                           outgoing;
   logic [LINE_ADDR_W-1:0]          aw_line;
 
   // SPINE INPUTS
@@ -161,8 +169,13 @@ module pwc_drain
   end
 
   // ID TOKENS
-  // Tokens are counted free at the grant and taken off the FIFO at the issue.
-  assign token_ready = tokens_free_q != '0 || id_push_q;
+  // A line takes its ID only as it moves into the output buffers, to keep the
+  // ID busy for as short a time as possible. Its issue then reaches the epoch
+  // partition no later than its AW reaches the pins, so the ID table row is
+  // written before the earliest B. A token is used from its port register in
+  // the cycle it arrives.
+  assign token_ready = !tokens_empty || id_push_q;
+  assign send_id = tokens_empty ? id_value_q : token_head;
 
   pwc_fifo #(
     .DEPTH (ID_TOKENS),
@@ -173,37 +186,24 @@ module pwc_drain
     .scan_en   (scan_en),
     .push      (id_push_q),
     .push_data (id_value_q),
-    .pop       (take),
+    .pop       (sending),
     .head      (token_head),
-    .empty     ()
+    .empty     (tokens_empty)
   );
 
+  // ROOM IN THE LINE FIFO
+  // A grant takes a place, and a line moving into the output buffers gives it
+  // back to a grant in the same cycle.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      tokens_free_q <= '0;
+      room_q <= ROOM_W'(SEND_FIFO);
     end else begin
-      tokens_free_q <= tokens_free_q + TOKEN_W'(id_push_q) - TOKEN_W'(granting);
-    end
-  end
-
-  // ROOM IN THE SEND QUEUES
-  // A slot is taken at the grant and given back when its entry leaves at the
-  // pin. The late ready only picks between two sums.
-  assign aw_leaves = m_axi_awvalid && m_axi_awready;
-  assign w_leaves = m_axi_wvalid && m_axi_wready;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      aw_slots_q <= SLOT_W'(SEND_SLOTS);
-      w_slots_q <= SLOT_W'(SEND_SLOTS);
-    end else begin
-      aw_slots_q <= aw_leaves ? aw_slots_q + 1'b1 - SLOT_W'(granting) : aw_slots_q - SLOT_W'(granting);
-      w_slots_q <= w_leaves ? w_slots_q + 1'b1 - SLOT_W'(granting) : w_slots_q - SLOT_W'(granting);
+      room_q <= room_q + ROOM_W'(sending) - ROOM_W'(granting);
     end
   end
 
   // ROUND-ROBIN GRANT
-  assign grant_allowed = token_ready && aw_slots_q != '0 && w_slots_q != '0;
+  assign grant_allowed = room_q != '0 || sending;
 
   always_comb begin
     grant_next = '0;
@@ -244,8 +244,44 @@ module pwc_drain
                | ({$bits(candidate_t){cand_valid_q[2]}} & candidate_q[2])
                | ({$bits(candidate_t){cand_valid_q[3]}} & candidate_q[3]);
 
-  // ADDRESS REBUILD
-  assign taken_line = {taken.line, take_bank ^ fold(taken.line)};
+  // LINE RECORD AND ADDRESS REBUILD
+  assign queued = '{
+    bank:    take_bank,
+    entry:   taken.entry,
+    conn:    taken.conn,
+    epoch:   taken.epoch,
+    merge:   taken.merge,
+    address: {taken.line, take_bank ^ fold(taken.line)},
+    strb:    taken.strb,
+    data:    taken.data
+  };
+
+  // SEND QUEUE
+  pwc_send_queue #(
+    .FIFO_DEPTH (SEND_FIFO),
+    .LINE_WIDTH ($bits(line_t)),
+    .AW_WIDTH   (ID_W + LINE_ADDR_W),
+    .W_WIDTH    (STRB_W + DATA_W)
+  ) u_send_queue (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .in_valid     (take),
+    .in_line      (queued),
+    .send_allowed (token_ready),
+    .send         (sending),
+    .send_line    (outgoing),
+    .send_aw      ({send_id, outgoing.address}),
+    .send_w       ({outgoing.strb, outgoing.data}),
+    .aw_valid     (m_axi_awvalid),
+    .aw_ready     (m_axi_awready),
+    .aw_data      ({m_axi_awid, aw_line}),
+    .w_valid      (m_axi_wvalid),
+    .w_ready      (m_axi_wready),
+    .w_data       ({m_axi_wstrb, m_axi_wdata})
+  );
+
+  assign m_axi_awaddr = {aw_line, 6'b0};
 
   // ISSUE
   always_ff @(posedge core_clk) begin
@@ -253,49 +289,18 @@ module pwc_drain
       issue_valid <= 1'b0;
       line_issued <= 1'b0;
     end else begin
-      issue_valid <= take;
-      line_issued <= aw_leaves;
+      issue_valid <= sending;
+      line_issued <= m_axi_awvalid && m_axi_awready;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    issue_id <= token_head;
-    issue_bank <= take_bank;
-    issue_entry <= taken.entry;
-    issue_conn <= taken.conn;
-    issue_epoch <= taken.epoch;
-    issue_merge <= taken.merge;
+    issue_id <= send_id;
+    issue_bank <= outgoing.bank;
+    issue_entry <= outgoing.entry;
+    issue_conn <= outgoing.conn;
+    issue_epoch <= outgoing.epoch;
+    issue_merge <= outgoing.merge;
   end
-
-  // SEND QUEUES
-  pwc_send_queue #(
-    .FIFO_DEPTH (SEND_FIFO),
-    .WIDTH      (ID_W + LINE_ADDR_W)
-  ) u_aw_queue (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (take),
-    .in_data   ({token_head, taken_line}),
-    .out_valid (m_axi_awvalid),
-    .out_ready (m_axi_awready),
-    .out_data  ({m_axi_awid, aw_line})
-  );
-
-  assign m_axi_awaddr = {aw_line, 6'b0};
-
-  pwc_send_queue #(
-    .FIFO_DEPTH (SEND_FIFO),
-    .WIDTH      (STRB_W + DATA_W)
-  ) u_w_queue (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (take),
-    .in_data   ({taken.strb, taken.data}),
-    .out_valid (m_axi_wvalid),
-    .out_ready (m_axi_wready),
-    .out_data  ({m_axi_wstrb, m_axi_wdata})
-  );
 
 endmodule
