@@ -8,20 +8,35 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $routing_layers
 
 # PORT BUFFERS
-# Sign-off wants a buffer between every input that switches and the logic
-# behind it, and the placement repairs left some inputs driving logic
-# directly. Each of these gets a buffer of its own, kept from later repairs.
-# An input wired straight to a partition pin at the top keeps that wire: the
+# Sign-off wants a buffer between every port that switches and the logic
+# behind it, and the placement repairs left some ports on logic directly.
+# Each of these gets a buffer of its own, kept from later repairs. A port
+# wired straight to a partition pin at the top keeps that wire: the
 # partition's own buffer stands behind its pin.
 set port_buffer BUFx4_ASAP7_75t_R
+# Whether one of the pins is on a cell of logic: no buffer, tie or partition
+proc on_logic {pins} {
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]
+        || [get_property [get_property $cell liberty_cell] is_buffer]
+        || [llength [get_pins -of_objects $cell -filter "direction == input"]] == 0} {
+      continue
+    }
+    return 1
+  }
+  return 0
+}
 foreach port [all_inputs -no_clocks] {
   set net [get_nets -of_objects $port]
-  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set cell [get_cells -of_objects $load]
-    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock] && ![get_property [get_property $cell liberty_cell] is_buffer]} {
-      set_dont_touch [insert_buffer -buffer_cell $port_buffer -net $net -buffer_name port_buffer -net_name port_buffer]
-      break
-    }
+  if {[on_logic [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    set_dont_touch [insert_buffer -buffer_cell $port_buffer -net $net -buffer_name port_buffer -net_name port_buffer]
+  }
+}
+foreach port [all_outputs] {
+  set net [get_nets -of_objects $port]
+  if {[on_logic [get_pins -quiet -of_objects $net -filter "direction == output"]]} {
+    set_dont_touch [insert_buffer -buffer_cell $port_buffer -net $net -buffer_name port_buffer -net_name port_buffer]
   }
 }
 

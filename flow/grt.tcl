@@ -7,10 +7,13 @@ set_routing_layers -signal $routing_layers
 
 # GLOBAL ROUTE
 # A quarter of each layer's tracks is kept back for the detailed router's way
-# into pins and round the register files' straps. The router may end with
-# overflow and only warn, so the congestion report, which it writes only
-# when overflow is left, stops the stage.
+# into pins and round the register files' straps, but only a tenth of the top
+# layer's, which holds no pins and overflowed along the foot of the epoch
+# partition's register files. The router may end with overflow and only
+# warn, so the congestion report, which it writes only when overflow is
+# left, stops the stage.
 set_global_routing_layer_adjustment $routing_layers 0.25
+set_global_routing_layer_adjustment [lindex [split $routing_layers -] end] 0.1
 
 proc check_overflow {report} {
   if {[file exists $report] && [file size $report] > 0} {
