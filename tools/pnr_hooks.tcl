@@ -5,6 +5,11 @@
 # times as plain Liberty, are written without it.
 if {$::stage in {gpl place}} {
   set_signoff_aim -coupling 1
+} elseif {$::stage eq "cts"} {
+  # From the clock tree on, data delays are read at the Liberty tables' own
+  # value: at the default share of 0.94 the routed bank and epoch partition
+  # met setup by 22 and 31 ps more than the sign-off's slow corner gave them.
+  set_signoff_aim -coupling 1 -share 1.0
 } elseif {$::stage eq "views"} {
   set_signoff_aim -off
 }
