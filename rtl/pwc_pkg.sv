@@ -25,7 +25,7 @@ package pwc_pkg;
 
   // QUEUES AND TABLES
   localparam int WR_CREDITS = 4;                  // bank input queue entries
-  localparam int CAND_DEPTH = 2;                  // bank candidate queue entries
+  localparam int CAND_DEPTH = 4;                  // bank candidate queue entries
   localparam int INFLIGHT = 48;                   // in-flight list entries per bank, B latency 120
   localparam int ENTRY_W = $clog2(INFLIGHT);
   localparam int AXI_IDS = 128;
