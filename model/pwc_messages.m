@@ -184,7 +184,7 @@ begin
   return sum;
 end;
 
--- Epoch a write leaving the skid buffer is counted in; SLOTS means it waits.
+-- Epoch a write leaving the skid buffer is counted in, or SLOTS while it waits.
 function decided_epoch(v: Slot): 0..SLOTS;
 begin
   if RX_EPOCH_NEWEST_ONLY then
@@ -1099,8 +1099,8 @@ ruleset c: Connection do
   endrule;
 endruleset;
 
--- One reset is enough because it empties every state. The states after it are
--- checked for draining without the escape of a second reset.
+-- One reset per path is enough, because a reset empties the cache. After it,
+-- no second reset can hide a state that is stuck.
 rule "core reset"
   !reset_done
 ==>

@@ -77,7 +77,7 @@ type
     addr: Address;
     conn: BankConnection;
     order: Order;
-    tags: TagRow;                -- W2: tag macro output
+    tags: TagRow;                -- tag macro output, W2
     action: Action;              -- W3
     way: Way;                    -- W3
     behind: Link;                -- W3
@@ -129,7 +129,7 @@ type
     merge: Merge;
   end;
 
-  Update: record                 -- stage 2: macro output, stage 3: value written
+  Update: record                 -- macro output in stage 2, value written in stage 3
     valid: boolean;
     conn: Connection;
     slot: Slot;
@@ -854,8 +854,8 @@ begin
   endif;
 
   -- READ SLOT
-  -- A flush reads its row of both macros in one cycle; the queues hold their
-  -- heads for that cycle.
+  -- A flush reads its row of both macros in one cycle, and the queues hold
+  -- their heads for that cycle.
   clear_update(next_a2);
   clear_update(next_d2);
   undefine next_f2;
