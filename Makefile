@@ -14,18 +14,20 @@ include tools/tools.mk
 # CONTINUOUS INTEGRATION
 # The function checks of every level, the bank through global placement with
 # its floorplan check and the proof of its placed netlist, and the early
-# constraint checks of every level.
+# constraint checks of every level. Mutants are drawn at the top, whose RTL
+# holds every module; the partitions' own draws run with make signoff.
 SIGNOFF_LEVELS = pwc_bank pwc_epoch pwc
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench
+CI_TOP_CHECKS ?= $(CI_CHECKS),mutants
 CI_OUT = $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-layout ci-early
 ci: ci-function ci-layout ci-early
 
 ci-function:
-	@for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(CI_OUT)/ci-$$level || exit 1; \
-	done
+	signoff run signoff/pwc_bank.toml --only $(CI_CHECKS) --out $(CI_OUT)/ci-pwc_bank
+	signoff run signoff/pwc_epoch.toml --only $(CI_CHECKS) --out $(CI_OUT)/ci-pwc_epoch
+	signoff run signoff/pwc.toml --only $(CI_TOP_CHECKS) --out $(CI_OUT)/ci-pwc
 
 ci-layout: gpl-pwc_bank check-floorplan-pwc_bank check-floorplan-bad
 	$(MAKE) equiv-pwc_bank EQUIV_NETLIST=$(BUILD)/pwc_bank/3_1_gpl/netlist.v
