@@ -14,6 +14,7 @@ set_routing_layers -signal $routing_layers
 # wired straight to a partition pin at the top keeps that wire: the
 # partition's own buffer stands behind its pin.
 set port_buffer BUFx4_ASAP7_75t_R
+
 # Whether one of the pins is on a cell of logic: no buffer, tie or partition
 proc on_logic {pins} {
   foreach pin $pins {
@@ -104,7 +105,7 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 estimate_parasitics -placement
 repair_timing -setup
-set hold_margin 5
+set hold_margin 5                       ;# beyond the uncertainty: flat timing reads a partition's hold 4 to 6 ps worse
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $results/reports/cts_legal.rpt
