@@ -263,9 +263,11 @@ Handshakes
 * ``m_axi_awvalid``, ``m_axi_wvalid``, ``flush_ack_valid`` and
   ``ring_out_valid`` stay high with a stable payload until their handshake.
   None of them waits for its ready before rising.
-* The AW and W of one line are offered together but may be accepted in
-  different cycles, in either order. The block needs neither to be accepted
-  first.
+* The AW and W of one line enter the block's output buffers in the same
+  cycle and may be accepted in different cycles, in either order. The block
+  needs neither to be accepted first. Neither channel runs more than two lines
+  ahead of the other, so at any time the counts of AW and W handshakes since
+  reset differ by at most two.
 
 Register ring
 =============
@@ -332,7 +334,8 @@ The registers are in the ``core_clk`` domain and reset by a core reset.
      - RO
      - 0x00010000
      - [1:0] newest epoch, [9:8] drain epoch (oldest open), [16] count
-       macros being zeroed, other bits 0
+       macros being zeroed, other bits 0. An epoch shows in [1:0] only once
+       its first write has left the ingress and been counted.
    * - 0x08
      - WRITES
      - RO
@@ -462,26 +465,33 @@ Flush
 =====
 
 A flush (c, e) names the latest epoch of value e that was opened by a write
-accepted before the flush handshake. It covers the writes of connection c in
-that epoch and in every older epoch:
+accepted before the flush handshake, counting a write that still waits in the
+ingress (see Epochs). It covers the writes of connection c in that epoch and
+in every older epoch:
 
 * every such write whose rx handshake was in a cycle before the flush
   handshake, and
-* every such write accepted while the flush is pending. A write of c to a
-  covered epoch accepted 4 or more cycles before ``flush_ack_valid`` rises is
-  always covered, one accepted later may be. A connection that keeps writing
-  to a flushed epoch therefore delays its own flush.
+* every such write accepted while the flush is pending. With
+  ``flush_ack_valid`` rising in cycle ta, a write of c to a covered epoch
+  whose rx handshake was in ta-4 or earlier is always covered, and one
+  accepted in ta-3 or later may be. A connection that keeps writing to a
+  flushed epoch therefore delays its own flush.
+
+For example, with epochs 0 to 3 open and the first write of a fifth epoch
+(value 0) waiting in the ingress, a flush (c, 0) accepted after that write
+names the fifth epoch and covers the writes of c in all five.
 
 A write to an epoch newer than the named one is not covered. It may still
-delay the acknowledgement while it waits in the ingress. While any write waits
-there, a flush naming the epoch after the newest, or the one after that, is
-held back until no write waits, because that write may open the named epoch.
+delay the acknowledgement while it waits in the ingress.
 
 The acknowledgement carries the request's connection and epoch and rises only
 after every covered write is durable. If the named epoch has closed, or no
-write accepted before the flush opened an epoch of value e, the flush is
-acknowledged without waiting for any write. Flushing an epoch that was never
-opened is a host error, and its acknowledgement guarantees nothing.
+write accepted before the flush opened an epoch of value e, the flush covers
+no write and waits for no B. It may still wait until the writes accepted
+before its handshake have left the ingress, because one of them may open the
+named epoch, but it never waits for a write accepted after its handshake to
+settle this. Flushing an epoch that was never opened is a host error, and its
+acknowledgement guarantees nothing.
 
 Every accepted flush gets exactly one acknowledgement. Acknowledgements may
 leave in any order relative to their requests, and two flushes of the same
@@ -569,12 +579,13 @@ transfer while the logic behind it is in reset.
 
 First access after a core reset
    After ``core_rst_n`` rises, the count macros are zeroed over 128 cycles.
-   ``rx_ready`` and ``flush_req_ready`` stay low until that ends and rise no
-   later than 140 ``core_clk`` cycles after ``core_rst_n`` rises. A write or
-   flush presented from the first cycle is accepted in the first cycle of
-   ready and handled normally. A flush of epoch 0 then is acknowledged
-   without error. Register requests are served as soon as the core domain is
-   out of reset, and EPOCH bit 16 shows the zeroing.
+   ``rx_ready``, ``flush_req_ready`` and ``m_axi_bready`` stay low until that
+   ends. ``rx_ready`` and ``flush_req_ready`` rise no later than 140
+   ``core_clk`` cycles after ``core_rst_n`` rises. A write or flush presented
+   from the first cycle is accepted in the first cycle of ready and handled
+   normally. A flush of epoch 0 then is acknowledged without error. Register
+   requests are served as soon as the core domain is out of reset, and EPOCH
+   bit 16 shows the zeroing.
 
 First access after a ring reset
    ``ring_in_ready`` rises no later than 4 ``ring_clk`` cycles after
@@ -609,7 +620,10 @@ The rates are measured by the testbench's workload run, which prints
 ``FIGURE drain_gbps`` (64 bytes per W handshake) over its timed window. The
 goal is 63.4 GB/s for each. The workload scatters its addresses over the
 banks, keeps ``m_axi_awready`` and ``m_axi_wready`` high, and answers every
-line 120 cycles after its W handshake. Each change of the drain epoch leaves
-AXI idle for the B latency plus about 10 cycles, so the workload keeps epoch
-changes out of its timed window or makes epochs long enough (about 13,700
-lines at 120 cycles) for them to cost under 1%.
+line 120 cycles after its W handshake. Because lines of the next epoch wait
+for every B of older epochs, each change of the drain epoch leaves AXI idle
+for the B latency plus about 10 cycles. The workload therefore keeps epoch
+changes out of its timed window, and epochs must be about 13,700 lines long at
+120 cycles for the changes to cost under 1%. Short epochs run well below full
+rate. The testbench's short_epochs run measures the rate with an epoch change
+every 16 writes and a B latency of 2 to 4 cycles, and holds it to no bound.

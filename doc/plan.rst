@@ -29,8 +29,9 @@ A write passes through these steps:
 #. The bank runs the write through W0 to W3. It either combines into an open
    line of the same address, connection and epoch, or takes a new way.
 #. The bank picks lines of the drain epoch and reads them into its candidate
-   queue. ``pwc_drain`` grants the banks round-robin, takes an AXI ID from
-   the epoch partition and sends AW and W together.
+   queue. ``pwc_drain`` grants the banks round-robin and queues each granted
+   line. The line takes an AXI ID from the epoch partition as it moves into
+   the AW and W output buffers.
 #. The B response goes to the epoch partition. It frees the ID, adds the
    line's merge count to the durable count, and releases the line's entry in
    the bank's in-flight list.
@@ -46,30 +47,34 @@ Levels
 
    * - level
      - module and instances
-     - own cells (estimate)
+     - own cells, planned
+     - own cells, measured
      - SRAM macros in each
    * - top
      - ``pwc``
      - 11,000
+     - 16,738
      - none
    * - bank partition
      - ``pwc_bank``, ``u_bank0`` to ``u_bank3``
      - 21,000
+     - 30,121
      - 4 ``fakeregfile_32x46`` (tags, one per way), 8 ``fakeregfile_128x64``
        (line data, 64 bits of each line in each), 1 ``fakeregfile_128x64``
        (byte valid)
    * - epoch partition
      - ``pwc_epoch``, ``u_epoch``
      - 19,000
+     - 15,434
      - 4 ``fakeregfile_128x64`` (counts), 1 ``fakeregfile_128x64`` (ID table)
 
-That is about 114,000 cells and 57 macros. Both partitions are hardened blocks
-with their own sign-off configuration. All sizes come from ``pwc_pkg``, and
-the partitions take no parameter override. ``LINES`` (lines per bank) is 128
-as planned and may be set between 64 and 128 once the first synthesis has
-counted the cells, but below 128 only if the scattered workload at a 120-cycle
-B latency keeps full rate. It changes the per-line flops and the drain pick,
-not the macro count.
+That is 152,700 cells against the 114,000 planned, and 57 macros. The
+measured counts and the runs that gave them are in section Cell counts. Both
+partitions are hardened blocks with their own sign-off configuration. All
+sizes come from ``pwc_pkg``, and the partitions take no parameter override.
+``LINES`` (lines per bank) stays 128, because at 64 the scattered workload at
+a 120-cycle B latency fell below full rate. It changes the per-line flops and
+the drain pick, not the macro count.
 
 SRAMs, clock gates and synchronizers are used only through ``pwc_ram_128x64``,
 ``pwc_ram_32x46``, ``pwc_clock_gate``, ``pwc_sync`` and ``pwc_reset_sync``.
@@ -90,20 +95,29 @@ Top units
    The ingress shows writes that wait in its buffer on ``held_valid`` and
    ``held_conn`` (entry 0 is the older), driven from registers in the same
    cycle as ``inc_*``, so that at the epoch partition every accepted write is
-   either held, in the increment arriving now, or already counted.
+   held, in the increment arriving now, queued in front of the A count, or
+   counted.
 
 ``pwc_drain``
    Counts the candidates of each bank, with their epochs in a small FIFO per
-   bank, and grants round-robin. A bank is granted only when its oldest
-   candidate belongs to ``drain_epoch``, an ID token is at hand, and the
-   drain has room for every line granted and not yet sent. It takes the
-   payload three cycles after the grant, muxed in two stages (west pair,
-   then east pair), sends ``issue_*`` to the epoch partition and writes AW and
-   W into their queues in the same cycle. Each queue is four lines ahead of
-   the two-entry output buffer and is passed through while empty. The drain
-   rebuilds ``la[1:0]`` as the bank number XOR the 2-bit fold of
-   ``la[39:2]`` and sends ``awaddr = {la, 6'b0}``. A token is used from its
-   port register in the cycle it arrives, ahead of the token FIFO.
+   bank, and grants round-robin. A bank is granted when its oldest candidate
+   belongs to ``drain_epoch`` and the drain's line FIFO has a free place. The
+   FIFO holds four lines for AW and W together, ahead of the two-entry AW and
+   W output buffers. A grant takes a place, and a line that moves on into the
+   output buffers gives its place back, to a grant in the same cycle if need
+   be. The drain takes the payload three cycles after the grant, muxed in two
+   stages (west pair, then east pair), and passes it straight through the
+   FIFO while the FIFO is empty.
+
+   A line moves into both output buffers in the same cycle, once both have
+   room and an ID token is at hand. It takes its AXI ID in that move, from
+   the token port register in the cycle a token arrives, or else from the
+   token FIFO. ``issue_*`` is registered from the move, so the issue reaches
+   the epoch partition's pin no later than the cycle in which the AW is at
+   the AXI pins. Because a line enters both buffers together, W can be at
+   most two lines ahead of its AW at the pins, and AW at most two ahead of
+   its W. The drain rebuilds ``la[1:0]`` as the bank number XOR the 2-bit
+   fold of ``la[39:2]`` and sends ``awaddr = {la, 6'b0}``.
 
 ``pwc_ring_node`` and ``pwc_regs``
    The ring node runs on ``ring_clk``. It forwards ring packets and serves
@@ -132,18 +146,24 @@ Write pipeline
      - work
    * - W0
      - Head of the input queue (``WR_CREDITS`` entries). The bank pulses
-       ``wr_credit`` each time an entry leaves. A write arriving at an empty
-       queue leaves it in the cycle after its port register captured it.
+       ``wr_credit`` each time an entry leaves. A write that arrives at an
+       empty queue goes from its port register straight to W1, and is stored
+       in its slot all the same.
    * - W1
-     - Tag read of the set in all four tag macros. The in-flight list compare
-       starts here, from flops.
+     - Free-way check and tag read of the set, in the tag macros of the ways
+       in use. The way reserved by W2 and the way that W3 allocates count as
+       taken, and W1 reserves the way that the write will allocate. The
+       in-flight list compare starts here, from flops, and a grant in this
+       cycle counts as a match.
    * - W2
-     - Address and connection compare against the four tags, with the results
-       of W2, W3, the drain pick and the B release forwarded. Hit, wait target
-       and way select.
+     - Address and connection compare against the four tags, with the tag
+       writes of W3 and of the cycle before forwarded. Hit, wait target and
+       way select. A grant in this cycle turns the youngest line of the
+       address into its in-flight entry.
    * - W3
-     - Masked write of the eight data macros and the byte-valid macro, tag
-       write on allocation, line state update.
+     - Masked write of the eight data macros and the byte-valid macro, from
+       the write's input queue slot, tag write on allocation, line state
+       update.
 
 Inside the bank ``set = wr_line[SET_W-1:0]`` and
 ``tag = wr_line[BANK_LINE_W-1:SET_W]`` (33 bits at ``LINES = 128``). The tag
@@ -166,33 +186,42 @@ takes a new way that waits behind the youngest line or entry of the address.
 The chain of lines and entries of one address therefore follows the order in
 which the writes were accepted, whatever their connections and epochs.
 
-A write that finds its set full stays at the head of the input queue, so the
-bank's credits stop and the ingress stops behind it.
+A set is full when W1 finds no free way in it. The write then stays at the
+head of the input queue, so the bank's credits stop and the ingress stops
+behind it.
 
 Drain pick and candidates
 -------------------------
 
-The pick chooses an ``OPEN`` line of ``drain_epoch`` that waits behind nothing
-and that no write in W1 to W3 targets. It reads the line's tag, data and byte
-valid word into the candidate queue (``CAND_DEPTH`` entries), marks the line
-``CANDIDATE`` and pulses ``cand_push`` once the entry is complete. The tag
-read port is shared with W1. W1 goes first, but a drain read that has waited
-one cycle takes the port and holds W1 for that cycle.
+The pick chooses an ``OPEN`` line of ``drain_epoch`` that waits behind
+nothing. It leaves out the whole set of the write in W2, because W2 may still
+combine into any line of that set. A write in W1 sees the pick in the line
+flops, and a combine in W3 lands before the picked line is read in the next
+cycle, so the pick is not forwarded into W2. The pick reserves a candidate
+slot and an in-flight entry and marks the line ``CANDIDATE``. The line's tag,
+data and byte-valid word are then read into the candidate queue
+(``CAND_DEPTH`` entries), and ``cand_push`` is pulsed once the entry is
+complete. W1 reads only the tag macros of the ways in use in its set, so a
+drain read of another way goes in the same cycle. When both need one tag
+macro, W1 goes first, but a drain read that has waited one cycle takes the
+port and holds W1 for that cycle.
 
 Only when the bank holds no line and no queued or in-pipeline write of
 ``drain_epoch``, and ``next_open`` is 1, may it push a candidate of
 ``drain_epoch + 1``. Such a candidate waits in the queue until the epoch
-advances. The drain pick and the B release write line state, so they are
-forwarded into W2 like W2 and W3 themselves. A release that meets its waiter
-in W2 or W3 clears the wait there.
+advances.
+
+Grant and release are forwarded into the write pipeline. A release masks its
+entry's match in W1 and W2, and a release of the entry that a new line in W3
+waits behind clears that wait.
 
 In-flight list
 --------------
 
-A pushed candidate reserves an entry of the in-flight list (``INFLIGHT``
-entries). At the grant the bank frees the way and the line address moves to
-the entry, which W2 compares like a tag, so that later writes to that address
-wait behind it. ``rel_valid`` with ``rel_entry`` frees the entry and releases
+The pick reserves an entry of the in-flight list (``INFLIGHT`` entries). At
+the grant the bank frees the way and the line address moves to the entry,
+which W2 compares like a tag, so that later writes to that address wait
+behind it. ``rel_valid`` with ``rel_entry`` frees the entry and releases
 its waiter. A full list stops the bank's candidates.
 
 Epoch partition
@@ -210,45 +239,62 @@ total outstanding count over all connections (sum of A minus D, 20 bits),
 which closes the slot.
 
 The A pipeline applies one increment a cycle and the D pipeline one B a cycle.
-They never share a read port. Each has a short queue in front of it, and a
-flush takes one read slot in both queues at once. The partition raises
-``inc_stall`` while the A queue has room for no more than the three increments
-already on their way, and holds ``m_axi_bready`` low for a cycle when the D
-queue has room only for the one B already on its way. A read that follows a
-write of the same row within the macro latency takes the forwarded value.
+They never share a read port. Each has a queue in front of it, 5 entries for
+A and 4 for D. A flush reads both macros of its connection's parity at once,
+and so takes a read slot from an increment or a B of that parity. A flowing
+queue keeps one entry, and every read slot taken costs one cycle of
+back-pressure, which is a one-cycle ``inc_stall`` pulse on the A side and one
+cycle of ``m_axi_bready`` low on the D side. A read that follows a write of
+the same row within the macro latency takes the forwarded value.
 
-The increment updates ``newest``, the slot totals and the copies in the
-pending table in the cycle it arrives, ahead of the A queue. All three must
-come from the same point of the increment stream, otherwise the oldest epoch
-can close while one of its increments is still queued.
+An increment updates ``newest``, the slot totals and the pending entries as
+it leaves the A queue into the count pipeline. All three must come from the
+same point of the increment stream, otherwise the oldest epoch can close
+while one of its increments is still queued. ``newest_epoch`` therefore moves
+only after the increment that opens an epoch has passed the A queue, and the
+flush check accounts for the writes that are held, arriving or queued.
 
 After every core reset the four count macros are written to zero, all 128
-rows, one row per cycle in all four at once. ``init_busy`` is high meanwhile.
+rows, one row per cycle in all four at once, while ``init_busy`` is high (128
+cycles). ``flush_req_ready`` and ``m_axi_bready`` rise in the cycle after
+``init_busy`` falls, and no ID token is pushed while it is high.
 
 Flush check and pending table
 -----------------------------
 
-A flush (c, e) whose epoch e is open covers slots oldest to e of connection c.
-Its zero check runs from the registered A and D rows of c, with the increments
-still in the A queue or pipeline and the one arriving in that cycle forwarded,
-and the held writes of c counted as outstanding. If A equals D in every
-covered slot, the flush is acknowledged. Otherwise it takes one of the
-``PENDING`` entries with a copy of A for the covered slots. Every later
-increment of c to a covered slot updates the copy, every D update of c is
-compared with it, and a slot is dropped from all entries when its epoch
-closes. An entry is released when D equals the copy in every remaining covered
-slot, or when no covered slot is left. It is never released in a cycle in
-which a write of c is held or an increment of c to a covered slot arrives,
-because the copy takes that increment only at the end of the cycle.
+A flush reads the A and D rows of its connection c in the cycle after its
+handshake and is filed in one of the ``PENDING`` entries, which needs room
+for it and for a flush filed in the same cycle. When all eight entries are in
+use the next flush waits at the head of the flush input buffer, and
+``flush_req_ready`` falls once that buffer is full.
 
-A held write of any connection may be the one that opens epoch
-``newest + 1`` or ``newest + 2`` (the skid buffer holds two). A flush naming
-one of those two values is therefore checked only in a cycle in which no write
-is held. A flush whose epoch is not open at its check, counting an increment
-that arrives in that cycle, is acknowledged at once with the connection's
-closed-epoch error flop. When all eight entries are in use the next flush
-waits at the head of the flush input buffer, and ``flush_req_ready`` falls
-once that buffer is full.
+The named epoch of a flush is settled two cycles after its handshake. That is
+the first cycle in which the partition sees exactly the writes accepted before
+the flush, each of them held, arriving, queued or counted. The epoch is
+settled then also when the flush waits in the input buffer for room in the
+table, and until it is filed it follows the count like a pending entry.
+
+If the named epoch e is open, the entry covers slots oldest to e of c. It
+keeps A minus D of each slot of c, taken from the registered rows with the
+count pipelines' own writes forwarded. Every later increment of c to a
+covered slot adds one, every D update of c subtracts the line's merge count,
+and a slot is dropped from every entry when its epoch closes. An entry is
+released when every remaining covered slot is at zero, or when none is left.
+The release is held back while a write of c to a covered slot is queued in
+front of the A count, arriving or being applied, and while any write of c is
+held in the ingress. A write accepted 4 or more cycles before the
+acknowledgement rises is therefore always covered.
+
+If the named epoch is not open, a write ahead of the flush may still open it,
+because a held write shows no epoch and may open one epoch beyond those
+opened by the writes ahead of it. The entry then waits only until the held,
+arriving and queued writes present at its check that could open an epoch of
+that value have passed the count. If one of them opens it, the entry covers
+it from then on. A write that arrives after the check never opens the named
+epoch for this entry, and a flush whose epoch stays unopened is acknowledged
+with the connection's closed-epoch error flop. With four epochs open, a flush
+of the oldest epoch's value likewise waits for held writes that may open a
+fifth epoch of that value, and then covers that epoch.
 
 ID unit
 -------
@@ -256,13 +302,14 @@ ID unit
 The 128 free IDs are kept in flops. The unit pushes free IDs to the drain as
 tokens (``id_push``, ``id_value``), at most ``ID_TOKENS`` not yet returned
 by an issue. A B response frees its ID in the cycle after its port register
-captured it, and that ID may be pushed as a token in the same cycle, so a
-returned ID reaches the drain three cycles after its B handshake. At issue
-the unit writes (bank, entry, conn, epoch, merge) into the ID table row of the
-ID. At B it reads the row back. The row output addresses the D row of the
-connection directly, through the read-slot mux and without a register, to
-save the cycle that the release latency needs (a macro-to-macro path of about
-240 + 40 + 30 + 55 = 365 ps, estimate).
+captured it, and the ID goes straight out as the next token when there is
+room. ``id_push`` carries it 2 cycles after the B handshake, and the ID can
+be on the AXI pins again with a new AW 4 cycles after that handshake. At
+issue the unit writes (bank, entry, conn, epoch, merge) into the ID table row
+of the ID. The issue reaches the partition no later than the AW reaches the
+pins, so the row is written before the earliest B of the line. At B the unit
+reads the row back and registers it into the D queue before it addresses the
+D macro. ``rel_valid`` leaves the partition 3 cycles after the B handshake.
 
 A B response with an ID that is not outstanding is ignored. ``bresp[1] = 1``
 (SLVERR, DECERR) sets the sticky error flop of (connection, slot), 1,024 flops
@@ -275,9 +322,13 @@ Epoch order
 
 The partition keeps ``newest`` and ``oldest``. ``oldest`` is the drain epoch.
 It advances when ``oldest != newest`` and the total outstanding count of its
-slot is zero. ``next_open = (newest != oldest)``. ``drain_epoch``,
-``next_open`` and ``newest_epoch`` are registers broadcast to the banks and
-the top.
+slot is zero, in the cycle the last B of the slot is applied, so
+``drain_epoch`` moves at the partition's pin 5 cycles after the last B
+handshake of its epoch. ``next_open = (newest != oldest)``. ``drain_epoch``,
+``next_open`` and ``newest_epoch`` are registers. ``drain_epoch`` goes to the
+ingress, the drain and the registers, and through one top register to the
+banks, which take ``next_open`` the same way. ``newest_epoch`` goes to the
+registers alone.
 
 The ingress keeps its own ``newest`` and decides each write's epoch when the
 write leaves the skid buffer, using the ``drain_epoch`` it receives. A late
@@ -289,7 +340,8 @@ Spine channels
 
 If a register drives a spine signal in cycle t, the receiving port register
 captures it at the end of t, and the receiving logic sees it in t+1. A signal
-from logic in one unit to logic in another thus takes two cycles. Every
+from logic in one unit to logic in another thus takes two cycles, and three
+from the epoch partition to the banks, which pass one top register. Every
 partition port is registered next to its pin (each input captured before any
 logic uses it, each output driven straight from a register), and the top's own
 ends of the spine are registered too. ``flush_req_*``, ``flush_ack_*`` and
@@ -322,7 +374,8 @@ event.
    * - increment stall
      - ``inc_stall`` (1)
      - epoch, ingress
-     - While the ingress sees it high, it sends no write and no increment.
+     - While the ingress sees it high, it sends no write and no increment. One
+       cycle for each A read slot that a flush takes.
    * - held writes
      - ``held_valid`` (2), ``held_conn`` (16)
      - ingress, epoch
@@ -331,8 +384,10 @@ event.
      - ``drain_epoch`` (2), ``next_open`` (1), ``newest_epoch`` (2),
        ``init_busy`` (1)
      - epoch, banks and top
-     - Levels. ``init_busy`` is high from reset until the count macros are
-       zeroed, and ``rx_ready`` stays low meanwhile.
+     - Levels. The banks take ``drain_epoch`` and ``next_open`` through one
+       top register, and ``newest_epoch`` goes to the registers alone.
+       ``init_busy`` is high from reset until the count macros are zeroed,
+       and ``rx_ready`` stays low meanwhile.
    * - candidate push
      - ``cand_push`` (1), ``cand_push_epoch`` (2)
      - bank, drain
@@ -352,17 +407,21 @@ event.
    * - ID tokens
      - ``id_push`` (1), ``id_value`` (7)
      - epoch, drain
-     - At most ``ID_TOKENS`` pushed and not yet issued.
+     - At most ``ID_TOKENS`` pushed and not yet issued. The drain can use a
+       token in the cycle its port register captures it.
    * - issue
      - ``issue_valid`` (1), ``issue_id`` (7), ``issue_bank`` (2),
        ``issue_entry`` (``ENTRY_W``), ``issue_conn`` (8), ``issue_epoch`` (2),
        ``issue_merge`` (6)
      - drain, epoch
-     - In the cycle the drain writes AW and W into their queues.
+     - Registered from the move of a line into the AW and W output buffers,
+       so it is at the epoch partition's pin no later than the AW is at the
+       AXI pins.
    * - release
      - ``rel_valid`` (1 per bank), ``rel_entry`` (``ENTRY_W``)
      - epoch, banks
-     - Pulse per B response with an outstanding ID.
+     - Pulse per B response with an outstanding ID, 3 cycles after the B
+       handshake, through one top register.
    * - status
      - ``stat_flush`` (1), ``stat_error`` (1)
      - epoch, registers
@@ -400,7 +459,10 @@ Clocks, resets and modes
 * The only crossings are the ring node's request and acknowledge, the core
   reset state into the ring domain, and the two reset pins. Each crossing data
   path is bounded by one core period, so the held request data has settled
-  before the synchronized request is acted on.
+  before the synchronized request is acted on. The ring node's wait after a
+  request dropped by a core reset also needs ``core_clk`` to run at least 2.5
+  times as fast as ``ring_clk``, as given in the Guanaco-PWC integration
+  notes, section Clocks.
 * ``core_rst_n`` and ``ring_rst_n`` are synchronized in their own domains by
   ``pwc_reset_sync`` and then used synchronously, because the kit's scan flops
   have no asynchronous reset. The partitions take the synchronized core reset
@@ -427,7 +489,10 @@ Partitions
 Both partitions are sized at 56% utilization with a 1:2 outline. We count an
 average cell at about 0.14 um2 (a scan flop is 0.36 um2, a two-input gate
 0.06 um2, and about one cell in six is a flop). The macros are 8.36 x 33.6 um
-(128x64, 280.9 um2) and 6.08 x 16.8 um (32x46, 102.1 um2).
+(128x64, 280.9 um2) and 6.08 x 16.8 um (32x46, 102.1 um2). The outlines below
+rest on the planned cell counts and are estimates. The floorplan sizes each
+partition from its synthesized area instead, and the bank has come out 43%
+over its planned count.
 
 .. list-table::
    :header-rows: 1
@@ -499,9 +564,9 @@ pins are on the west edge at the spine.
   on 70% (25 per um), so the wires need about 52 um. The remaining 32 um holds
   the ingress, the drain's capture registers and the repeaters.
 * ``pwc_ingress`` sits at the west end of the spine next to the 634 ``rx_``
-  pins. ``pwc_drain`` and the AW and W queues sit at the east end below the
-  epoch partition, next to the 654 AW and W pins on the 110 um of the east
-  edge below it.
+  pins. ``pwc_drain``, its line FIFO and the AW and W buffers sit at the east
+  end below the epoch partition, next to the 654 AW and W pins on the 110 um
+  of the east edge below it.
 * ``core_clk`` enters at the south end of the channel between the south banks,
   which leads straight to the middle of the spine where the clock tree starts.
   The ring node, ``ring_clk``, the resets and the scan ports are on the south
@@ -546,7 +611,7 @@ first to the W2 compare and the count update.
      - ps
    * - tag macro clock-to-output, derated
      - 240
-   * - forwarding mux (W2, W3, pick, release)
+   * - forwarding mux (tag writes of W3 and of the cycle before)
      - 35
    * - 41-bit compare (tag 33, connection 8), XNOR and a three-level AND tree
      - 140
@@ -596,19 +661,19 @@ Count width
 -----------
 
 A line holds at most 63 writes. The writes of one connection and slot that
-can be outstanding sit in the 512 lines of the four banks, in at most 128
-lines in flight (each holds an ID or a token), in the bank input queues
-(4 x ``WR_CREDITS`` = 16) and in W0 to W3 (16). That is at most
-640 x 63 + 32 = 40,352 writes, below 2^16 = 65,536, so the 16-bit modular
-counts never alias. The same bound holds for the sum over all connections, so
-the 20-bit slot totals have room to spare.
+can be outstanding sit in the 512 lines of the four banks, in at most 132
+lines granted and not yet answered (128 with an ID and 4 in the drain's line
+FIFO), in the bank input queues (4 x ``WR_CREDITS`` = 16) and in W0 to W3
+(16). That is at most 644 x 63 + 32 = 40,604 writes, below 2^16 = 65,536, so
+the 16-bit modular counts never alias. The same bound holds for the sum over
+all connections, so the 20-bit slot totals have room to spare.
 
 Round trips and queue depths
 ----------------------------
 
 Each loop below is counted with the spine convention (two cycles per
-crossing). L is the B latency, from the AW and W handshake of a line to its B
-handshake.
+crossing, three from the epoch partition to the banks). L is the B latency,
+from the AW and W handshake of a line to its B handshake.
 
 .. list-table::
    :header-rows: 1
@@ -619,61 +684,87 @@ handshake.
    * - write credit: decision, ``wr_valid``, bank port register, leaves the
        queue, ``wr_credit``, top port register, next decision
      - 4
-     - ``WR_CREDITS = 4`` gives one write a cycle into one bank only if the
-       bank passes an arriving write on while its queue is empty. Each extra
-       cycle in the bank needs one more credit.
-   * - candidate: grant, pop, pick, macro read, ``cand_push``, drain count,
-       next grant
+     - ``WR_CREDITS = 4`` gives one write a cycle into one bank because the
+       bank passes an arriving write straight to W1 while its queue is empty.
+       Each extra cycle in the loop needs one more credit. The loop must not
+       fall below 3 cycles, because W3 reads a write's data from its queue
+       slot two cycles after the slot's credit leaves.
+   * - candidate: grant decision, ``cand_grant``, pop and pick in the bank,
+       macro read, ``cand_push``, drain count, next grant decision
      - 6
-     - ``CAND_DEPTH = 2`` gives a bank 2 lines in 6 cycles (0.33 a cycle), so
-       three banks with candidates keep AXI busy. Scattered addresses keep all
-       four busy.
-   * - drain room: grant decision, payload in the drain (t+3), queue, AW and
-       W handshake, room seen again
-     - 6
-     - Six lines of room. The drain keeps a line queue of four entries ahead
-       of the two-entry AW and W output buffers.
-   * - ID token: ``id_push``, drain, grant, issue, epoch, next push
-     - 8
-     - ``ID_TOKENS = 8``. With 4 the drain would issue at most one line every
-       two cycles.
-   * - ID: grant decision, AW at the pin (5), B (L), ID free and token back
-       at the drain (3)
-     - L + 8
-     - 128 IDs give one line a cycle up to L = 120.
-   * - in-flight entry: pick, grant (4), AW (4), B (L), release seen by the
-       bank (4)
-     - L + 12
-     - At a quarter of a line a cycle per bank, (L + 12) / 4 = 33 entries at
-       L = 120, and 32 would cap the drain at 4 x 32 / 132 = 0.97 lines a
+     - ``CAND_DEPTH = 4`` gives a bank 4 lines in 6 cycles (0.67 a cycle).
+       With 2 a bank offered at most 2 lines per loop, so a burst into one
+       bank left its lines open and filled its sets.
+   * - drain room: grant decision takes a place, payload in the drain and
+       moved into the output buffers, place free for a grant in that cycle
+     - 4
+     - The four-place line FIFO gives one grant a cycle while the output
+       buffers take one line a cycle.
+   * - ID token: ``id_push``, drain uses it, ``issue_valid``, epoch
+       partition returns it, next push
+     - 4
+     - ``ID_TOKENS = 8``, twice what one line a cycle needs. 4 would now do.
+   * - ID: taken as the line moves into the output buffers, AW at the pin
+       (1), B (L), token back at the drain and used (3)
+     - L + 4
+     - 128 IDs give one line a cycle up to L = 124.
+   * - in-flight entry: pick, grant decision (4), AW at the pin (5), B (L),
+       release seen by the bank (5)
+     - L + 14
+     - At a quarter of a line a cycle per bank, (L + 14) / 4 = 33.5 entries
+       at L = 120, and 32 would cap the drain at 4 x 32 / 134 = 0.96 lines a
        cycle. Lines spread over the banks with a standard deviation of about
        5 in such a window, so ``INFLIGHT = 48``.
-   * - increment stall: raised at s, the ingress stops at s+2, increments
-       decided at s and s+1 still arrive (seen at s+2 and s+3) along with the
-       one seen at s+1
+   * - increment stall: ``inc_stall`` loaded at s, the ingress stops at s+2,
+       increments sent at s-1 to s+1 still arrive, at s+1 to s+3
      - 3 in flight
-     - A queue of at least 4 entries (3 in flight and the flush slot).
-   * - B back-pressure: ``m_axi_bready`` register loaded low at s, low at the
-       pin in s+1
-     - 1 in flight
-     - D queue of at least 2 entries.
+     - A queue of 5 entries: the flowing entry, the one left by the read
+       slot that the flush took, and 3 in flight.
+   * - B back-pressure: ``m_axi_bready`` loaded low at s, low at the pin in
+       s+1, B handshakes of s-1 and s still arrive, at s+1 and s+2
+     - 2 in flight
+     - D queue of 4 entries: the flowing entry, the one left by the read slot
+       that the flush took, and 2 in flight.
 
-At L = 120 the ID loop has one cycle of slack against the workload goal
-(128 / 129 lines a cycle is 63.5 GB/s), so the drain uses a token from its
-port register in the cycle it arrives.
+The workload run writes scattered addresses at a B latency of 120 cycles. With
+these values it gives the following rates over its timed window (run record
+Workload rate: ID loop and candidate queue depth), against the goal of
+63.4 GB/s each way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - ``ingress_gbps``
+     - ``drain_gbps``
+   * - 1
+     - 63.87
+     - 63.97
+   * - 2
+     - 63.87
+     - 64.00
+   * - 3
+     - 63.99
+     - 64.00
 
 Epoch changes on AXI
 --------------------
 
 A line of the next epoch is granted only after every B of older epochs has
-returned. After the last B of epoch e (cycle tb) the ID table read gives the
-merge count in tb+2, the slot total reaches zero and ``oldest`` advances at
-the end of tb+3, the drain sees it in tb+5 and grants a prefetched candidate,
-and that line's AW is at the pin in tb+10. Each change of drain epoch
-therefore leaves AW idle for L + 10 cycles (about 130 at L = 120). With N
-lines per epoch the drain runs at N / (N + 130), so the 63.4 GB/s goal
-(99.06% of a line a cycle) needs epochs of about 13,700 lines or more, or no
-epoch change in the timed window.
+returned. After the last B of epoch e (handshake in cycle tb) the ID table row
+is registered into the D queue in tb+2, the merge count is applied and the
+slot closes in tb+4, and ``drain_epoch`` moves at the partition's pin in
+tb+5. The drain sees it in tb+6 and grants a prefetched candidate, and that
+line's AW is at the pin in tb+11. Each change of drain epoch therefore leaves
+AW idle for L + 10 cycles (about 130 at L = 120). With N lines per epoch the
+drain runs at N / (N + L + 10), so the 63.4 GB/s goal (99.06% of a line a
+cycle) needs epochs of about 13,700 lines or more at L = 120, or no epoch
+change in the timed window.
+
+The testbench's short_epochs run changes epoch every 16 writes at a B latency
+of 2 to 4 cycles and gives 31.4 GB/s, about half a line a cycle. Each change
+costs about the B round trip above, because lines of the next epoch wait for
+every B of older epochs, and the prefetch cannot hide it.
 
 Flush latencies
 ---------------
@@ -686,17 +777,19 @@ Nothing pending, flush handshake in cycle tf:
    * - cycle
      - step
    * - tf
-     - Flush handshake. The epoch partition's input register captures it.
+     - Flush handshake. The epoch partition's input buffer captures it.
    * - tf+1
      - The flush takes the A and D read slots. Row ``conn[7:1]`` is addressed
        in the macros of ``conn[0]``.
    * - tf+2
-     - The rows are registered. From this cycle on, every write whose rx
-       handshake was in tf-1 or earlier is held, arriving or counted.
+     - The rows are registered. The named epoch is settled, since from this
+       cycle on every write whose rx handshake was in tf-1 or earlier is held,
+       arriving, queued or counted. The flush is filed in a pending entry with
+       A minus D of each slot and the connection's error flops.
    * - tf+3
-     - Range check and zero check over the covered slots, with the queued
-       increments, the increment arriving now and the held writes of the
-       connection. The acknowledge is loaded into the output buffer.
+     - Release check over the covered slots, with the connection's queued,
+       arriving and held writes holding it back. The acknowledge is loaded
+       into the output buffer.
    * - tf+4
      - ``flush_ack_valid`` at the pin, one cycle inside the limit of tf+5.
 
@@ -710,23 +803,28 @@ Release, last B handshake in cycle tb:
    * - tb
      - B handshake. The epoch partition's port register captures it.
    * - tb+1
-     - ID table read at ``bid``. The ID is freed.
+     - The ID is checked as outstanding and freed. ID table read at ``bid``.
    * - tb+2
-     - The table row addresses the D row of its connection. ``rel_valid`` is
-       loaded.
+     - The table row is registered into the D queue. The freed ID is on
+       ``id_push``.
    * - tb+3
-     - The D row is registered.
+     - The D row of the connection is addressed, and the pending entries of
+       the connection are matched. ``rel_valid`` is at the partition's pin.
    * - tb+4
-     - D plus the merge count, written back. The pending entries of the
-       connection are compared with their copies, and the released one is
-       loaded into the output buffer.
+     - The merge count is subtracted in the matching entries, and D plus the
+       merge count is formed for the write back. The slot total drops, and
+       the slot closes if this was its last B.
    * - tb+5
-     - ``flush_ack_valid`` at the pin, one cycle inside the limit of tb+6.
+     - The released entry is picked and loaded into the output buffer.
+       ``drain_epoch`` moves at the pin if the slot closed.
+   * - tb+6
+     - ``flush_ack_valid`` at the pin, at the limit of tb+6.
 
-The spare cycle in each may be spent on a register where timing asks for one,
-for example after the release compare. A flush meets contention when its read
-slot is taken, when another acknowledge waits in the output buffer, or when a
-write waits in the ingress.
+The immediate acknowledgement keeps one spare cycle. The release has none,
+because the ID table output is registered before it addresses the D macro. A
+flush meets contention when its read slot is taken, when another
+acknowledge waits in the output buffer, or when a write of its connection
+waits in the ingress.
 
 Port budgets
 ------------
@@ -774,55 +872,87 @@ epoch partition the flush and B ports take the top's budget plus 50 ps for the
 top's wire to the abutted edge (500 ps for flush, 550 ps for B in, 600 ps for
 ``m_axi_bready``).
 
+Every spine path runs between a partition and a top register, because
+``drain_epoch``, ``next_open`` and ``rel_*`` pass one register at the top on
+their way to the banks. That leaves 650 - 75 - 30 = 545 ps for the wire at the
+top, over a longest route of about 300 um (estimate). Flat timing across the
+hierarchy checks these paths.
+
+Cell counts
+-----------
+
+The statement of work gives 11,000 + 4 x 21,000 + 19,000 = 114,000 cells.
+Synthesis at SS counts each level's own cells, with the register files as
+macros and the top built with both partitions as black boxes.
+
 .. list-table::
    :header-rows: 1
 
-   * - spine path
-     - wire at the top (ps)
-     - longest route (um, estimate)
-   * - partition to a top register, or a top register to a partition
-     - 650 - 75 - 30 = 545
-     - 300
-   * - partition to partition (``drain_epoch``, ``next_open``, ``rel_*``),
-       with no top register
-     - 1,000 - 350 - 350 - 30 = 270
-     - 280 (epoch partition to ``u_bank0``)
+   * - level
+     - planned
+     - measured
+     - from
+   * - top (own logic)
+     - 11,000
+     - 16,738
+     - synthesis of the current RTL, with no run record yet (run record
+       Clock gating of the wide registers gave 16,676)
+   * - bank
+     - 21,000
+     - 30,121
+     - run record Workload rate: ID loop and candidate queue depth, at
+       ``LINES = 128`` and ``CAND_DEPTH = 4``
+   * - epoch partition
+     - 19,000
+     - 15,434
+     - synthesis of the current RTL, with no run record yet (run record
+       First synthesis of every level gave 15,263)
+   * - all levels, four banks
+     - 114,000
+     - 152,700
+     - the three above
 
-The partition-to-partition paths are the tight ones. Flat timing across the
-hierarchy checks them.
+The bank is 43% over its plan and the top 52%, and the epoch partition is 19%
+under. At the first synthesis (run record First synthesis of every level) the
+bank had 35,802 cells and the top 25,377, and about 7,900 and 5,600 of them
+were multiplexers that held wide registers under an enable. Those registers
+now load through ``pwc_clock_gate``, 55 gates in each bank and 40 in the top,
+which brought the bank to 27,550 cells and the top to 16,676 (run record
+Clock gating of the wide registers). The two added candidate entries cost
+about 2,600 cells per bank.
 
-Register and cell estimates
----------------------------
+``LINES`` sets the per-line flops and the drain pick. At 64 the bank has
+22,459 cells, but the workload fell to 62.6 GB/s, below the goal, because
+scattered writes found their four-way sets full (run record Lines per bank,
+taken with ``CAND_DEPTH = 2``). ``LINES`` therefore stays 128.
 
-The statement of work gives 11,000 + 4 x 21,000 + 19,000 = 114,000 cells. The
-wide registers alone suggest where that will move.
+The wide registers alone give an estimate of the flops, set here beside the
+registers that the first synthesis counted.
 
-.. list-table:: Wide registers (flops, estimate)
+.. list-table::
    :header-rows: 1
 
    * - level
-     - registers
-     - flops
+     - wide registers
+     - flops, estimate
+     - registers, first synthesis
    * - bank
      - port registers (1,271), input queue (4 x 625), W1 to W3 (3 x 625),
-       candidate queue (2 x 636), line state (128 x 18), in-flight list
+       candidate queue (4 x 636), line state (128 x 18), in-flight list
        (48 x 40)
-     - 11,100
+     - 12,400
+     - 9,205, with two candidate entries
    * - top
      - rx skid buffer (2 x 632), write register (628), candidate capture
-       (640), drain line queue (4 x 629), AW and W buffers (2 x 629), ring
-       node and registers (400)
-     - 6,700
+       (4 x 636), line FIFO (4 x 640), AW and W buffers (2 x 623), ring node
+       and registers (400)
+     - 8,600
+     - 8,970
    * - epoch
      - port registers (131), pending table (8 x 80), free and outstanding
        IDs (256), error flops (1,280), count pipelines and totals (500)
      - 2,800
-
-At 0.36 um2 a scan flop, a bank's flops alone take 4,000 um2, more than the
-2,940 um2 counted above for all its cells. The bank and the top will likely
-exceed their estimates and the epoch partition stay under. The floorplan sizes
-each outline from the synthesized area, not from these tables, and the first
-synthesis sets ``LINES``.
+     - 2,900
 
 Package values
 --------------
@@ -835,22 +965,22 @@ Package values
      - reason
    * - ``LINES``
      - 128
-     - planned size, 64 to 128 after the first synthesis
+     - at 64 the workload fell below 63.4 GB/s
    * - ``WR_CREDITS``
      - 4
-     - write credit loop
+     - write credit loop of 4 cycles
    * - ``CAND_DEPTH``
-     - 2
-     - candidate loop
+     - 4
+     - candidate loop, 4 lines in 6 cycles per bank
    * - ``INFLIGHT``
      - 48 (``ENTRY_W = 6``)
      - in-flight loop at L = 120
    * - ``AXI_IDS``
      - 128
-     - ID loop at L = 120
+     - ID loop, one line a cycle up to L = 124
    * - ``ID_TOKENS``
      - 8
-     - ID token loop
+     - token loop of 4 cycles, where 4 would now do
    * - ``PENDING``
      - 8
      - pending flushes before ``flush_req_ready`` falls
