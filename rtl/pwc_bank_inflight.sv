@@ -36,11 +36,12 @@ module pwc_bank_inflight
 );
 
   localparam int WAY_W = $clog2(WAYS);
+  localparam int ENTRY_SPAN = 1 << ENTRY_W;        // every value of an entry number
 
   logic [INFLIGHT-1:0]    entry_busy;
-  logic [INFLIGHT-1:0]    entry_next_valid;
-  logic [BANK_LINE_W-1:0] entry_line [INFLIGHT];
-  logic [WAY_W-1:0]       entry_next_way [INFLIGHT];
+  logic [ENTRY_SPAN-1:0]  entry_next_valid;
+  logic [BANK_LINE_W-1:0] entry_line [ENTRY_SPAN];
+  logic [WAY_W-1:0]       entry_next_way [ENTRY_SPAN];
   logic                   grant_hit;
 
   // A grant of the head's address in this cycle counts as a match already.
@@ -115,6 +116,15 @@ module pwc_bank_inflight
     assign entry_next_valid[e] = next_valid;
     assign entry_line[e] = line;
     assign entry_next_way[e] = next_way;
+  end
+
+  // NUMBERS PAST THE LIST
+  // The release reads these instead of running off the end, so a release of
+  // such a number wakes nothing.
+  for (genvar e = INFLIGHT; e < ENTRY_SPAN; e++) begin : g_spare
+    assign entry_next_valid[e] = 1'b0;
+    assign entry_line[e] = '0;
+    assign entry_next_way[e] = '0;
   end
 
   // FREE ENTRY
