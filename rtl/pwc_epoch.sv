@@ -68,6 +68,7 @@ module pwc_epoch
   localparam int DURABLE_W = CONN_W + EPOCH_W + MERGE_W + 1;
   localparam int FLUSH_W = CONN_W + EPOCH_W;
   localparam int ACK_W = CONN_W + EPOCH_W + 1;
+  localparam int COUNT_FIELDS = 2;                // upper fields of a pending count, each with its own carry
 
   // PORT REGISTERS
   logic                        inc_valid_q;
@@ -121,7 +122,6 @@ module pwc_epoch
   logic                        durable_valid;
   logic [CONN_W-1:0]           durable_conn;
   logic [EPOCH_W-1:0]          durable_slot;
-  logic [MERGE_W-1:0]          durable_amount;
   logic                        durable_error;
   logic [3:0][COUNT_W-1:0]     durable_count;
 
@@ -146,6 +146,7 @@ module pwc_epoch
   logic                        enter_named_open;
   logic [WAIT_W-1:0]           enter_wait;
   logic [3:0][COUNT_W-1:0]     enter_outstanding;
+  logic [3:0][COUNT_FIELDS-1:0] enter_borrow;
   logic [3:0]                  enter_drained;
   logic [3:0]                  enter_sticky;
   logic                        enter_closed;
@@ -336,27 +337,27 @@ module pwc_epoch
     .event_conn     (durable_conn),
     .event_slot     (durable_slot),
     .event_slots    (),
-    .event_amount   (durable_amount),
+    .event_amount   (),
     .event_flag     (durable_error)
   );
 
   // EPOCH ORDER
   pwc_epoch_order u_order (
-    .clk             (core_clk),
-    .rst_n           (core_rst_n),
-    .increment_valid (increment_valid),
-    .increment_slot  (increment_slot),
-    .increment_slots (increment_slots),
-    .durable_taken   (durable_taken),
-    .durable_slot    (durable_queue_slot),
-    .durable_amount  (durable_queue_merge),
-    .newest          (newest_epoch),
-    .oldest          (drain_epoch),
-    .newest_next     (newest_next),
-    .oldest_next     (oldest_next),
-    .next_open       (next_open),
-    .close_valid     (close_valid),
-    .close_slot      (close_slot)
+    .clk                  (core_clk),
+    .rst_n                (core_rst_n),
+    .increment_taken      (increment_taken),
+    .increment_taken_slot (increment_queue_slot[0]),
+    .increment_slots      (increment_slots),
+    .durable_taken        (durable_taken),
+    .durable_slot         (durable_queue_slot),
+    .durable_amount       (durable_queue_merge),
+    .newest               (newest_epoch),
+    .oldest               (drain_epoch),
+    .newest_next          (newest_next),
+    .oldest_next          (oldest_next),
+    .next_open            (next_open),
+    .close_valid          (close_valid),
+    .close_slot           (close_slot)
   );
 
   // ERROR FLOPS
@@ -401,7 +402,8 @@ module pwc_epoch
 
   pwc_epoch_flush #(
     .QUEUE_DEPTH (INCREMENT_DEPTH),
-    .WAIT_W      (WAIT_W)
+    .WAIT_W      (WAIT_W),
+    .FIELDS      (COUNT_FIELDS)
   ) u_flush (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
@@ -437,6 +439,7 @@ module pwc_epoch
     .enter_named_open  (enter_named_open),
     .enter_wait        (enter_wait),
     .enter_outstanding (enter_outstanding),
+    .enter_borrow      (enter_borrow),
     .enter_drained     (enter_drained),
     .enter_sticky      (enter_sticky),
     .enter_closed      (enter_closed)
@@ -445,7 +448,8 @@ module pwc_epoch
   // PENDING FLUSHES
   pwc_epoch_pending #(
     .WAIT_W    (WAIT_W),
-    .UNCOUNTED (INCREMENT_DEPTH + 1)
+    .UNCOUNTED (INCREMENT_DEPTH + 1),
+    .FIELDS    (COUNT_FIELDS)
   ) u_pending (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
@@ -460,9 +464,9 @@ module pwc_epoch
     .durable_taken     (durable_taken),
     .durable_conn      (durable_queue_conn),
     .durable_slot      (durable_queue_slot),
+    .durable_merge     (durable_queue_merge),
     .increment_valid   (increment_valid),
     .applied_slot      (increment_slot),
-    .durable_amount    (durable_amount),
     .durable_error     (durable_error),
     .uncounted_valid   ({inc_valid_q, increment_queue_valid}),
     .uncounted_conn    ({inc_conn_q, increment_queue_conn}),
@@ -476,6 +480,7 @@ module pwc_epoch
     .enter_named_open  (enter_named_open),
     .enter_wait        (enter_wait),
     .enter_outstanding (enter_outstanding),
+    .enter_borrow      (enter_borrow),
     .enter_drained     (enter_drained),
     .enter_sticky      (enter_sticky),
     .enter_closed      (enter_closed),

@@ -43,21 +43,29 @@ module pwc_epoch_count
   logic [WORD_W-1:0]        write_data;
   logic [WORD_W-1:0]        write_mask;
 
-  logic                     snapshot_parity;
-  logic [WORD_W-1:0]        snapshot_word;
-  logic [WORD_W-1:0]        event_word;
   logic [COUNT_W-1:0]       event_count;
+  logic [COUNT_W-1:0]       event_result;
 
   logic                     written_valid;      // being written this cycle
   logic [CONN_W-1:0]        written_conn;
   logic [EPOCH_W-1:0]       written_slot;
   logic [COUNT_W-1:0]       written_count;
+  logic [COUNT_W-1:0]       write_count;        // copy for the macro write port
+  logic [COUNT_W-1:0]       snapshot_written;   // copies for the flush snapshot
+  logic [COUNT_W-1:0]       snapshot_last;
   logic [COUNT_W-1:0]       last_count;         // written a cycle ago, missed by a read issued then
 
-  logic                     event_written_hit;  // forwarding selects, compared a cycle ahead
+  logic                     written_hit;        // stage 2 holds the row next cycle
+  logic                     last_hit;           // stage 3 holds it
+  logic [SLOTS-1:0]         snapshot_written_next;
+  logic [SLOTS-1:0]         snapshot_last_next;
+
+  logic                     event_written_hit;  // one-hot selects of the count, compared a cycle ahead
   logic                     event_last_hit;
+  logic [1:0][SLOTS-1:0]    event_pick;         // macro by parity, then slot
   logic [SLOTS-1:0]         snapshot_written_hit;
   logic [SLOTS-1:0]         snapshot_last_hit;
+  logic [SLOTS-1:0][1:0]    snapshot_pick;      // slot, then macro by parity
 
   // READ PORTS
   // A flush read takes its macro, so an update of the same parity waits a cycle in its queue.
@@ -93,55 +101,70 @@ module pwc_epoch_count
     event_slot <= request_slot;
     event_amount <= request_amount;
     event_flag <= request_flag;
-    snapshot_parity <= flush_conn[0];
   end
 
   // FORWARDING SELECTS
-  // The rows that stages 2 and 3 will hold next cycle are known now, so the compares are
-  // registered and only a mux follows the macro output.
+  // The rows that stages 2 and 3 will hold next cycle are known now, so the forwarding compares
+  // and the choice of macro word are registered as one-hot selects, and only an AND-OR follows
+  // the macro output. The newer count wins.
+  assign written_hit = event_valid && event_conn == request_conn && event_slot == request_slot;
+  assign last_hit = written_valid && written_conn == request_conn && written_slot == request_slot;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      snapshot_written_next[s] = event_valid && event_conn == flush_conn && event_slot == EPOCH_W'(s);
+      snapshot_last_next[s] = written_valid && written_conn == flush_conn && written_slot == EPOCH_W'(s);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_written_hit <= 1'b0;
       event_last_hit <= 1'b0;
+      event_pick <= '0;
       snapshot_written_hit <= '0;
       snapshot_last_hit <= '0;
+      snapshot_pick <= '0;
     end else begin
-      event_written_hit <= event_valid && event_conn == request_conn && event_slot == request_slot;
-      event_last_hit <= written_valid && written_conn == request_conn && written_slot == request_slot;
+      event_written_hit <= written_hit;
+      event_last_hit <= last_hit && !written_hit;
+      for (int p = 0; p < 2; p++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          event_pick[p][s] <= !written_hit && !last_hit && request_conn[0] == 1'(p) && request_slot == EPOCH_W'(s);
+        end
+      end
       for (int s = 0; s < SLOTS; s++) begin
-        snapshot_written_hit[s] <= event_valid && event_conn == flush_conn && event_slot == EPOCH_W'(s);
-        snapshot_last_hit[s] <= written_valid && written_conn == flush_conn && written_slot == EPOCH_W'(s);
+        snapshot_written_hit[s] <= snapshot_written_next[s];
+        snapshot_last_hit[s] <= snapshot_last_next[s] && !snapshot_written_next[s];
+        for (int p = 0; p < 2; p++) begin
+          snapshot_pick[s][p] <= !snapshot_written_next[s] && !snapshot_last_next[s] && flush_conn[0] == 1'(p);
+        end
       end
     end
   end
 
   // UPDATE WITH FORWARDING
-  assign event_word = read_data[event_conn[0]];
-
   always_comb begin
-    if (event_written_hit) begin
-      event_count = written_count;
-    end else if (event_last_hit) begin
-      event_count = last_count;
-    end else begin
-      event_count = event_word[event_slot*COUNT_W +: COUNT_W];
+    event_count = ({COUNT_W{event_written_hit}} & written_count) | ({COUNT_W{event_last_hit}} & last_count);
+    for (int p = 0; p < 2; p++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        event_count = event_count | ({COUNT_W{event_pick[p][s]}} & read_data[p][s*COUNT_W +: COUNT_W]);
+      end
     end
   end
 
   // FLUSH SNAPSHOT WITH FORWARDING
-  assign snapshot_word = read_data[snapshot_parity];
-
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (snapshot_written_hit[s]) begin
-        flush_count[s] = written_count;
-      end else if (snapshot_last_hit[s]) begin
-        flush_count[s] = last_count;
-      end else begin
-        flush_count[s] = snapshot_word[s*COUNT_W +: COUNT_W];
+      flush_count[s] = ({COUNT_W{snapshot_written_hit[s]}} & snapshot_written) | ({COUNT_W{snapshot_last_hit[s]}} & snapshot_last);
+      for (int p = 0; p < 2; p++) begin
+        flush_count[s] = flush_count[s] | ({COUNT_W{snapshot_pick[s][p]}} & read_data[p][s*COUNT_W +: COUNT_W]);
       end
     end
   end
+
+  // COUNT UPDATE
+  assign event_result = event_count + COUNT_W'(event_amount);
 
   // STAGE 2 AND 3 REGISTERS
   always_ff @(posedge clk) begin
@@ -155,15 +178,20 @@ module pwc_epoch_count
   always_ff @(posedge clk) begin
     written_conn <= event_conn;
     written_slot <= event_slot;
-    written_count <= event_count + COUNT_W'(event_amount);
+    written_count <= event_result;
+    write_count <= event_result;
+    snapshot_written <= event_result;
     last_count <= written_count;
+    snapshot_last <= written_count;
   end
 
   // WRITE PORTS
   assign write_enable[0] = init_busy || (written_valid && !written_conn[0]);
   assign write_enable[1] = init_busy || (written_valid && written_conn[0]);
   assign write_row = init_busy ? init_row : written_conn[CONN_W-1:1];
-  assign write_data = init_busy ? '0 : {SLOTS{written_count}};
+  // The macros' long write wires hang on a copy of the count, as do the flush snapshot's muxes,
+  // so the update's own forwarding sees a light load.
+  assign write_data = init_busy ? '0 : {SLOTS{write_count}};
   assign write_mask = init_busy ? '1 : WORD_W'({COUNT_W{1'b1}}) << (written_slot * COUNT_W);
 
   // COUNT MACROS

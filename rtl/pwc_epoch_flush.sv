@@ -3,7 +3,8 @@ module pwc_epoch_flush
   import pwc_pkg::*;
 #(
   parameter int QUEUE_DEPTH = 5,
-  parameter int WAIT_W = 4
+  parameter int WAIT_W = 4,
+  parameter int FIELDS = 2
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -53,10 +54,16 @@ module pwc_epoch_flush
   output logic                                enter_named_open,
   output logic [WAIT_W-1:0]                   enter_wait,
   output logic [3:0][COUNT_W-1:0]             enter_outstanding,
+  output logic [3:0][FIELDS-1:0]              enter_borrow,      // still to take from each upper field
   output logic [3:0]                          enter_drained,
   output logic [3:0]                          enter_sticky,
   output logic                                enter_closed
 );
+
+  localparam int LOW_W = MERGE_W;
+  localparam int FIELD_W = (COUNT_W - LOW_W) / FIELDS;
+  localparam int AHEAD = QUEUE_DEPTH + 1;       // queued increments and the arriving one
+  localparam int ITEMS = AHEAD + 2;             // and the held writes, in order
 
   logic                   check_valid;
   logic [EPOCH_W-1:0]     check_epoch;
@@ -77,14 +84,22 @@ module pwc_epoch_flush
   logic [EPOCH_W-1:0]     span;
   logic                   epoch_open;
   logic [EPOCH_W-1:0]     steps;
-  logic [EPOCH_W-1:0]     known_steps;
-  logic [EPOCH_W-1:0]     slot_steps;
-  logic [QUEUE_DEPTH-1:0] queue_relevant;
-  logic                   arriving_relevant;
-  logic [1:0][EPOCH_W:0]  held_steps;        // epochs beyond newest a held write may open
-  logic [1:0]             held_relevant;
-  logic [EPOCH_W:0]       steps_needed;
-  logic [WAIT_W-1:0]      position;
+  logic [EPOCH_W-1:0]     need_index;        // epochs a held write must open beyond newest, less one
+
+  logic [AHEAD-1:0]              ahead_valid;
+  logic [AHEAD-1:0][EPOCH_W-1:0] ahead_slot;
+  logic [AHEAD-1:0][EPOCH_W-1:0] ahead_steps;
+  logic [AHEAD-1:0]              ahead_beyond;   // opens an epoch beyond newest
+  logic [3:0]                    known_at_least; // the writes ahead open at least this many
+  logic [1:0]                    held_relevant;
+
+  logic [ITEMS-1:0]              item_valid;
+  logic [ITEMS-1:0]              item_relevant;
+  logic [ITEMS-1:0][WAIT_W-1:0]  item_position;
+  logic [WAIT_W-1:0]             position;
+
+  logic [3:0][LOW_W:0]                 low_difference;
+  logic [3:0][FIELDS-1:0][FIELD_W:0]   field_difference;
 
   // COUNT READ
   // Every flush is filed, so the table needs room for this one and for the one filed now.
@@ -115,64 +130,57 @@ module pwc_epoch_flush
   // WRITES THAT MAY OPEN THE NAMED EPOCH
   // A flushed epoch that is not open yet may be opened by a write of any connection ahead of the
   // flush, so the entry waits until such writes have passed the counter. A held write shows no
-  // epoch but opens at most one beyond the known_steps opened by the writes ahead of it.
+  // epoch but opens at most one beyond the epochs opened by the writes ahead of it. Their
+  // largest step beyond newest is kept as one flag per value, so no compare chain forms.
   assign steps = due_epoch - newest_next;
+  assign ahead_valid = {arriving_valid, queue_valid};
+  assign ahead_slot = {arriving_slot, queue_slot};
 
   always_comb begin
-    known_steps = '0;
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      slot_steps = queue_slot[i] - newest_next;
-      if (queue_valid[i] && EPOCH_W'(queue_slot[i] - oldest) > span && slot_steps > known_steps) begin
-        known_steps = slot_steps;
+    known_at_least = 4'b0001;
+    for (int k = 0; k < AHEAD; k++) begin
+      ahead_steps[k] = ahead_slot[k] - newest_next;
+      ahead_beyond[k] = ahead_valid[k] && EPOCH_W'(ahead_slot[k] - oldest) > span;
+      for (int v = 1; v < 4; v++) begin
+        if (ahead_beyond[k] && ahead_steps[k] >= EPOCH_W'(v)) begin
+          known_at_least[v] = 1'b1;
+        end
       end
-    end
-    slot_steps = arriving_slot - newest_next;
-    if (arriving_valid && EPOCH_W'(arriving_slot - oldest) > span && slot_steps > known_steps) begin
-      known_steps = slot_steps;
     end
   end
 
   // With four epochs open the fifth takes the oldest one's value, so a flush of an open epoch
-  // also waits for held writes that may open an epoch of its value before it.
-  assign steps_needed = (steps == '0) ? (EPOCH_W+1)'(4) : (EPOCH_W+1)'(steps);
+  // (no steps) also waits for held writes that may open four epochs.
+  assign need_index = steps - 1'b1;
+  assign held_relevant[0] = held_valid[0] && known_at_least[need_index];
+  assign held_relevant[1] = held_valid[1] && (held_valid[0] ? (need_index == '0 || known_at_least[need_index - 1'b1])
+                                                            : known_at_least[need_index]);
 
-  assign held_steps[0] = (EPOCH_W+1)'(known_steps) + 1'b1;
-  assign held_steps[1] = held_steps[0] + (EPOCH_W+1)'(held_valid[0]);
+  // WAIT IN INCREMENTS
+  // Positions count the valid writes up to each one and are ready early. The last relevant write
+  // picks its position.
+  assign item_valid = {held_valid, ahead_valid};
 
   always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      queue_relevant[i] = queue_valid[i] && !epoch_open && queue_slot[i] == due_epoch;
+    for (int k = 0; k < AHEAD; k++) begin
+      item_relevant[k] = ahead_valid[k] && !epoch_open && ahead_slot[k] == due_epoch;
     end
-    arriving_relevant = arriving_valid && !epoch_open && arriving_slot == due_epoch;
-    for (int j = 0; j < 2; j++) begin
-      held_relevant[j] = held_valid[j] && held_steps[j] >= steps_needed;
+    item_relevant[AHEAD +: 2] = held_relevant;
+  end
+
+  always_comb begin
+    position = '0;
+    for (int k = 0; k < ITEMS; k++) begin
+      position = position + WAIT_W'(item_valid[k]);
+      item_position[k] = position;
     end
   end
 
-  // WAIT IN INCREMENTS
   always_comb begin
-    position = '0;
     due_wait = '0;
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (queue_valid[i]) begin
-        position = position + 1'b1;
-      end
-      if (queue_relevant[i]) begin
-        due_wait = position;
-      end
-    end
-    if (arriving_valid) begin
-      position = position + 1'b1;
-    end
-    if (arriving_relevant) begin
-      due_wait = position;
-    end
-    for (int j = 0; j < 2; j++) begin
-      if (held_valid[j]) begin
-        position = position + 1'b1;
-      end
-      if (held_relevant[j]) begin
-        due_wait = position;
+    for (int k = 0; k < ITEMS; k++) begin
+      if (item_relevant[k]) begin
+        due_wait = item_position[k];
       end
     end
   end
@@ -227,9 +235,22 @@ module pwc_epoch_flush
     end
   end
 
+  // SNAPSHOT DIFFERENCE
+  // The low bits and each upper field are subtracted apart, and the pending entry takes each
+  // borrow from the field above a cycle later, so the count macros' late outputs pass through
+  // short subtracters only.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      enter_outstanding[s] = accepted[s] - durable[s];
+      low_difference[s] = {1'b0, accepted[s][LOW_W-1:0]} - {1'b0, durable[s][LOW_W-1:0]};
+      enter_outstanding[s][LOW_W-1:0] = low_difference[s][LOW_W-1:0];
+      enter_borrow[s][0] = low_difference[s][LOW_W];
+      for (int f = 0; f < FIELDS; f++) begin
+        field_difference[s][f] = {1'b0, accepted[s][LOW_W + f*FIELD_W +: FIELD_W]} - {1'b0, durable[s][LOW_W + f*FIELD_W +: FIELD_W]};
+        enter_outstanding[s][LOW_W + f*FIELD_W +: FIELD_W] = field_difference[s][f][FIELD_W-1:0];
+      end
+      for (int f = 1; f < FIELDS; f++) begin
+        enter_borrow[s][f] = field_difference[s][f-1][FIELD_W];
+      end
       enter_drained[s] = accepted[s] == durable[s];
     end
   end

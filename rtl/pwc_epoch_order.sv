@@ -6,9 +6,9 @@ module pwc_epoch_order
   input  logic               rst_n,
 
   // COUNT UPDATES
-  input  logic               increment_valid,
-  input  logic [EPOCH_W-1:0] increment_slot,
-  input  logic [3:0]         increment_slots,       // increment_slot decoded, zero without one
+  input  logic               increment_taken,       // applied next cycle
+  input  logic [EPOCH_W-1:0] increment_taken_slot,
+  input  logic [3:0]         increment_slots,       // applied now, decoded, zero without one
   input  logic               durable_taken,         // applied next cycle
   input  logic [EPOCH_W-1:0] durable_slot,
   input  logic [MERGE_W-1:0] durable_amount,
@@ -59,15 +59,20 @@ module pwc_epoch_order
   assign close_slot = oldest;
 
   // NEWEST AND OLDEST
-  assign newest_next = (increment_valid && increment_slot == newest + 1'b1) ? increment_slot : newest;
+  // An increment taken now is applied next cycle, so the newest epoch after that cycle is
+  // registered now and reaches the flush check without logic.
   assign oldest_next = close_valid ? oldest + 1'b1 : oldest;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      newest_next <= '0;
       newest <= '0;
       oldest <= '0;
       next_open <= 1'b0;
     end else begin
+      if (increment_taken && increment_taken_slot == newest_next + 1'b1) begin
+        newest_next <= increment_taken_slot;
+      end
       newest <= newest_next;
       oldest <= oldest_next;
       next_open <= newest_next != oldest_next;

@@ -3,7 +3,8 @@ module pwc_epoch_pending
   import pwc_pkg::*;
 #(
   parameter int WAIT_W = 4,
-  parameter int UNCOUNTED = 6
+  parameter int UNCOUNTED = 6,
+  parameter int FIELDS = 2
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -22,11 +23,11 @@ module pwc_epoch_pending
   input  logic                              durable_taken,
   input  logic [CONN_W-1:0]                 durable_conn,
   input  logic [EPOCH_W-1:0]                durable_slot,
+  input  logic [MERGE_W-1:0]                durable_merge,
 
   // COUNT UPDATES APPLIED NOW
   input  logic                              increment_valid,
   input  logic [EPOCH_W-1:0]                applied_slot,     // slot of increment_valid
-  input  logic [MERGE_W-1:0]                durable_amount,
   input  logic                              durable_error,
 
   // WRITES NOT YET COUNTED
@@ -44,6 +45,7 @@ module pwc_epoch_pending
   input  logic                              enter_named_open,
   input  logic [WAIT_W-1:0]                 enter_wait,
   input  logic [3:0][COUNT_W-1:0]           enter_outstanding,
+  input  logic [3:0][FIELDS-1:0]            enter_borrow,
   input  logic [3:0]                        enter_drained,
   input  logic [3:0]                        enter_sticky,
   input  logic                              enter_closed,
@@ -59,13 +61,17 @@ module pwc_epoch_pending
   localparam int SLOTS = 1 << EPOCH_W;
   localparam int INDEX_W = $clog2(PENDING);
   localparam int FREE_W = $clog2(PENDING + 1);
+  localparam int LOW_W = MERGE_W;                 // a step carries out of these bits by one at most
+  localparam int FIELD_W = (COUNT_W - LOW_W) / FIELDS;
 
   logic [PENDING-1:0]                         valid;
   logic [PENDING-1:0][CONN_W-1:0]             conn;
   logic [PENDING-1:0][EPOCH_W-1:0]            epoch;
   logic [PENDING-1:0]                         named_open;   // the epoch the flush names is open
   logic [PENDING-1:0][WAIT_W-1:0]             wait_count;   // increments still to pass the counter
-  logic [PENDING-1:0][SLOTS-1:0][COUNT_W-1:0] outstanding;  // accepted minus durable per slot
+  logic [PENDING-1:0][SLOTS-1:0][COUNT_W-1:0] outstanding;  // accepted minus durable per slot, with
+  logic [PENDING-1:0][SLOTS-1:0][FIELDS-1:0]  carry_up;     // carries still to add into the fields
+  logic [PENDING-1:0][SLOTS-1:0][FIELDS-1:0]  carry_down;   // and borrows still to take from them
   logic [PENDING-1:0][SLOTS-1:0]              drained;
   logic [PENDING-1:0][SLOTS-1:0]              sticky;
   logic [PENDING-1:0]                         closed;
@@ -79,14 +85,35 @@ module pwc_epoch_pending
   logic [PENDING-1:0]                         named_open_next;
   logic [PENDING-1:0][WAIT_W-1:0]             wait_next;
   logic [PENDING-1:0][SLOTS-1:0][COUNT_W-1:0] outstanding_next;
+  logic [PENDING-1:0][SLOTS-1:0][FIELDS-1:0]  carry_up_next;
+  logic [PENDING-1:0][SLOTS-1:0][FIELDS-1:0]  carry_down_next;
   logic [PENDING-1:0][SLOTS-1:0]              drained_next;
   logic [PENDING-1:0][SLOTS-1:0]              error_hit;
   logic [PENDING-1:0][SLOTS-1:0]              sticky_next;
   logic [PENDING-1:0]                         closed_next;
 
+  logic [LOW_W-1:0]                           amount;          // merge count of the durable update
+  logic [LOW_W-1:0]                           amount_less;     // amount - 1
+  logic                                       amount_zero;
+  logic [LOW_W-1:0]                           minus_low;       // -amount
+  logic                                       minus_negative;
+  logic [LOW_W-1:0]                           both_low;        // 1 - amount
+  logic                                       both_negative;
+
+  logic [PENDING-1:0][SLOTS-1:0][LOW_W-1:0]   addend_low;
+  logic [PENDING-1:0][SLOTS-1:0]              addend_negative;
+  logic [PENDING-1:0][SLOTS-1:0][LOW_W:0]     low_sum;
+  logic [PENDING-1:0][SLOTS-1:0][FIELDS-1:0][FIELD_W-1:0] field;
+  logic [PENDING-1:0][SLOTS-1:0][FIELDS-1:0][FIELD_W-1:0] field_next;
+  logic [PENDING-1:0][SLOTS-1:0][FIELDS-1:0]  field_zero;   // the field with its carry is zero
+  logic [PENDING-1:0][SLOTS-1:0][FIELDS-1:0]  field_ones;   // or all ones
+  logic [PENDING-1:0][SLOTS-1:0][FIELDS-1:0]  upper_zero;   // so are the fields from this one up
+  logic [PENDING-1:0][SLOTS-1:0][FIELDS-1:0]  upper_ones;
+  logic [PENDING-1:0][SLOTS-1:0][LOW_W-1:0]   target_low;
+  logic [PENDING-1:0][SLOTS-1:0]              target_ones;
+
   logic [PENDING-1:0]                         blocked;
   logic [PENDING-1:0]                         done;
-  logic [COUNT_W-1:0]                         minus_amount;
   logic [SLOTS-1:0]                           close_mask;
   logic [INDEX_W-1:0]                         enter_index;
   logic [INDEX_W-1:0]                         turn;
@@ -105,6 +132,46 @@ module pwc_epoch_pending
       result[s] = EPOCH_W'(EPOCH_W'(s) - first) <= reach;
     end
     return result;
+  endfunction
+
+  // A field moved by one, written out as toggles: an increment flips the bits up to the lowest
+  // zero, a decrement those up to the lowest one. Synthesis rebuilds a written sum as a carry
+  // chain of adder cells, which is much slower than these AND terms.
+  function automatic logic [FIELD_W-1:0] step_field(
+    input logic [FIELD_W-1:0] value,
+    input logic               up,
+    input logic               down
+  );
+    logic [FIELD_W-1:0] toggle;
+    logic               ones;
+    logic               zeros;
+    ones = 1'b1;
+    zeros = 1'b1;
+    for (int b = 0; b < FIELD_W; b++) begin
+      toggle[b] = (up && ones) || (down && zeros);
+      ones = ones && value[b];
+      zeros = zeros && !value[b];
+    end
+    return value ^ toggle;
+  endfunction
+
+  // Whether a field plus its pending carry is zero, or all ones when ones is set.
+  function automatic logic field_is(
+    input logic [FIELD_W-1:0] value,
+    input logic               up,
+    input logic               down,
+    input logic               ones
+  );
+    logic rest_zero;
+    logic rest_ones;
+    rest_zero = value[FIELD_W-1:1] == '0;
+    rest_ones = value[FIELD_W-1:1] == '1;
+    if (up) begin
+      return rest_ones && (value[0] ^ ones);
+    end else if (down) begin
+      return rest_zero && (value[0] ^ ones);
+    end
+    return ones ? rest_ones && value[0] : rest_zero && !value[0];
   endfunction
 
   // FREE ENTRIES
@@ -165,9 +232,25 @@ module pwc_epoch_pending
     end
   end
 
-  // ENTRY UPDATES
-  assign minus_amount = -COUNT_W'(durable_amount);
+  // DURABLE AMOUNT
+  // The step of a durable update, and of one that meets an increment, is prepared a cycle ahead
+  // from the queue head, so an entry only picks it.
+  always_ff @(posedge clk) begin
+    amount <= durable_merge;
+    amount_less <= durable_merge - 1'b1;
+    amount_zero <= durable_merge == '0;
+    minus_low <= -durable_merge;
+    minus_negative <= durable_merge != '0;
+    both_low <= LOW_W'(1) - durable_merge;
+    both_negative <= durable_merge > LOW_W'(1);
+  end
 
+  // ENTRY UPDATES
+  // A step lies between -63 and +1, so it carries out of the low bits by one at most. The upper
+  // bits are split in fields, and a carry into a field is kept in a flop and added in the next
+  // cycle, so no carry chain is longer than the low bits. Synthesis would rebuild a carry select
+  // into one chain over all sixteen bits. The zero check compares the count before the step,
+  // carries included, with the negated step, without the adder.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       close_mask[s] = close_valid && close_slot == EPOCH_W'(s);
@@ -177,10 +260,44 @@ module pwc_epoch_pending
   always_comb begin
     for (int i = 0; i < PENDING; i++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        outstanding_next[i][s] = outstanding[i][s]
-                               + (durable_hit[i][s] ? minus_amount : '0)
-                               + COUNT_W'(increment_hit[i][s]);
-        drained_next[i][s] = outstanding_next[i][s] == '0;
+        if (durable_hit[i][s]) begin
+          addend_low[i][s] = increment_hit[i][s] ? both_low : minus_low;
+          addend_negative[i][s] = increment_hit[i][s] ? both_negative : minus_negative;
+          target_low[i][s] = increment_hit[i][s] ? amount_less : amount;
+          target_ones[i][s] = increment_hit[i][s] && amount_zero;
+        end else begin
+          addend_low[i][s] = LOW_W'(increment_hit[i][s]);
+          addend_negative[i][s] = 1'b0;
+          target_low[i][s] = {LOW_W{increment_hit[i][s]}};
+          target_ones[i][s] = increment_hit[i][s];
+        end
+        low_sum[i][s] = {1'b0, outstanding[i][s][LOW_W-1:0]} + {1'b0, addend_low[i][s]};
+        carry_up_next[i][s][0] = low_sum[i][s][LOW_W] && !addend_negative[i][s];
+        carry_down_next[i][s][0] = !low_sum[i][s][LOW_W] && addend_negative[i][s];
+
+        for (int f = 0; f < FIELDS; f++) begin
+          field[i][s][f] = outstanding[i][s][LOW_W + f*FIELD_W +: FIELD_W];
+          field_next[i][s][f] = step_field(field[i][s][f], carry_up[i][s][f], carry_down[i][s][f]);
+          field_zero[i][s][f] = field_is(field[i][s][f], carry_up[i][s][f], carry_down[i][s][f], 1'b0);
+          field_ones[i][s][f] = field_is(field[i][s][f], carry_up[i][s][f], carry_down[i][s][f], 1'b1);
+        end
+        for (int f = 1; f < FIELDS; f++) begin
+          carry_up_next[i][s][f] = carry_up[i][s][f-1] && field_zero[i][s][f-1];
+          carry_down_next[i][s][f] = carry_down[i][s][f-1] && field_ones[i][s][f-1];
+        end
+
+        // A field that wraps on its own carry needs the fields above one below the target, and
+        // one above it when it wraps on a borrow.
+        upper_zero[i][s][FIELDS-1] = field_zero[i][s][FIELDS-1];
+        upper_ones[i][s][FIELDS-1] = field_ones[i][s][FIELDS-1];
+        for (int f = FIELDS - 2; f >= 0; f--) begin
+          upper_zero[i][s][f] = field_zero[i][s][f] && (carry_up[i][s][f] ? upper_ones[i][s][f+1] : upper_zero[i][s][f+1]);
+          upper_ones[i][s][f] = field_ones[i][s][f] && (carry_down[i][s][f] ? upper_zero[i][s][f+1] : upper_ones[i][s][f+1]);
+        end
+
+        outstanding_next[i][s] = {field_next[i][s], low_sum[i][s][LOW_W-1:0]};
+        drained_next[i][s] = outstanding[i][s][LOW_W-1:0] == target_low[i][s]
+                           && (target_ones[i][s] ? upper_ones[i][s][0] : upper_zero[i][s][0]);
       end
       error_hit[i] = durable_error ? durable_hit[i] : '0;
       sticky_next[i] = (sticky[i] | error_hit[i]) & ~close_mask;
@@ -197,12 +314,16 @@ module pwc_epoch_pending
       if (entering[i]) begin
         wait_count[i] <= enter_wait;
         outstanding[i] <= enter_outstanding;
+        carry_up[i] <= '0;
+        carry_down[i] <= enter_borrow;
         drained[i] <= enter_drained;
         sticky[i] <= enter_sticky & ~close_mask;
         closed[i] <= |(enter_sticky & close_mask) || (enter_closed && !(clear_valid && clear_conn == enter_conn));
       end else begin
         wait_count[i] <= wait_next[i];
         outstanding[i] <= outstanding_next[i];
+        carry_up[i] <= carry_up_next[i];
+        carry_down[i] <= carry_down_next[i];
         drained[i] <= drained_next[i];
         sticky[i] <= sticky_next[i];
         closed[i] <= closed_next[i];
