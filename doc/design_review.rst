@@ -7,7 +7,10 @@ it and who were given only the requirements and the plan. They worked concrete
 cases through it, recomputed its budgets and reported only faults they could
 show, each with its failing case. The plan was then fixed, and no requirement
 was eased. Each finding is covered by a testbench run, a model or a flow
-script, named below.
+script, named below with what it leaves unchecked. The testbench's reference
+model and its AXI, flush and ring monitors check the host memory result,
+flush coverage, the order of lines and epochs on AXI and every handshake in
+every run, so a run is named below for the directed case it contains.
 
 First review
 ============
@@ -31,22 +34,29 @@ after merging those found twice.
        between IDs. D reaches 42 and the flush is acknowledged while an
        earlier write is still in a bank.
      - high
-     - Pending entries keep a copy of A that every later increment of their
-       connection and slots updates, and are released when D equals it. A
-       flush therefore also waits for later writes to its epochs.
-     - message model, ``flush`` (B out of order with a write after the
-       flush)
+     - Pending entries keep A minus D of their slots, which every later
+       increment of their connection and slots raises and every B lowers,
+       and are released at zero. A flush therefore also waits for later
+       writes to its epochs.
+     - message model, ``ordering`` (B responses out of order with a write
+       after the flush, and a flush that also waits for a write made while
+       it is pending)
    * - R2
      - A write in W2 hits open line L while the drain picks L. It lands in W3
        after the candidate read, so its bytes are lost but counted durable. A
        write in W2 that waits behind an in-flight entry whose B is applied in
        the same cycle is never released.
      - high
-     - The drain pick and the B release write line state and are forwarded
-       into W2. The drain never picks a line that a write in W1 to W3
-       targets. A release that meets its waiter in W2 or W3 clears the wait.
-     - pipeline model, ``order`` (write to the line being picked, write to an
-       address whose B arrives in the same cycle)
+     - The drain pick leaves out the whole set of the write in W2. A write
+       in W1 sees the pick in the line flops, and a combine in W3 lands
+       before the picked line is read. The release is forwarded, so it masks
+       its entry's match in W1 and W2 and clears the wait of a new line in
+       W3.
+     - pipeline model, ``ordering`` (a second write to a line 1 to 16 cycles
+       after the first, with and without other traffic, and a write 6 cycles
+       before to 10 cycles after the B of its line). This covers the finding
+       only partly, because the run sweeps the gaps but does not confirm
+       that a write met the pick or the B in the same cycle.
    * - R3
      - With ``awready`` and ``wready`` held high and registered, the output
        registers see the acceptance a cycle late and offer line 0 again. The
@@ -55,8 +65,9 @@ after merging those found twice.
      - high
      - Each sending channel leaves a two-entry output buffer whose ready
        input loads only the read pointer, with a 2:1 mux to the pin.
-     - ``handshake`` (every ready toggled each cycle and held low for long,
-       with AXI4 handshake assertions)
+     - ``handshake`` (every ready toggled each cycle, held low for long and
+       random), with the monitors' checks that no valid falls and no payload
+       changes before its handshake
    * - R4
      - Through the top pin register, the partition port register, the macro
        read, the registered counts and the output registers, a flush with
@@ -65,13 +76,17 @@ after merging those found twice.
        keeps both count read ports busy, so a flush never gets a read.
      - high
      - The epoch partition abuts the north and east edges and its port
-       registers are the only registers on flush and B, which gives 4 and 5
-       cycles. An increment sent the cycle before a flush is forwarded into
-       its check. A short queue in front of each count pipeline gives the
-       flush a read slot and holds back increments and ``m_axi_bready`` for
-       a cycle.
-     - ``flush`` (assertions on 5 and 6 cycles without contention, and a
-       flush during a one-connection stream)
+       registers are the only registers on flush and B. A flush with nothing
+       pending is acknowledged in 4 cycles. A release takes 6, at its limit,
+       because the ID table output is registered before it addresses the D
+       macro. The named epoch is settled two cycles after the handshake, and
+       writes of the connection still queued, arriving or held hold the
+       release back. Queues of 5 and 4 entries in front of the count
+       pipelines give the flush a read slot, at the cost of one
+       ``inc_stall`` cycle or one cycle of ``m_axi_bready`` low per slot.
+     - ``flush_latency`` (checks of 5 and 6 cycles without contention, a
+       write 0 to 6 cycles before its flush, and a flush during a
+       one-connection stream, acknowledged within 64 cycles of its last B)
    * - R5
      - After a core reset alone, IDs freed by the reset are reissued while
        their old B responses are still owed, so an old B frees a new line
@@ -82,9 +97,11 @@ after merging those found twice.
      - ``core_rst_n`` is the reset of the AXI link and the host's slave port
        is reset with it. After every core reset the count macros are zeroed
        over 128 cycles with ``rx_ready`` and ``flush_req_ready`` low.
-     - ``resets`` (core reset in mid-traffic with all IDs outstanding, and an
-       access in the first cycle after reset), gate-level simulation from a
-       random start state
+     - ``resets`` (core reset in mid-traffic with all IDs outstanding, a
+       write and a flush presented from the first cycle after reset, EPOCH
+       bit 16 during the zeroing). The four-state simulator runs the same
+       runs from unknown register and macro contents. No gate-level
+       simulation is run.
    * - R6
      - One connection writes one line every cycle. Every write combines and
        W1 wins the tag port every cycle, so no line of that bank is picked and
@@ -94,7 +111,12 @@ after merging those found twice.
      - The merge count stops at 63 and the next write takes a new way behind
        the full line. A drain read that has waited one cycle takes the tag
        port from W1. Outstanding writes per slot then stay below 2^16.
-     - ``hammer`` (single-line hammer across an epoch change, with a flush)
+     - ``hammer`` (one line written every cycle across an epoch change with
+       a neighbour in the same bank and two flushes, then 400 writes to one
+       line with AXI stalled, to full merge counts and a full set). This
+       covers the finding only partly. About 1,400 writes cannot wrap the
+       16-bit counts, so the bound on outstanding writes rests on the
+       Guanaco-PWC design plan, section Count width.
    * - R7
      - SLVERR for the only write of (c, e) arrives at cycle 120 and counts as
        durable. A flush of (c, e) at cycle 200 finds A equal to D and is
@@ -104,17 +126,20 @@ after merging those found twice.
        ``flush_ack_error`` on every flush that covers the slot, immediate
        acknowledgements included. The second review's case 5 extends it
        past the close of the slot.
-     - ``errors`` (error B before the flush, and during a pending flush)
+     - ``errors`` (error B before the flush, during a pending flush, and in
+       the older of two covered epochs)
    * - R8
      - Grant, the grant's return and the next read take four cycles per bank
        with one candidate register, so four banks give at most one line a
        cycle with no slack. Lost tag reads bring it to about 0.92 lines a
        cycle, and a retiming stage on the west banks to 0.8.
      - medium
-     - A candidate queue of at least two entries in each bank, read ahead,
-       with the drain counting candidates so that one bank can be granted in
-       consecutive cycles.
-     - ``workload`` (``drain_gbps`` goal)
+     - A candidate queue in each bank, read ahead, with the drain counting
+       candidates so that one bank can be granted in consecutive cycles. Two
+       entries left some seeds below the goal at a 120-cycle B latency, so
+       the queue has four.
+     - ``workload`` (``drain_gbps``). The run prints the figure and fails on
+       no rate. The sign-off goal holds it to 63.4 GB/s.
    * - R9
      - At 120 cycles of B latency about 130 lines hold ways. 2.1% of
        scattered writes find a full set and stall the in-order ingress for
@@ -124,8 +149,11 @@ after merging those found twice.
      - The way is freed at grant and the address moves to a per-bank
        in-flight list compared in W2, which keeps same-address writes in
        order. A full list stops the bank's candidates. ``LINES`` below 128 is
-       taken only if the scattered workload keeps full rate.
-     - ``workload`` (scattered addresses at a 120-cycle B latency)
+       taken only if the scattered workload keeps full rate. At 64 it fell
+       to 62.6 GB/s, so ``LINES`` stays 128.
+     - ``workload`` (``ingress_gbps``, scattered addresses at a 120-cycle B
+       latency). As for R8, the sign-off goal holds the figure to 63.4
+       GB/s, not the run.
    * - R10
      - An FF register drives a macro input in about 41 ps against 50 ps of
        hold plus uncertainty. Every input of about 1,700 in a bank then takes
@@ -136,7 +164,10 @@ after merging those found twice.
        FF), so their inputs meet hold with few buffers. Closing A0 to the B0
        figures in advance was not adopted, because A0 is closed to its own
        targets and the tighter figures are met by the ECO.
-     - hold-buffer area script at A0 and B0, flat timing at FF
+     - the layout flow's clock report, which gives the count and area of the
+       hold buffers of each level, and hold timing at FF at sign-off. This
+       covers the finding only partly, since no script compares the hold
+       buffers' area with the 10% cap.
    * - R11
      - The drain epoch moves only after the last line's issue reaches the
        epoch partition and the new epoch reaches the banks, so each change
@@ -146,9 +177,13 @@ after merging those found twice.
      - A bank with no line of the drain epoch left loads a candidate of the
        next open epoch, marked as such. Since the second review's case 4 that
        candidate is granted only after every B of older epochs, so a change
-       costs the B latency plus about 10 cycles. The prefetch keeps it from
-       costing more.
-     - ``workload`` (rate with epoch changes), ``epochs``
+       costs the B latency plus about 10 cycles, and the prefetch only keeps
+       it from costing more. The fix is therefore limited by that rule. With
+       an epoch change every 16 writes and a B latency of 2 to 4 cycles the
+       drain runs at 31.4 GB/s, about half a line a cycle, and that rate is a
+       consequence of the rule, not of the drain.
+     - ``short_epochs`` (measures the 31.4 GB/s and holds it to no bound).
+       The workload's timed window holds no epoch change.
 
 The reviewers also checked and found sound the split of the A and D macros
 across the two count pipelines, the ID table's one write and one read a cycle,
@@ -184,7 +219,8 @@ specification.
      - Fixed in the plan. A write combines only into the youngest line of its
        address, which nothing waits behind. Otherwise it takes a new way
        behind the youngest line or in-flight entry.
-     - message model, ``order`` (the three writes with AXI stalled)
+     - message model, ``ordering`` (the three writes with AXI stalled, with
+       full and partial byte enables)
    * - 2
      - Connection 7 has nothing outstanding and bank 0 has no credit. Its
        write waits in the ingress skid buffer from cycle 0, and its flush in
@@ -196,9 +232,13 @@ specification.
        buffer, the ingress shows waiting writes on ``held_valid`` and
        ``held_conn``, and the epoch partition treats those of the flush's
        connection as outstanding. A flush of an epoch that a waiting write
-       may open is checked only once no write waits.
-     - ``flush`` (a write waiting for a credit, then a flush of its
-       connection)
+       may open waits only until the writes waiting at its check have been
+       counted.
+     - ``ordering`` (a write held for a bank credit, then a flush of its
+       connection two cycles later), ``epochs`` (flushes of an unopened
+       epoch while writes of the connection wait in the ingress, and while
+       the pending table is full, which must not wait for a write that
+       opens the epoch after them)
    * - 3
      - Epochs 0 and 1 are open and connection 1 has an open epoch 1 line at
        X. Connection 2 writes X in epoch 0, and the new line waits behind the
@@ -209,7 +249,9 @@ specification.
      - Fixed in the plan. ``rx_epoch`` must be the newest epoch or the next
        one. The next one waits while four are open, and any other value is a
        protocol error handled as the newest.
-     - message model, ``epochs`` (wrong epoch values and a fifth epoch)
+     - message model, ``epochs`` (epoch values that are neither newest nor
+       next, a fifth epoch that waits in the ingress, and a flush that names
+       the fifth epoch)
    * - 4
      - Line P is the last of epoch 0 (ID 5) and Q the first of epoch 1 (ID
        6), granted in the next cycle. The host makes Q durable first and
@@ -219,8 +261,11 @@ specification.
      - Fixed in the plan. A line of the next epoch is granted only after
        every B of older epochs has returned, its candidates stay prefetched,
        and the rate is measured with epoch changes included.
-     - ``epochs`` (no AW or W of epoch e+1 before the last B of older
-       epochs, checked against B rather than AW order), ``workload``
+     - The reference model's check that no AW or W of epoch e+1 is offered
+       before the last B of older epochs, judged against B rather than AW
+       order, in every run that changes epoch, most often in
+       ``short_epochs``. The rate with epoch changes is measured by
+       ``short_epochs`` only, and no run holds it to a bound.
    * - 5
      - Connection 7 writes a line in epoch 0, which returns SLVERR, and one in
        epoch 1, which succeeds. Epoch 0 closes. A flush of epoch 1 reads only
@@ -240,8 +285,13 @@ specification.
        epoch 1 keeps slot 0 after it closes and reopens, and new writes there
        hold it back.
      - high
-     - Fixed in the plan. A flush of an epoch outside the open range is
-       acknowledged at once, flushing an unopened epoch is a host error, and
-       a slot is dropped from every pending flush when its epoch closes.
-     - ``flush`` (flush of a closed epoch within 5 cycles, and a pending
-       flush across the close and reopening of a covered slot)
+     - Fixed in the plan. A flush of an epoch outside the open range waits
+       for no B, though it may wait for writes still in the ingress, one of
+       which may open the named epoch. Flushing an unopened epoch is a host
+       error, and a slot is dropped from every pending flush when its epoch
+       closes.
+     - ``flush_latency`` (flushes of closed and unopened epochs within 5
+       cycles, with nothing else in the cache), ``epochs`` (the same under
+       traffic of the connection, which must not wait for the traffic to
+       end, and a pending flush across the close and reopening of a covered
+       slot)

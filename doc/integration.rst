@@ -37,6 +37,12 @@ Clocks
   The chip's clocks must stay within these.
 * The two clocks meet only in the ring node, through two-flop synchronizers.
   They may be treated as asynchronous at the chip level.
+* In functional use ``core_clk`` must run at least 2.5 times as fast as
+  ``ring_clk``, so that five ``core_clk`` periods fit in two ``ring_clk``
+  periods. After a register request that a core reset dropped, the ring node
+  waits 3 ``ring_clk`` cycles and then for a low acknowledge before it raises
+  the next request, and that wait is safe only under this ratio. At 1.0 GHz
+  and 100 MHz the ratio is 10.
 
 Resets
 ======
@@ -69,8 +75,14 @@ AXI link
 * The block uses 128 IDs (``m_axi_awid[6:0]``) and has at most 128 lines
   outstanding. Full rate holds for a B latency of up to 120 cycles, from the
   W handshake to the B handshake.
-* Every line is one 64-byte beat. AW and W are offered together and may be
-  accepted in either order.
+* Lines of an epoch are sent only after every B of older epochs, so each
+  change of the oldest epoch leaves AXI idle for the B latency plus about 10
+  cycles. Traffic with short epochs runs well below full rate, and the more
+  so the longer the B latency.
+* Every line is one 64-byte beat. AW and W may be accepted in either order,
+  and neither channel runs more than two lines ahead of the other. A slave
+  that takes W ahead of AW therefore holds at most two W beats without their
+  AW.
 
 Port budgets and edges
 ======================
@@ -206,11 +218,12 @@ clock-to-output.
 Estimates
 =========
 
-Until the first synthesis and placement, these figures in the Guanaco-PWC
-design plan are estimates, and the run records replace them:
+Synthesis has replaced the planned cell counts with measured ones, which the
+Guanaco-PWC design plan gives with their runs in section Cell counts. Until
+placement, these figures in the plan remain estimates, and the run records
+replace them:
 
-* the cell counts (11,000 for the top, 21,000 per bank, 19,000 for the epoch
-  partition) and the outlines derived from them
+* the partition outlines, which were derived from the planned counts
 * the top outline (368 x 230 um) and the spine height
 * every timing figure that rests on the macros' typical-only Liberty view,
   derated by 10%, including the W2 and count update cycles
