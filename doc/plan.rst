@@ -895,8 +895,8 @@ macros and the top built with both partitions as black boxes.
    * - top (own logic)
      - 11,000
      - 16,738
-     - synthesis of the current RTL, with no run record yet (run record
-       Clock gating of the wide registers gave 16,676)
+     - synthesis after the last run record, with no run record of its own
+       (run record Clock gating of the wide registers gave 16,676)
    * - bank
      - 21,000
      - 30,121
@@ -905,15 +905,16 @@ macros and the top built with both partitions as black boxes.
    * - epoch partition
      - 19,000
      - 15,434
-     - synthesis of the current RTL, with no run record yet (run record
-       First synthesis of every level gave 15,263)
+     - synthesis after the last run record, with no run record of its own
+       (run record First synthesis of every level gave 15,263)
    * - all levels, four banks
      - 114,000
      - 152,700
      - the three above
 
 The bank is 43% over its plan and the top 52%, and the epoch partition is 19%
-under. At the first synthesis (run record First synthesis of every level) the
+under. Shortening the carry chains of the pending table has since grown the
+epoch partition to about 17,600 cells, which no run record holds yet either. At the first synthesis (run record First synthesis of every level) the
 bank had 35,802 cells and the top 25,377, and about 7,900 and 5,600 of them
 were multiplexers that held wide registers under an enable. Those registers
 now load through ``pwc_clock_gate``, 55 gates in each bank and 40 in the top,
