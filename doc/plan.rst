@@ -1008,6 +1008,200 @@ not expect is an error.
   and the pending table.
 
 A model that runs past five minutes is cut down, and what it leaves out is
-listed here with its results. The findings of the models, and what their
-writer had to decide, are recorded in this section, and each counterexample
-also becomes a bench test. No result has been recorded yet.
+listed below with its results. The models follow this plan and the
+interface specification, not the RTL.
+
+Results
+-------
+
+Each model is generated with ``--deadlock-detection stuttering`` and compiled
+with ``-O2 -mcx16``. The runs use two threads, and the fault runs use one so
+that the counterexample is the same each time. ``make model-faults``
+switches each design rule off in turn (a constant that is true in the
+design) and expects the matching counterexample. Times were taken on the
+shared machine at a load average of about 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time
+     - result
+   * - messages
+     - 2,354,415
+     - 14,751,321
+     - 138 s
+     - no error
+   * - pipeline, bank
+     - 317,066
+     - 4,417,085
+     - 101 s
+     - no error
+   * - pipeline, counts
+     - 266,279
+     - 2,109,069
+     - 182 s
+     - no error
+   * - ``make model-faults``, 27 runs
+     -
+     -
+     - 10 min 15 s
+     - every run reports its error
+
+The message model checks ownership (only the youngest line of an address
+takes a combine, one AXI ID is held by one in-flight line), data (an idle
+address holds the newest accepted write in host memory), flushes (at each
+acknowledgement every covered write is durable and ``flush_ack_error`` is
+right), order (lines of one address land in acceptance order, no line lands
+while a write of an older epoch is live, each write is counted in the epoch
+that the order of rx gives it), progress (a pending flush waits only on the
+epochs it covers, no line waits behind a line of a newer epoch) and deadlock
+by the stuttering check.
+
+The pipeline model checks that no write lands in a line after its candidate
+read, that wait links name an older write of the same address, that no count
+value is stale in an update or a flush check, and that a flush is never
+acknowledged before a covered write is counted and durable while a pending
+flush is released once D equals its copy.
+
+Rumur's liveness pass was tried and is too slow at these sizes (30 s at
+30,000 states, unfinished after 15 minutes at 1.2 million). The runs rely on
+the deadlock check and on the invariants above.
+
+What the models leave out
+-------------------------
+
+- Message model: two connections, two addresses, epoch values modulo 2, one
+  set of three ways, an input queue of one, a candidate queue of one, two
+  in-flight entries and two IDs; a line holds at most two writes, at most
+  three accepted writes are not yet durable, one flush is in flight at a
+  time, one core reset per path. A skid buffer of one entry, so a held write
+  opens at most one epoch and the newest + 2 case is not covered. Whole-line
+  writes. No credits, tokens or cycle latencies, so the 5 and 6 cycle limits
+  are not checked there. The host writes a line and returns its B in one
+  step. The ring and the registers are left out, apart from ERROR_CLEAR.
+- Pipeline model, bank part: one set of three ways, two addresses, two
+  connections, two in-flight entries, a candidate queue of one. Whether a
+  line may be picked, the grant and the B are free inputs each cycle. Lines
+  keep a version number instead of data. The in-flight compare is modelled
+  in W2 with the release forwarded.
+- Pipeline model, count part: two connections and two slots with no epoch
+  close, a skid buffer of two, an A queue of two, a D queue of one and one
+  pending entry, counts modulo 4. ``inc_stall`` has no latency. The ID table,
+  the error flops and the flush input buffer are left out.
+
+What had to be decided
+----------------------
+
+- The increment is applied in the step in which the write leaves the skid
+  buffer. ``drain_epoch``, ``next_open`` and ``newest`` are read without
+  delay, since a late copy only delays a prefetch, a grant or a fifth-epoch
+  write.
+- The input queue head leaves only when its set has a free way, even if it
+  would combine, because the head cannot know yet. Case 1 of the second
+  review therefore needs three ways.
+- A write that meets a ``CANDIDATE`` line waits behind it, and at the grant
+  that wait moves to the line's in-flight entry.
+- A flush names the latest epoch of its value opened by a write accepted
+  before it. It is checked only after the writes held when it was accepted
+  have been counted, and before any later write is counted. A pending flush
+  is blocked while any write of its connection is held. A flush of an epoch
+  that is not open at its check is acknowledged at once.
+- W2 takes forwarded tags from the W3 tag write of the current cycle and of
+  the cycle before, because the W1 read in that cycle returned the old word.
+  A count is read in cycle t, added in t+1 and written in t+2, with the slot
+  written now and the one written a cycle ago forwarded.
+
+Findings
+--------
+
+- The plan's first hold-back rule for a flush of newest + 1 or newest + 2
+  ("checked only in a cycle in which no write is held") was wrong: a write
+  accepted after the flush could keep it waiting and open an epoch of the
+  flushed value, so the flush covered that new epoch. The counterexample
+  ``FLUSH_HELD_ONLY_BY_EARLIER_WRITES`` shows it. The RTL settles the named
+  epoch two cycles after the handshake from the writes accepted before it,
+  which is what the model checks, and the bench run ``epochs`` covers it.
+- The queue-head rule costs throughput: a set with a single free way takes a
+  write only every other cycle, even when that write would combine.
+- The fifth-epoch flush fix is reproduced by ``FLUSH_WAITS_FOR_OPENING_WRITE``.
+
+Counterexamples
+---------------
+
+With the rule named switched off, each run reports the error given. M is the
+message model, B the bank part and C the count part of the pipeline model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule off
+     - error reported
+   * - M ``COMBINE_YOUNGEST_ONLY`` (second review case 1)
+     - write combined into a line that another line waits behind
+   * - M ``COUNT_HELD_WRITES`` (case 2)
+     - flush acknowledged before a covered write is durable
+   * - M ``RX_EPOCH_NEWEST_ONLY`` (case 3)
+     - write counted in another epoch than the order of rx gives
+   * - M ``GRANT_AFTER_OLDER_B`` (case 4)
+     - line made durable before an older epoch
+   * - M ``CLOSED_EPOCH_ERROR`` (case 5)
+     - flush acknowledgement reports the wrong error flag
+   * - M ``FLUSH_OPEN_EPOCHS_ONLY`` (case 6)
+     - a pending flush waits only on the epochs it covers
+   * - M ``COPY_FOLLOWS_INCREMENTS`` (R1)
+     - flush acknowledged before a covered write is durable
+   * - M ``CANDIDATE_TAKES_NO_WRITES`` (R2)
+     - host memory holds the newest write of an idle address
+   * - M ``INFLIGHT_COMPARED`` (R9)
+     - same-address writes reach host memory out of order
+   * - M ``PREFETCH_AFTER_DRAIN_EPOCH`` (R11)
+     - deadlock
+   * - M ``AXI_RESET_WITH_CORE`` (R5)
+     - B for an ID that is not outstanding
+   * - M ``FLUSH_WAITS_FOR_OPENING_WRITE``
+     - flush acknowledged before a covered write is durable
+   * - M ``FLUSH_HELD_ONLY_BY_EARLIER_WRITES``
+     - a pending flush waits only on the epochs it covers
+   * - B ``PICK_SKIPS_W3_TARGET`` (R2)
+     - write lands in a line after its candidate read
+   * - B ``PICK_FORWARDED_TO_W2`` (R2)
+     - write lands in a line after its candidate read
+   * - B ``RELEASE_FORWARDED`` (R2)
+     - a line waits only behind an older write of its address
+   * - B ``LAST_TAG_WRITE_FORWARDED``
+     - two youngest lines for one address
+   * - B ``COMBINE_YOUNGEST_ONLY`` (case 1)
+     - a line waits only behind an older write of its address
+   * - B ``INFLIGHT_COMPARED``
+     - a line that waits on nothing holds the oldest write of its address
+   * - B ``WAITED_DRAIN_TAKES_PORT`` (R6)
+     - drain lost the tag port two cycles running
+   * - B ``QUEUE_HEAD_RESERVES_WAY``
+     - write reached W2 with its set full
+   * - C ``A_COUNT_FORWARDED``
+     - stale A count used
+   * - C ``D_COUNT_FORWARDED``
+     - stale D count used
+   * - C ``QUEUED_INCREMENTS_FORWARDED`` (R4)
+     - stale A count in the flush check
+   * - C ``HELD_WRITES_OUTSTANDING`` (case 2)
+     - flush acknowledged before a write it covers was counted
+   * - C ``COPY_FOLLOWS_INCREMENTS`` (R1)
+     - flush acknowledged before a covered write is durable
+   * - C ``ARRIVAL_BLOCKS_RELEASE``
+     - flush acknowledged before a write it covers was counted
+   * - C ``RELEASE_CHECKED_EVERY_CYCLE``
+     - a pending flush is released once D equals A
+
+Some checks were never seen failing with any rule switched off: in the
+message model "a line waits only behind an older write of its address", "a
+line never waits behind a line of a newer epoch", "each AXI ID belongs to one
+in-flight line" and "AXI ID issued while its B is still owed"; in the bank
+part "same-address lines reach host memory out of order" and "allocation
+into a way that holds a line"; in the count part "stale D count in the flush
+check" and "increment queue overflow". They stand as unproven against a bad
+input.
+
