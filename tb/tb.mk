@@ -8,8 +8,9 @@ TB_RTL = rtl/pwc_pkg.sv $(sort $(wildcard rtl/macros/*.sv)) \
          $(filter-out rtl/pwc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TB_FILES = tb/pwc_ref_model.sv tb/pwc_tb_axi.sv tb/pwc_tb_ring.sv tb/pwc_tb.sv
 
-# The kit's clock gate: a behavioural model for Verilator, the kit's cell
-# model for the four-state simulator.
+# The kit's clock gate takes a behavioural model in Verilator, which leaves
+# the delayed pins of the kit's cell model undriven, and the kit's cell model
+# in the four-state simulator.
 TB_CELLS = tb/kit_cells.sv
 
 TB_BUILD = $(BUILD)/tb
