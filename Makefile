@@ -36,3 +36,15 @@ ci-early: gpl-pwc_bank synth-pwc_epoch synth-pwc
 	signoff run signoff/pwc_bank.toml --early $(BUILD)/pwc_bank/gpl.def --out $(CI_OUT)/early-pwc_bank
 	signoff run signoff/pwc_epoch.toml --early $(BUILD)/pwc_epoch/1_synth/synth.v --out $(CI_OUT)/early-pwc_epoch
 	signoff run signoff/pwc.toml --early $(BUILD)/pwc/1_synth/synth.v --out $(CI_OUT)/early-pwc
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the partitions first, then the
+# whole sign-off of each level, one at a time.
+.PHONY: signoff
+signoff:
+	$(MAKE) gds-pwc_bank views-pwc_bank
+	$(MAKE) gds-pwc_epoch views-pwc_epoch
+	$(MAKE) gds-pwc
+	@for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(CI_OUT)/$$level || exit 1; \
+	done

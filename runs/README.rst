@@ -1,0 +1,120 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS with the
+functional constraints. Placement figures have ideal clocks and estimated
+wires. Areas are the standard-cell and macro area that the stage reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `First synthesis <01_first_synthesis.rst>`_
+     - 68c4b1d
+     - ``pwc_bank``
+     - synthesis
+     - +4 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,108
+   * - `First synthesis <01_first_synthesis.rst>`_
+     - 68c4b1d
+     - ``pwc_epoch``
+     - synthesis
+     - +4 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,507
+   * - `First synthesis <01_first_synthesis.rst>`_
+     - 68c4b1d
+     - ``pwc`` own logic
+     - synthesis
+     - 0 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,256
+   * - `Clock gating <02_clock_gating.rst>`_
+     - 9259afe
+     - ``pwc_bank``, ``pwc``
+     - synthesis
+     - +3, +2 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - not read
+   * - `Lines per bank <03_lines.rst>`_
+     - 9259afe
+     - all
+     - bench and synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `Placement <04_placement.rst>`_
+     - 0beb9dc
+     - ``pwc_epoch``
+     - placement
+     - -380
+     - -5,119
+     - not run
+     - none estimated
+     - not run
+     - 4,071
+   * - `Placement <04_placement.rst>`_
+     - 9695776
+     - ``pwc_bank``
+     - placement
+     - +53.7
+     - 0
+     - -6.5 (ideal clocks)
+     - none estimated
+     - not run
+     - 9,262
+   * - `Placement <04_placement.rst>`_
+     - 9695776
+     - ``pwc_epoch``
+     - placement
+     - +40.8
+     - 0
+     - not read
+     - none estimated
+     - not run
+     - 4,375
+   * - `Placement <04_placement.rst>`_
+     - ffab560
+     - ``pwc``
+     - placement
+     - +85
+     - 0
+     - not read
+     - none estimated
+     - not run
+     - not read
+   * - `Workload rate <05_throughput.rst>`_
+     - bbc1d89
+     - all
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
