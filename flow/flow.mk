@@ -79,6 +79,10 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 
+# The partitions' views come from the routed database. VIEW_SOURCE=place lets
+# the top be placed on the placed partitions' abstracts before they are routed.
+VIEW_SOURCE ?= final
+
 # CLOCK TREE TO GDS
 # The stages after placement run pinned to LAYOUT_CPUS, with the same hash
 # stamps. The GDS merges the cells' own layouts into the final DEF, and the
@@ -144,7 +148,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call route_rules,$(level))))
 # An abstract LEF and one Liberty view per corner, each corner in a session of
 # its own, from the routed partition and its extracted parasitics.
 define view_rules
-$(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/final.odb flow/setup.tcl flow/$(1).tcl flow/views.tcl \
+$(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/$(VIEW_SOURCE).odb flow/setup.tcl flow/$(1).tcl flow/views.tcl \
 		$(SDC_DIR)/$(1)_func.sdc $(PNR_HOOKS) FORCE
 	$$(call stamp,$(1),$$(filter-out FORCE,$$^))
 
@@ -152,7 +156,7 @@ $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib &: $(BUILD)/$(1)/
 	@mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
 	@for corner in slow typical fast; do \
 		echo "$$$$corner view of $(1)"; \
-		$(call layout_env,$(1)) VIEW_CORNER=$$$$corner $(PNR_TOOL) -exit flow/views.tcl \
+		$(call layout_env,$(1)) VIEW_CORNER=$$$$corner VIEW_SOURCE=$(VIEW_SOURCE) $(PNR_TOOL) -exit flow/views.tcl \
 			> $(BUILD)/$(1)/logs/views_$$$$corner.log 2>&1 \
 			|| { grep -E 'ERROR|Error' $(BUILD)/$(1)/logs/views_$$$$corner.log | tail; exit 1; }; \
 	done

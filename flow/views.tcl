@@ -15,12 +15,16 @@ close $channel
 
 # The first timing is done ahead of the constraints, whose check would stop
 # at the fast XNOR2 and XOR2 cells' warning of an arc they lack.
-read_db $results/final.odb
+read_db $results/$::env(VIEW_SOURCE).odb
 report_worst_slack -max
 set ::clock_tree_built 1
 read_constraints $view_sdc
 run_hooks views
-read_spef $results/final/final.spef
+if {$::env(VIEW_SOURCE) eq "final"} {
+  read_spef $results/final/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${level}_$corner_name -cell_name $level $views/${level}_$corner_name.lib
 if {$corner_name eq "slow"} {
