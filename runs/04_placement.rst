@@ -1,8 +1,8 @@
 Placement of every level
 ========================
 
-The partitions were placed at commit 9695776 from a clean clone
-(``make place-pwc_bank place-pwc_epoch``, four threads). Timing is at SS with
+Every level was placed at commit 9695776 from a clean clone
+(``make place-pwc_bank place-pwc_epoch``, then the top, four threads). Timing is at SS with
 the functional constraints, estimated wires and ideal clocks, so clock skew
 and the clock tree's own cells are not in these figures.
 
@@ -33,14 +33,14 @@ and the clock tree's own cells are not in these figures.
      - 0
      - not read
      - worst spot 120%, 6% of the die over 100%
-   * - ``pwc`` (commit ffab560, earlier RTL)
-     - 25,377 own cells
-     - 422.9 x 264.3 um
-     - 68.8% with the partitions
-     - +85 ps
+   * - ``pwc``
+     - 16,823 own cells
+     - 423.4 x 264.6 um
+     - 67.6% with the partitions
+     - +61.3 ps
      - 0
      - not read
-     - worst spot 117% at the mouth of the channel between the north banks
+     - worst spot 119%, 4% of the die over 100%
 
 The floorplan check (``make check-floorplan-LEVEL``) passed every item on both
 partitions: outlines of exactly 1:2 and 2:1, no cell within 1 um of a macro,
@@ -54,10 +54,15 @@ The bank's worst setup path runs from the W3 tag register to the merge count
 ``core_rst_n`` through its 650 ps input budget to the flush snapshot
 registers.
 
-The top was placed on the partitions' placed abstracts at commit ffab560 in a
-scratch build. Since then the partitions' views are written from their routed
-databases, so the top is not placed at this commit. Its spine came out 85.6
-um tall against the 58.5 um its wires need, and its channels are 4.3 um.
+The top was placed on the partitions' placed abstracts
+(``make place-pwc VIEW_SOURCE=place``), since the partitions are not routed
+yet. Its views then carry estimated wires. The top's floorplan check passed
+every item: a 1.6:1 outline, 1,419 ports on their sides, signals on M2 to M7,
+three plain channels of 4.32 um at the widest against 8 um, and eleven scan
+chains over the top's 9,056 flops. Its worst path runs from the epoch
+partition's view to ``flush_ack_epoch``, through the top's pass-through
+wire. The spine is 85.6 um tall against the 58.5 um its wires need, so the
+outline has room to shrink.
 
 The first placement of the epoch partition (commit 0beb9dc) missed by
 380 ps, on a 16-bit ripple adder of full-adder cells from the D count into
@@ -75,7 +80,7 @@ now meets timing with or without the full-adder cell.
 .. image:: img/pwc_epoch_place.png
    :width: 200
 
-.. image:: img/pwc_place_first.png
+.. image:: img/pwc_place.png
    :width: 400
 
 Not run at this stage: clock trees, routing, hold repair and the sign-off

@@ -99,15 +99,15 @@ wires. Areas are the standard-cell and macro area that the stage reports.
      - not run
      - 4,375
    * - `Placement <04_placement.rst>`_
-     - ffab560
+     - 9695776
      - ``pwc``
      - placement
-     - +85
+     - +61.3
      - 0
      - not read
      - none estimated
      - not run
-     - not read
+     - 75,858 with the partitions
    * - `Workload rate <05_throughput.rst>`_
      - bbc1d89
      - all
