@@ -118,3 +118,33 @@ wires. Areas are the standard-cell and macro area that the stage reports.
      - 
      - 
      - 
+   * - `First routing <06_first_routing.rst>`_
+     - 3e6233d and a floorplan change
+     - ``pwc_bank``
+     - GDS, timing sign-off
+     - +67.7 (sign-off)
+     - 0
+     - +7.4 (sign-off, FF)
+     - 0
+     - 0
+     - 9,242
+   * - `First routing <06_first_routing.rst>`_
+     - 3e6233d and a floorplan change
+     - ``pwc_epoch``
+     - GDS
+     - +37.3 (sign-off)
+     - 0
+     - +7.4 (sign-off, FF)
+     - 0
+     - 0
+     - 4,120
+   * - `First routing <06_first_routing.rst>`_
+     - 3e6233d and a floorplan change
+     - ``pwc``
+     - global route
+     - -55.8
+     - -530.5
+     - -10.4
+     - 65 tracks
+     - not run
+     - not read
