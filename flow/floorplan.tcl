@@ -133,6 +133,88 @@ proc clock_on_top {master} {
   return [expr {$count > 0 && $sum / $count > [$master getHeight] / 2.0}]
 }
 
+# Offset and pitch in dbu of a layer's tracks along x or y.
+proc track_grid {layer_name axis} {
+  set grid [$::block findTrackGrid [[$::db getTech] findLayer $layer_name]]
+  if {$axis eq "x"} {
+    set lines [$grid getGridX]
+  } else {
+    set lines [$grid getGridY]
+  }
+  return [list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]]
+}
+
+# Outer x edge of a master's signal pins and the lowest y of a pin center, in dbu.
+proc pin_edge {master} {
+  set on_left [pins_on_left $master]
+  set edge [expr {$on_left ? [$master getWidth] : 0}]
+  set low ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set edge [expr {$on_left ? min($edge, [$box xMin]) : max($edge, [$box xMax])}]
+        set center [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$low eq "" || $center < $low} {
+          set low $center
+        }
+      }
+    }
+  }
+  return [list $edge $low]
+}
+
+# The router reaches a register file pin only from an M5 track that crosses it
+# well inside its outer edge; the window also keeps the track off the inner edge.
+set pin_track_depth {0.014 0.022}
+
+# Nearest x on the sites, within eight sites, at which an M5 track lies inside
+# the macro's pin edge by a depth in the window.
+proc on_pin_track {x master orient} {
+  lassign [track_grid M5 x] offset pitch
+  lassign [pin_edge $master] edge
+  set macro_width [$master getWidth]
+  if {$orient in {MY R180}} {
+    set edge [expr {$macro_width - $edge}]
+  }
+  set inward [expr {2 * $edge < $macro_width ? 1 : -1}]
+  lassign [lmap depth $::pin_track_depth {expr {round($depth * $::dbu)}}] shallow deep
+  set site [$::site getWidth]
+  set start [expr {round($x * $::dbu)}]
+  set die [$::block getDieArea]
+  foreach k {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set candidate [expr {$start + $k * $site}]
+    if {$candidate < [$die xMin] || $candidate + $macro_width > [$die xMax]} {
+      continue
+    }
+    set pin_x [expr {$candidate + $edge}]
+    set depth [expr {$inward > 0 ? ($offset - $pin_x) % $pitch : ($pin_x - $offset) % $pitch}]
+    if {$depth >= $shallow && $depth <= $deep} {
+      return [microns $candidate]
+    }
+  }
+  error "[$master getName] finds no M5 track inside its pins near x $x"
+}
+
+# Nearest y in the given direction at which the macro's pins lie on the M4 tracks.
+proc on_pin_row {y master orient direction} {
+  lassign [track_grid M4 y] offset pitch
+  lassign [pin_edge $master] edge pin_y
+  if {$orient in {MX R180}} {
+    set pin_y [expr {[$master getHeight] - $pin_y}]
+  }
+  set bottom [expr {round($y * $::dbu)}]
+  set off [expr {($bottom + $pin_y - $offset) % $pitch}]
+  if {$direction > 0} {
+    incr bottom [expr {($pitch - $off) % $pitch}]
+  } else {
+    incr bottom [expr {-$off}]
+  }
+  return [microns $bottom]
+}
+
 # Area that the hold buffers of one macro's inputs take at their packing density.
 proc hold_room {master} {
   set inputs 0
@@ -143,25 +225,6 @@ proc hold_room {master} {
   }
   set buffer [$::db findMaster $::hold_buffer]
   return [expr {$inputs * $::hold_buffers_per_input * [master_area $buffer] / $::hold_buffer_density}]
-}
-
-# Ports of the design for each group of pin_groups, each port in the first group that matches.
-proc ports_by_group {taken} {
-  set groups {}
-  foreach group $::pin_groups {
-    set names {}
-    foreach pattern [lindex $group 3] {
-      foreach bterm [$::block getBTerms] {
-        set name [$bterm getName]
-        if {[$bterm getSigType] eq "SIGNAL" && ($pattern eq $name || [string match $pattern $name]) && ![dict exists $taken $name]} {
-          dict set taken $name 1
-          lappend names $name
-        }
-      }
-    }
-    lappend groups $names
-  }
-  return $groups
 }
 
 set channels {}
@@ -285,33 +348,34 @@ if {$::env(PARTITIONS) eq ""} {
     set macro_height [microns [$master getHeight]]
     set room [expr {[lindex $rooms $i] + $spare}]
     set faces_east [expr {$i < $split}]
+    set mirror [expr {[pins_on_left $master] == $faces_east}]
+    set flip [expr {[clock_on_top $master] == ($macro_edge eq "top")}]
+    set orient [lindex {R0 MY MX R180} [expr {$mirror + 2 * $flip}]]
     if {$faces_east} {
       set x [snap [expr {$left + ($i == 0 ? 0 : $macro_halo)}] $site_width]
+      set x [on_pin_track $x $master $orient]
       set left [expr {$x + $macro_width + $room}]
       set channel [list [expr {$x + $macro_width}] $left]
     } else {
       set x [snap [expr {$right - $macro_width - ($i == [llength $columns] - 1 ? 0 : $macro_halo)}] $site_width]
       set x [expr {$x > $right - $macro_width ? $x - $site_width : $x}]
+      set x [on_pin_track $x $master $orient]
       set right [expr {$x - $room}]
       set channel [list $right $x]
     }
-    set mirror [expr {[pins_on_left $master] == $faces_east}]
-    set flip [expr {[clock_on_top $master] == ($macro_edge eq "top")}]
-    set orient [lindex {R0 MY MX R180} [expr {$mirror + 2 * $flip}]]
-    set stack_height [expr {[llength $column] * $macro_height}]
     for {set j 0} {$j < [llength $column]} {incr j} {
       if {$macro_edge eq "bottom"} {
-        set y [expr {$j * $macro_height}]
+        set y [on_pin_row [expr {$j == 0 ? 0 : $y + $macro_height}] $master $orient 1]
       } else {
-        set y [expr {$height - ($j + 1) * $macro_height}]
+        set y [on_pin_row [expr {$j == 0 ? $height - $macro_height : $y - $macro_height}] $master $orient -1]
       }
       place_macro -macro_name [[lindex $column $j] getName] -location "$x $y" -orientation $orient -exact
       [lindex $column $j] setPlacementStatus FIRM
     }
     if {$macro_edge eq "bottom"} {
-      lappend channels [list {*}$channel 0 $stack_height]
+      lappend channels [list {*}$channel 0 [expr {$y + $macro_height}]]
     } else {
-      lappend channels [list {*}$channel [expr {$height - $stack_height}] $height]
+      lappend channels [list {*}$channel $y $height]
     }
   }
 
@@ -419,107 +483,5 @@ foreach channel $channels {
   create_blockage -region "[expr {$left + $inset}] $bottom [expr {$right - $inset}] $top" \
     -max_density [expr {round(100 * $hold_room_density)}]
 }
-
-# PINS
-# Each interface keeps to the longest stretch of its edge that no partition
-# reaches to within a halo.
-proc free_spans {edge from to} {
-  set die [$::block getDieArea]
-  set reach [expr {round($::macro_halo * $::dbu)}]
-  if {$edge in {top bottom}} {
-    set low [$die xMin]
-    set high [$die xMax]
-  } else {
-    set low [$die yMin]
-    set high [$die yMax]
-  }
-  set begin [expr {$low + $from * ($high - $low)}]
-  set end [expr {$low + $to * ($high - $low)}]
-  set spans [list [list $begin $end]]
-  foreach inst [$::block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set touches [dict create \
-      bottom [expr {[$box yMin] <= [$die yMin] + $reach}] top [expr {[$box yMax] >= [$die yMax] - $reach}] \
-      left [expr {[$box xMin] <= [$die xMin] + $reach}] right [expr {[$box xMax] >= [$die xMax] - $reach}]]
-    if {![dict get $touches $edge]} {
-      continue
-    }
-    if {$edge in {top bottom}} {
-      set covered [list [$box xMin] [$box xMax]]
-    } else {
-      set covered [list [$box yMin] [$box yMax]]
-    }
-    set cut {}
-    foreach span $spans {
-      lassign $span a b
-      if {[lindex $covered 0] > $a} {
-        lappend cut [list $a [expr {min($b, [lindex $covered 0])}]]
-      }
-      if {[lindex $covered 1] < $b} {
-        lappend cut [list [expr {max($a, [lindex $covered 1])}] $b]
-      }
-    }
-    set spans [lsearch -all -inline -not -regexp $cut {^(\S+) \1$}]
-  }
-  set longest {}
-  foreach span $spans {
-    if {$longest eq "" || [lindex $span 1] - [lindex $span 0] > [lindex $longest 1] - [lindex $longest 0]} {
-      set longest $span
-    }
-  }
-  return [list [microns [lindex $longest 0]] [microns [lindex $longest 1]]]
-}
-
-# PASS-THROUGH PINS
-# A port wired only to a partition pin that faces the die edge takes the shape
-# of that pin, drawn out to the edge. The partition covers the edge there, so
-# the pin placer would move such a port away.
-set through {}
-set die [$block getDieArea]
-set reach [expr {round($macro_halo * $dbu)}]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
-    continue
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {![[[$iterm getInst] getMaster] isBlock]} {
-    continue
-  }
-  set box [$iterm getBBox]
-  set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
-  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
-  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
-  if {$vertical && $y2 >= [$die yMax] - $reach} {
-    set y2 [$die yMax]
-  } elseif {$vertical && $y1 <= [$die yMin] + $reach} {
-    set y1 [$die yMin]
-  } elseif {!$vertical && $x2 >= [$die xMax] - $reach} {
-    set x2 [$die xMax]
-  } elseif {!$vertical && $x1 <= [$die xMin] + $reach} {
-    set x1 [$die xMin]
-  } else {
-    continue
-  }
-  set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
-  $bpin setPlacementStatus FIRM
-  dict set through [$bterm getName] 1
-}
-
-set groups [ports_by_group $through]
-for {set i 0} {$i < [llength $pin_groups]} {incr i} {
-  lassign [lindex $pin_groups $i] edge from to
-  set names [lindex $groups $i]
-  if {[llength $names] == 0} {
-    continue
-  }
-  lassign [free_spans $edge $from $to] begin end
-  set_io_pin_constraint -pin_names $names -region $edge:$begin-$end
-}
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 save_stage floorplan

@@ -61,4 +61,129 @@ foreach net {VDD VSS} {
 }
 connect_supplies
 
+# PINS
+# Pins are placed after the grid so that they keep off the straps of their layer.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Ports of the design for each group of pin_groups, each port in the first group that matches.
+proc ports_by_group {taken} {
+  set groups {}
+  foreach group $::pin_groups {
+    set names {}
+    foreach pattern [lindex $group 3] {
+      foreach bterm [$::block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] eq "SIGNAL" && ($pattern eq $name || [string match $pattern $name]) && ![dict exists $taken $name]} {
+          dict set taken $name 1
+          lappend names $name
+        }
+      }
+    }
+    lappend groups $names
+  }
+  return $groups
+}
+
+# Each interface keeps to the longest stretch of its edge that no partition
+# reaches to within a halo.
+proc free_spans {edge from to} {
+  set die [$::block getDieArea]
+  set reach [expr {round($::macro_halo * $::dbu)}]
+  if {$edge in {top bottom}} {
+    set low [$die xMin]
+    set high [$die xMax]
+  } else {
+    set low [$die yMin]
+    set high [$die yMax]
+  }
+  set begin [expr {$low + $from * ($high - $low)}]
+  set end [expr {$low + $to * ($high - $low)}]
+  set spans [list [list $begin $end]]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set touches [dict create \
+      bottom [expr {[$box yMin] <= [$die yMin] + $reach}] top [expr {[$box yMax] >= [$die yMax] - $reach}] \
+      left [expr {[$box xMin] <= [$die xMin] + $reach}] right [expr {[$box xMax] >= [$die xMax] - $reach}]]
+    if {![dict get $touches $edge]} {
+      continue
+    }
+    if {$edge in {top bottom}} {
+      set covered [list [$box xMin] [$box xMax]]
+    } else {
+      set covered [list [$box yMin] [$box yMax]]
+    }
+    set cut {}
+    foreach span $spans {
+      lassign $span a b
+      if {[lindex $covered 0] > $a} {
+        lappend cut [list $a [expr {min($b, [lindex $covered 0])}]]
+      }
+      if {[lindex $covered 1] < $b} {
+        lappend cut [list [expr {max($a, [lindex $covered 1])}] $b]
+      }
+    }
+    set spans [lsearch -all -inline -not -regexp $cut {^(\S+) \1$}]
+  }
+  set longest {}
+  foreach span $spans {
+    if {$longest eq "" || [lindex $span 1] - [lindex $span 0] > [lindex $longest 1] - [lindex $longest 0]} {
+      set longest $span
+    }
+  }
+  return [list [expr {[lindex $longest 0] / double($::dbu)}] [expr {[lindex $longest 1] / double($::dbu)}]]
+}
+
+# PASS-THROUGH PINS
+# A port wired only to a partition pin that faces the die edge takes the shape
+# of that pin, drawn out to the edge. The partition covers the edge there, so
+# the pin placer would move such a port away.
+set through {}
+set die [$block getDieArea]
+set reach [expr {round($macro_halo * $dbu)}]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set box [$iterm getBBox]
+  set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+  if {$vertical && $y2 >= [$die yMax] - $reach} {
+    set y2 [$die yMax]
+  } elseif {$vertical && $y1 <= [$die yMin] + $reach} {
+    set y1 [$die yMin]
+  } elseif {!$vertical && $x2 >= [$die xMax] - $reach} {
+    set x2 [$die xMax]
+  } elseif {!$vertical && $x1 <= [$die xMin] + $reach} {
+    set x1 [$die xMin]
+  } else {
+    continue
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus FIRM
+  dict set through [$bterm getName] 1
+}
+
+set groups [ports_by_group $through]
+for {set i 0} {$i < [llength $pin_groups]} {incr i} {
+  lassign [lindex $pin_groups $i] edge from to
+  set names [lindex $groups $i]
+  if {[llength $names] == 0} {
+    continue
+  }
+  lassign [free_spans $edge $from $to] begin end
+  set_io_pin_constraint -pin_names $names -region $edge:$begin-$end
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
 save_stage pdn
