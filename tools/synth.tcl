@@ -15,7 +15,7 @@ flow_source $platform/setRC.tcl
 
 # CELLS
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and scan insertion swaps them for SDFH.
-set_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF*}
+set_dont_use {DFFHQx4_* FAx1_* *x1p*_ASAP7* *xp*_ASAP7* SDF*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 
 # DESIGN
