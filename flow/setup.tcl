@@ -24,7 +24,7 @@ foreach macro {fakeregfile_128x64 fakeregfile_32x46} {
 
 # Repairs keep to the cells that synthesis may use: no scan-less DFFHQx4 and
 # none of the kit's weak xp cells.
-set_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use {DFFHQx4_* FAx1_* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # PARTITION VIEWS
 foreach partition [split $::env(PARTITIONS)] {
