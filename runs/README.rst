@@ -148,3 +148,33 @@ wires. Areas are the standard-cell and macro area that the stage reports.
      - 65 tracks
      - not run
      - not read
+   * - `Pins and register files on track <07_floorplan_on_track.rst>`_
+     - 99b01b7
+     - ``pwc_bank``
+     - global route (overflow)
+     - +58.0 (placed)
+     - 0
+     - not run
+     - 6 gcell edges, 1 track each
+     - not run
+     - 9,230
+   * - `Pins and register files on track <07_floorplan_on_track.rst>`_
+     - 99b01b7
+     - ``pwc_epoch``
+     - GDS
+     - +18.5 (routed)
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 4,491
+   * - `Pins and register files on track <07_floorplan_on_track.rst>`_
+     - 99b01b7
+     - ``pwc``
+     - placement
+     - -113.5
+     - -113.5
+     - not read
+     - none estimated
+     - not run
+     - 75,860 with the partitions
