@@ -178,3 +178,13 @@ wires. Areas are the standard-cell and macro area that the stage reports.
      - none estimated
      - not run
      - 75,860 with the partitions
+   * - `Mutants <08_mutants.rst>`_
+     - d4f0d22
+     - ``pwc``
+     - bench, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
