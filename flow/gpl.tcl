@@ -8,7 +8,13 @@ set_routing_layers -signal $routing_layers
 # GLOBAL PLACEMENT
 # The placer's own repair would buffer scan_en as a chain of pairs; its tree is built below instead.
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]
-global_placement -timing_driven -density $placement_density
+# A level may set placement_routing_target, the share of routing capacity
+# that the placer swells cells towards, where its default left hot spots.
+set placement_options {}
+if {[info exists placement_routing_target]} {
+  lappend placement_options -routability_target_rc_metric $placement_routing_target
+}
+global_placement -timing_driven {*}$placement_options -density $placement_density
 unset_dont_touch [get_nets -of_objects [get_ports scan_en]]
 
 # SCAN CHAINS

@@ -12,8 +12,15 @@ set_routing_layers -signal $routing_layers
 # partition's register files. The router may end with overflow and only
 # warn, so the congestion report, which it writes only when overflow is
 # left, stops the stage.
-set_global_routing_layer_adjustment $routing_layers 0.25
-set_global_routing_layer_adjustment [lindex [split $routing_layers -] end] 0.1
+# A level may set its own shares as routing_adjustments {LAYER SHARE ...}.
+if {[info exists routing_adjustments]} {
+  dict for {layer share} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
+} else {
+  set_global_routing_layer_adjustment $routing_layers 0.25
+  set_global_routing_layer_adjustment [lindex [split $routing_layers -] end] 0.1
+}
 
 proc check_overflow {report} {
   if {[file exists $report] && [file size $report] > 0} {

@@ -21,6 +21,11 @@ set pin_groups {
 
 # ROUTING
 set routing_layers M2-M6
+# Share of each layer's tracks that global routing leaves to the detailed
+# router. Cell pins are all on M1, so M4 and up need less room for pin
+# access than M2 and M3: at a quarter on every layer, six gcell edges of M4
+# and M5 under the spine's port buffers were one track over, with free tracks.
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.1}
 
 # POWER
 # Straps as width, pitch and offset; the supply pins are the M6 straps, which
@@ -40,6 +45,9 @@ set macro_connects {{M4 M5} {M5 M6}}
 
 # PLACEMENT
 set placement_density 0.65
+# At the default target the placer left the line-state multiplexers under the
+# wr_data bus at 118% of routing capacity, and global routing one track over.
+set placement_routing_target 0.85
 
 # SCAN
 set scan_clock core_clk
