@@ -28,5 +28,30 @@ if {$::env(VIEW_SOURCE) eq "final"} {
 
 write_timing_model -library_name ${level}_$corner_name -cell_name $level $views/${level}_$corner_name.lib
 if {$corner_name eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef.full
+
+  # Each layer's obstruction reaches 23 nm past the outline at the north and
+  # south edges, over the pins there, so the top's router could not reach
+  # them. The obstructions are clipped to the outline.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr {double([$die dx]) / $dbu}]
+  set height [expr {double([$die dy]) / $dbu}]
+  set input [open $views/$level.lef.full]
+  set output [open $views/$level.lef w]
+  set in_obstruction 0
+  foreach line [split [string trimright [read $input] \n] \n] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {[regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+    } elseif {$in_obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      set line [format "%sRECT %g %g %g %g ;" $indent [expr {max($x0, 0)}] [expr {max($y0, 0)}] \
+        [expr {min($x1, $width)}] [expr {min($y1, $height)}]]
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  file delete $views/$level.lef.full
 }
