@@ -15,7 +15,7 @@ LEVELS = {
         "domains": {
             "core_clk": ("core_rst_n", ["rx_ready", "m_axi_awvalid", "m_axi_wvalid", "m_axi_bready",
                                         "flush_req_ready", "flush_ack_valid"]),
-            "ring_clk": ("ring_rst_n", ["ring_in_ready", "ring_out_valid", "ring_out_data"]),
+            "ring_clk": ("ring_rst_n", ["ring_in_ready", "ring_out_valid"]),
         },
         "idle": {"scan_en": 0, "rx_valid": 0, "m_axi_awready": 1, "m_axi_wready": 1, "m_axi_bvalid": 0,
                  "flush_req_valid": 0, "flush_ack_ready": 1, "ring_in_valid": 0, "ring_out_ready": 1},
