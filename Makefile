@@ -48,3 +48,4 @@ signoff:
 	@for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(CI_OUT)/$$level || exit 1; \
 	done
+-include scripts/checks.mk
