@@ -23,3 +23,27 @@ $(addprefix check-targets-,$(CHECK_LEVELS)): check-targets-%:
 	grep -E '^(PASS|FAIL|Error)' $(CHECK_OUT)/targets_$*.log; \
 	python3 scripts/check_ir.py $* $(IR_REPORT_$*) $(IR_OPTIONS_$*); ir=$$?; \
 	test $$layout -eq 0 -a $$ir -eq 0
+
+# FLAT TIMING
+# The top's netlist and parasitics come first, then each partition's. Each
+# mode and corner is timed in a session of its own.
+FLAT_LEVELS ?= pwc pwc_bank pwc_epoch
+FLAT_TOP = $(firstword $(FLAT_LEVELS))
+FLAT_NETLISTS ?= $(foreach level,$(FLAT_LEVELS),$(BUILD)/$(level)/final/final.v)
+FLAT_SPEFS ?= $(foreach level,$(FLAT_LEVELS),$(BUILD)/$(level)/final/final.spef)
+FLAT_SDC ?= $(SDC_DIR)/$(FLAT_TOP)_$(1).sdc
+FLAT_RUNS = $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))
+
+flat_env = PLATFORM_DIR=$(LAYOUT_PLATFORM) THREADS=$(CHECK_THREADS) FLAT_TOP=$(FLAT_TOP) \
+	FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_SPEFS="$(FLAT_SPEFS)" FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+	FLAT_SDC=$(call FLAT_SDC,$(1)) FLAT_REPORT=$(CHECK_OUT)/flat_$(FLAT_TOP)_$(1)_$(2).rpt
+
+.PHONY: flat-timing $(FLAT_RUNS)
+flat-timing: $(FLAT_RUNS)
+
+$(FLAT_RUNS): flat-timing-%:
+	@mkdir -p $(CHECK_OUT)
+	@echo "flat timing of $(FLAT_TOP), $(subst -, at ,$*)"
+	@$(call flat_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) $(CHECK_TOOL) -exit scripts/flat_timing.tcl \
+		> $(CHECK_OUT)/flat_$(FLAT_TOP)_$(subst -,_,$*).log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|Error)' $(CHECK_OUT)/flat_$(FLAT_TOP)_$(subst -,_,$*).log; exit $$status
