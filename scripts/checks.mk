@@ -47,3 +47,40 @@ $(FLAT_RUNS): flat-timing-%:
 	@$(call flat_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) $(CHECK_TOOL) -exit scripts/flat_timing.tcl \
 		> $(CHECK_OUT)/flat_$(FLAT_TOP)_$(subst -,_,$*).log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|Error)' $(CHECK_OUT)/flat_$(FLAT_TOP)_$(subst -,_,$*).log; exit $$status
+
+# CHECKS ON BAD INPUTS
+# Each case spoils a copy of the epoch partition's or the top's database in
+# memory, or stands in for a sign-off report or the constraints; the check
+# must fail it and name the target. The top's channels need only its placement.
+CHECK_BAD_OUT = $(CHECK_OUT)/bad
+CHECK_BAD_TOP_STAGE ?= place
+TARGET_CASES = targets_outline:outline targets_dense:utilization targets_slvt:slvt targets_hold:hold-buffers
+
+define expect_failure
+	$(1) > $(CHECK_BAD_OUT)/$(2).log 2>&1 && { echo "$(2): the check passed a bad input"; exit 1; }; \
+	grep -q "$(3)" $(CHECK_BAD_OUT)/$(2).log || { echo "$(2): no '$(3)' in $(CHECK_BAD_OUT)/$(2).log"; exit 1; }; \
+	echo "$(2): failed as it should ($(3))"
+endef
+
+.PHONY: check-targets-bad
+check-targets-bad:
+	@mkdir -p $(CHECK_BAD_OUT)
+	@for entry in $(TARGET_CASES); do \
+		case=$${entry%%:*}; target=$${entry##*:}; \
+		$(call expect_failure,LEVEL=pwc_epoch DATABASE=$(BUILD)/pwc_epoch/$(CHECK_STAGE).odb CASE=tests/cases/$$case.tcl \
+			$(CHECK_TOOL) -exit scripts/check_targets.tcl,$$case,FAIL $$target); \
+	done
+	@$(call expect_failure,LEVEL=pwc DATABASE=$(BUILD)/pwc/$(CHECK_BAD_TOP_STAGE).odb CASE=tests/cases/targets_channels.tcl \
+		$(CHECK_TOOL) -exit scripts/check_targets.tcl,targets_channels,FAIL channels)
+	@$(call expect_failure,LEVEL=pwc_epoch DATABASE=$(CHECK_BAD_OUT)/absent.odb \
+		$(CHECK_TOOL) -exit scripts/check_targets.tcl,targets_absent,missing database)
+	@$(call expect_failure,python3 scripts/check_ir.py pwc_epoch tests/cases/ir_over_share.json,ir_over_share,FAIL ir VDD)
+	@$(call expect_failure,python3 scripts/check_ir.py pwc_epoch tests/cases/ir_over_share.json,ir_no_layout,FAIL ir-layout)
+	@$(call expect_failure,python3 scripts/check_ir.py pwc_epoch tests/cases/ir_not_run.json,ir_not_run,FAIL ir pwc_epoch)
+	@$(call expect_failure,python3 scripts/check_ir.py pwc tests/cases/ir_over_share.json,ir_top_alone,FAIL ir pwc)
+	@$(call expect_failure,$(call flat_env,func,SS) FLAT_TOP=pwc_epoch FLAT_NETLISTS=$(BUILD)/pwc_epoch/final/final.v \
+		FLAT_SPEFS=$(BUILD)/pwc_epoch/final/final.spef FLAT_SDC=tests/cases/flat_margins.sdc \
+		FLAT_REPORT=$(CHECK_BAD_OUT)/flat_margins.rpt $(CHECK_TOOL) -exit scripts/flat_timing.tcl,flat_margins,FAIL hold func SS pwc_epoch)
+	@$(call expect_failure,$(call flat_env,func,SS) FLAT_TOP=pwc_epoch FLAT_NETLISTS=$(BUILD)/pwc_epoch/final/final.v \
+		FLAT_SPEFS= FLAT_SDC=$(SDC_DIR)/pwc_epoch_func.sdc \
+		FLAT_REPORT=$(CHECK_BAD_OUT)/flat_unextracted.rpt $(CHECK_TOOL) -exit scripts/flat_timing.tcl,flat_unextracted,FAIL parasitics)

@@ -1,0 +1,4 @@
+# Die cut down to a square on the partition's width
+set block [ord::get_db_block]
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + [$die dx]}]]
