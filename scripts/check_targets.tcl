@@ -120,14 +120,18 @@ verdict outline [expr {abs($ratio / $aspect - 1) <= $aspect_tolerance}] \
     $width $height $ratio $aspect [expr {100 * $aspect_tolerance}]]
 
 # UTILIZATION
-# Standard cells with taps, over the core less the macros' own area.
+# Standard cells with taps, over the core less the macros' own area. The
+# share with the macros counted as used, as the floorplan sizes the core, is
+# printed beside it.
 if {[llength $utilization] > 0} {
   lassign $utilization low high
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set used [expr {($logic_area + $tap_area) / ($core_area - $macro_area)}]
+  set with_macros [expr {($logic_area + $tap_area + $macro_area) / $core_area}]
   verdict utilization [expr {$used >= $low && $used <= $high}] \
-    [format "%.1f%% (cells %.1f um2, taps %.1f um2, core %.1f um2, macros %.1f um2), limits %.0f%% to %.0f%%" \
-      [expr {100 * $used}] $logic_area $tap_area $core_area $macro_area [expr {100 * $low}] [expr {100 * $high}]]
+    [format "%.1f%% (cells %.1f um2, taps %.1f um2, core %.1f um2, macros %.1f um2, %.1f%% with the macros), limits %.0f%% to %.0f%%" \
+      [expr {100 * $used}] $logic_area $tap_area $core_area $macro_area [expr {100 * $with_macros}] \
+      [expr {100 * $low}] [expr {100 * $high}]]
 }
 
 # THRESHOLD VOLTAGE
