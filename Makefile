@@ -17,7 +17,7 @@ include tools/tools.mk
 # constraint checks of every level. Mutants are drawn at the top, whose RTL
 # holds every module; the partitions' own draws run with make signoff.
 SIGNOFF_LEVELS = pwc_bank pwc_epoch pwc
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage
 CI_TOP_CHECKS ?= $(CI_CHECKS),mutants
 CI_OUT = $(BUILD)/signoff
 
