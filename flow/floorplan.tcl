@@ -465,6 +465,23 @@ if {$::env(PARTITIONS) eq ""} {
   foreach inst [concat $banks $epoch] {
     $inst setPlacementStatus FIRM
   }
+
+  # PASS-THROUGH PORTS
+  # A port wired straight to a partition pin keeps that wire, since the
+  # partition's own register stands behind the pin. Hold buffers on the
+  # epoch partition's B inputs had to stand below it, off the die edge where
+  # both pins lie, and overflowed the global route along that edge.
+  # Scan ports are left out, since the chains are stitched through them.
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match scan_* [$bterm getName]]} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
+      $net setDoNotTouch 1
+    }
+  }
 }
 
 check_macros
