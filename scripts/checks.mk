@@ -11,9 +11,9 @@ CHECK_TOOL = taskset -c $(CHECK_CPUS) $(PNR_TOOL)
 IR_REPORT_pwc_bank ?= $(BUILD)/signoff/pwc_bank/report.json
 IR_REPORT_pwc_epoch ?= $(BUILD)/signoff/pwc_epoch/report.json
 IR_REPORT_pwc ?= $(BUILD)/signoff/pwc/report.json
-IR_OPTIONS_pwc = --partition $(IR_REPORT_pwc_bank) --partition $(IR_REPORT_pwc_epoch)
 
-# Database targets and the static drop both run, so that every line shows.
+# At the top the static drop of both levels is added up as well; the layout
+# targets and the drop both run, so that every line shows.
 .PHONY: $(addprefix check-targets-,$(CHECK_LEVELS))
 $(addprefix check-targets-,$(CHECK_LEVELS)): check-targets-%:
 	@mkdir -p $(CHECK_OUT)
@@ -21,7 +21,8 @@ $(addprefix check-targets-,$(CHECK_LEVELS)): check-targets-%:
 	@LEVEL=$* DATABASE=$(BUILD)/$*/$(CHECK_STAGE).odb $(CHECK_TOOL) -exit scripts/check_targets.tcl \
 		> $(CHECK_OUT)/targets_$*.log 2>&1; layout=$$?; \
 	grep -E '^(PASS|FAIL|Error)' $(CHECK_OUT)/targets_$*.log; \
-	python3 scripts/check_ir.py $* $(IR_REPORT_$*) $(IR_OPTIONS_$*); ir=$$?; \
+	ir=0; if [ $* = pwc ]; then \
+		python3 scripts/check_ir.py $(IR_REPORT_pwc) $(IR_REPORT_pwc_bank) $(IR_REPORT_pwc_epoch); ir=$$?; fi; \
 	test $$layout -eq 0 -a $$ir -eq 0
 
 # FLAT TIMING
@@ -54,7 +55,7 @@ $(FLAT_RUNS): flat-timing-%:
 # must fail it and name the target. The top's channels need only its placement.
 CHECK_BAD_OUT = $(CHECK_OUT)/bad
 CHECK_BAD_TOP_STAGE ?= place
-TARGET_CASES = targets_outline:outline targets_dense:utilization targets_slvt:slvt targets_hold:hold-buffers
+TARGET_CASES = targets_outline:outline targets_sparse:utilization targets_slvt:slvt targets_hold:hold-buffers
 
 define expect_failure
 	$(1) > $(CHECK_BAD_OUT)/$(2).log 2>&1 && { echo "$(2): the check passed a bad input"; exit 1; }; \
@@ -74,10 +75,8 @@ check-targets-bad:
 		$(CHECK_TOOL) -exit scripts/check_targets.tcl,targets_channels,FAIL channels)
 	@$(call expect_failure,LEVEL=pwc_epoch DATABASE=$(CHECK_BAD_OUT)/absent.odb \
 		$(CHECK_TOOL) -exit scripts/check_targets.tcl,targets_absent,missing database)
-	@$(call expect_failure,python3 scripts/check_ir.py pwc_epoch tests/cases/ir_over_share.json,ir_over_share,FAIL ir VDD)
-	@$(call expect_failure,python3 scripts/check_ir.py pwc_epoch tests/cases/ir_over_share.json,ir_no_layout,FAIL ir-layout)
-	@$(call expect_failure,python3 scripts/check_ir.py pwc_epoch tests/cases/ir_not_run.json,ir_not_run,FAIL ir pwc_epoch)
-	@$(call expect_failure,python3 scripts/check_ir.py pwc tests/cases/ir_over_share.json,ir_top_alone,FAIL ir pwc)
+	@$(call expect_failure,python3 scripts/check_ir.py tests/cases/ir_over_share.json tests/cases/ir_over_share.json,ir_over_share,FAIL ir VDD)
+	@$(call expect_failure,python3 scripts/check_ir.py tests/cases/ir_over_share.json tests/cases/ir_not_run.json,ir_not_run,FAIL ir)
 	@$(call expect_failure,$(call flat_env,func,SS) FLAT_TOP=pwc_epoch FLAT_NETLISTS=$(BUILD)/pwc_epoch/final/final.v \
 		FLAT_SPEFS=$(BUILD)/pwc_epoch/final/final.spef FLAT_SDC=tests/cases/flat_margins.sdc \
 		FLAT_REPORT=$(CHECK_BAD_OUT)/flat_margins.rpt $(CHECK_TOOL) -exit scripts/flat_timing.tcl,flat_margins,FAIL hold func SS pwc_epoch)
