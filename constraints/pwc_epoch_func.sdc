@@ -30,20 +30,27 @@ set_case_analysis 0 [get_ports scan_en]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
+# The top wires the flush and B ports straight through to its pins, so hold
+# on them is met here alone. The top's tree clocks this partition's registers
+# up to about 15 ps off the mean of the top's own (at the top's global
+# route), and flat timing reads a partition's hold 4 to 6 ps worse: their
+# minimum delays keep 25 ps for that.
+set pass_through_hold -25
+
 # Flush request and acknowledge: 450 ps at the top
 set ports [get_ports flush_* -filter "direction == input"]
 set_input_delay {*}$core -max 500 $ports
-set_input_delay {*}$core -min 0 $ports
+set_input_delay {*}$core -min $pass_through_hold $ports
 set ports [get_ports flush_* -filter "direction == output"]
 set_output_delay {*}$core -max 500 $ports
-set_output_delay {*}$core -min 0 $ports
+set_output_delay {*}$core -min $pass_through_hold $ports
 
 # AXI write response: 500 ps in and 550 ps out at the top
 set ports [get_ports m_axi_b* -filter "direction == input"]
 set_input_delay {*}$core -max 550 $ports
-set_input_delay {*}$core -min 0 $ports
+set_input_delay {*}$core -min $pass_through_hold $ports
 set_output_delay {*}$core -max 600 [get_ports m_axi_bready]
-set_output_delay {*}$core -min 0 [get_ports m_axi_bready]
+set_output_delay {*}$core -min $pass_through_hold [get_ports m_axi_bready]
 
 # Increments and held writes from ingress, and the synchronized reset
 set ports [get_ports {core_rst_n inc_valid inc_conn* inc_epoch* held_*}]
