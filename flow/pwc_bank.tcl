@@ -32,14 +32,18 @@ set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.1}
 # the top reaches through M7. The register files get M5 straps of their own
 # across their M4 supply pins.
 set grid_pin_layer M6
+# M5 straps every 2.7 um: at 5.4 um the static drop was 1.06% on VDD, beside
+# the tag register files, against the 1% share.
 set grid_straps {
-  {M5 0.12 5.4 0.3}
+  {M5 0.12 2.7 0.3}
   {M6 0.288 5.4 0.513}
 }
 set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
 set macro_cells {fakeregfile_.*}
+# Their straps are nearly twice as wide and twice as dense as at first: at 0.12 um
+# every 2.16 um the drop at the tag register files' VSS pins was 1.09%.
 set macro_straps {
-  {M5 0.12 2.16 0.3}
+  {M5 0.216 1.08 0.3}
 }
 set macro_connects {{M4 M5} {M5 M6}}
 
