@@ -79,3 +79,11 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# An AXI slave answers OKAY, EXOKAY, SLVERR or DECERR; only the high bit
+# (SLVERR or DECERR) marks a failed write, and the PWC issues no exclusive
+# access, so the low bit is left unread.
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp[0]"]
+reason = "only bresp[1] tells a failed write; no exclusive access is issued"
