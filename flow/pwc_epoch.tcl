@@ -11,14 +11,11 @@ set tap_distance 25
 
 # One row per interface: edge, share of the edge from and to, port patterns.
 # Flush and B pass straight through the top to the north and east die edges;
-# the rest faces the spine and the drain on the south edge. The flush pins
-# keep to the part of the north edge between the register files: spread over
-# the whole edge, their wires ran down over the register files on M5 alone,
-# where global routing ended up to seven tracks over.
+# the rest faces the spine and the drain on the south edge.
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
 set pin_groups {
-  {top 0.5 0.85 {flush_*}}
+  {top 0 1 {flush_*}}
   {right 0 1 {m_axi_b*}}
   {bottom 0 1 {*}}
 }
