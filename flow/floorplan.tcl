@@ -487,8 +487,12 @@ if {$::env(PARTITIONS) eq ""} {
 check_macros
 
 # TAPS
+# A level may keep rows further from its macros' north and south edges.
+if {![info exists macro_halo_y]} {
+  set macro_halo_y $macro_halo
+}
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo -halo_width_y $macro_halo_y
 
 # HOLD BUFFER ROOM
 # Placement fills the pin channels only thinly, so that the hold buffers that

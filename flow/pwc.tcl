@@ -5,6 +5,10 @@ set max_channel 8.0
 set spine_layers {M4 M6}
 set spine_track_share 0.6               ;# of the horizontal tracks left to the spine's buses
 set macro_halo [expr {$channel / 2}]    ;# plain channels keep no rows
+# Rows keep 5 um from the banks' pin edges, where about 1,300 pins each
+# meet the spine: the global route was left a track over there once the
+# repairs had added their buffers.
+set macro_halo_y 5.0
 set tap_distance 25
 
 # One row per interface: edge, share of the edge from and to, port patterns.
@@ -25,6 +29,11 @@ set pin_groups {
 
 # ROUTING
 set routing_layers M2-M7
+# M4 and up hold no cell pins, so they keep less back for the detailed
+# router than M2 and M3. The spine's buses run on the horizontal M4 and M6:
+# at a quarter on every layer, 27 gcell edges of the spine's M2, M4 and M6
+# ended one track over, each with free tracks.
+set routing_adjustments {M2 0.2 M3 0.25 M4 0.1 M5 0.15 M6 0.1 M7 0.1}
 
 # POWER
 # The top's M7 straps cross the partitions and meet their M6 supply pins; M8
@@ -45,6 +54,8 @@ set macro_connects {{M6 M7 0.078}}
 
 # PLACEMENT
 set placement_density 0.6
+# At the default target 4% of the die stood over the routing capacity, in the spine.
+set placement_routing_target 0.85
 
 # SCAN
 # Chains 0 to 9 carry on from the partitions' chains; the ring clock has one of its own.
