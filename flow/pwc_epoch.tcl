@@ -11,11 +11,15 @@ set tap_distance 25
 
 # One row per interface: edge, share of the edge from and to, port patterns.
 # Flush and B pass straight through the top to the north and east die edges;
-# the rest faces the spine and the drain on the south edge.
+# the rest faces the spine and the drain on the south edge. The flush pins
+# keep to the east part of the free stretch of the north edge, which moves
+# them 0.8 um east of where the stretch alone puts them: without that the
+# global route ended a track over below the north-east register file. The
+# partition routes with little to spare there.
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
 set pin_groups {
-  {top 0 1 {flush_*}}
+  {top 0.5 0.85 {flush_*}}
   {right 0 1 {m_axi_b*}}
   {bottom 0 1 {*}}
 }
