@@ -20,40 +20,53 @@ if {![info exists routing_adjustments]} {
   dict set routing_adjustments $highest 0.1
 }
 
-# The router may end with overflow and only warn, and writes the congestion
-# report only when overflow is left. A route that ends over in a few places
-# is routed once more with half of that reserve, since the top's spine and
-# the epoch partition's pass-through pins came out one to three tracks over
-# on one to four gcell edges in most runs, each with free tracks. One that is
-# still over stops the stage.
+# The router may end with overflow and only warn. Its table of the final
+# congestion gives the overflow of each layer; the congestion report that it
+# writes beside may also list edges that are only full. A route that ends
+# over in a few places is routed again with half, and then a quarter, of
+# that reserve, since the top's spine and the epoch partition's
+# pass-through pins came out one to three tracks over on one to four gcell
+# edges in most runs, each with free tracks. One that is still over stops
+# the stage.
 proc set_reserve {scale} {
   dict for {layer share} $::routing_adjustments {
     set_global_routing_layer_adjustment $layer [expr {$share * $scale}]
   }
 }
 
-proc overflowed {report} {
-  return [expr {[file exists $report] && [file size $report] > 0}]
+proc route_overflow {report} {
+  set log $::results/reports/grt_route.log
+  file delete -force $report
+  log_begin $log
+  global_route -verbose -congestion_report_file $report
+  log_end
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $text]
+  if {[llength $totals] == 0} {
+    error "no congestion table in $log"
+  }
+  return [lindex $totals end]
 }
 
 proc route_within_reserve {report} {
-  if {![overflowed $report]} {
-    return
+  foreach scale {1.0 0.5 0.25} {
+    set_reserve $scale
+    set overflow [route_overflow $report]
+    if {$overflow == 0} {
+      if {$scale < 1.0} {
+        puts "routed with $scale of the reserve; the route before ended over, see $report.over"
+      }
+      return
+    }
+    file copy -force $report $report.over
   }
-  file copy -force $report $report.full_reserve
-  file delete $report
-  set_reserve 0.5
-  global_route -verbose -congestion_report_file $report
-  if {[overflowed $report]} {
-    error "global routing left overflow with half of the reserve: see $report"
-  }
-  puts "routed with half of the reserve; the overflow with all of it is in $report.full_reserve"
+  error "global routing left $overflow tracks of overflow with a quarter of the reserve: see $report"
 }
 
 set congestion_report $results/reports/grt_congestion.rpt
-file delete -force $congestion_report $congestion_report.full_reserve
-set_reserve 1.0
-global_route -verbose -congestion_report_file $congestion_report
+file delete -force $congestion_report.over
 route_within_reserve $congestion_report
 
 # TIMING REPAIR
@@ -72,7 +85,12 @@ set hold_margin 5                       ;# beyond the uncertainty, as at the clo
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
-route_within_reserve $congestion_report
+
+# The update of the repairs' routes gives no table, only the report: a route
+# that it leaves over is run again whole.
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  route_within_reserve $congestion_report
+}
 estimate_parasitics -global_routing
 
 # ANTENNAS
