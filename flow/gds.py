@@ -6,7 +6,7 @@ import sys
 import klayout.db as db
 
 platform = os.environ["PLATFORM_DIR"]
-results = os.environ["RESULTS"]
+results = os.path.abspath(os.environ["RESULTS"])
 level = os.environ["LEVEL"]
 partitions = os.environ.get("PARTITIONS", "").split()
 
@@ -16,7 +16,7 @@ allow_empty = re.compile(r"fakeregfile_.*")
 # LAYER MAP AND ABSTRACTS
 # The technology file gives the layer map. Its LEF paths count from the DEF's
 # folder, which would drop the vias of a DEF read from elsewhere, so every LEF
-# is named here in full.
+# is named here in full, by its absolute path.
 technology = db.Technology()
 technology.load(f"{platform}/KLayout/asap7.lyt")
 options = technology.load_layout_options
@@ -39,11 +39,18 @@ lefdef.macro_layout_files = sorted(glob.glob(f"{platform}/gds/asap7sc7p5t_28_*_2
     f"{results}/../{partition}/final/final.gds" for partition in partitions
 ]
 
+# The layout tool returns 0 from a script that calls sys.exit, so a fault is
+# printed and the process ends with a status of its own.
+def fail(message):
+    print(f"Error: {message}", file=sys.stderr, flush=True)
+    os._exit(1)
+
+
 layout = db.Layout()
 layout.read(f"{results}/final/final.def", options)
 top = layout.top_cells()
 if len(top) != 1 or top[0].name != level:
-    sys.exit(f"the DEF gives the top cells {[cell.name for cell in top]}, not {level}")
+    fail(f"the DEF gives the top cells {[cell.name for cell in top]}, not {level}")
 top = top[0]
 
 # Every placed cell must have a layout, unless it may stay empty.
@@ -55,6 +62,6 @@ empty = sorted(
     }
 )
 if empty:
-    sys.exit(f"cells without a layout: {', '.join(empty[:10])}")
+    fail(f"cells without a layout: {', '.join(empty[:10])}")
 
 layout.write(f"{results}/final/final.gds")
