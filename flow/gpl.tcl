@@ -258,7 +258,11 @@ foreach chain $chains {
   set out [odb::dbNet_create $block scan_chain_$index]
   $bterm connect $out
   if {$start eq ""} {
+    # The partition's chain now ends on this net, which still bears the
+    # port's name: the netlist writer would then drive the port from it as
+    # well as from the new buffer.
     set start $old
+    $old rename scan_chain_${index}_in
   } else {
     remove_dead $old
   }
