@@ -39,13 +39,22 @@ ci-early: gpl-pwc_bank synth-pwc_epoch synth-pwc
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the partitions first, then the
-# whole sign-off of each level, one at a time.
+# whole sign-off of each level, one at a time, and the project's own checks:
+# the scan shift and reset simulations of each level's final netlist, flat
+# timing across the hierarchy and the targets that the sign-off does not
+# measure. Every step runs; the target fails if any of them failed.
+OWN_CHECKS = $(foreach level,$(SIGNOFF_LEVELS),scan-sim-$(level) reset-sim-$(level) check-targets-$(level)) flat-timing
+
 .PHONY: signoff
 signoff:
 	$(MAKE) gds-pwc_bank views-pwc_bank
 	$(MAKE) gds-pwc_epoch views-pwc_epoch
 	$(MAKE) gds-pwc
-	@for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(CI_OUT)/$$level || exit 1; \
-	done
--include scripts/checks.mk
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(CI_OUT)/$$level || failed="$$failed $$level"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

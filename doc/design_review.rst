@@ -164,10 +164,13 @@ after merging those found twice.
        FF), so their inputs meet hold with few buffers. Closing A0 to the B0
        figures in advance was not adopted, because A0 is closed to its own
        targets and the tighter figures are met by the ECO.
-     - the layout flow's clock report, which gives the count and area of the
-       hold buffers of each level, and hold timing at FF at sign-off. This
-       covers the finding only partly, since no script compares the hold
-       buffers' area with the 10% cap.
+     - ``make check-targets-LEVEL`` (the hold-buffer share of each routed
+       level against 10% of its cell area) and ``make flat-timing`` (hold at
+       FF with every level's parasitics). On the routed A0 layouts the banks'
+       register files are clocked 37 ps ahead of their registers at FF, and
+       hold buffers take 6.1% of the bank's cell area and 0.6% of the epoch
+       partition's. The top's take 14.8%, over the cap (record "Top routed
+       and its first whole sign-off"). B0 is not built yet.
    * - R11
      - The drain epoch moves only after the last line's issue reaches the
        epoch partition and the new epoch reaches the banks, so each change

@@ -1205,3 +1205,16 @@ into a way that holds a line"; in the count part "stale D count in the flush
 check" and "increment queue overflow". They stand as unproven against a bad
 input.
 
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit that declares it in the README. Every level
+has been laid out to GDS from it and judged by a whole sign-off run (records
+"Partitions routed and their first whole sign-off" and "Top routed and its
+first whole sign-off"). From here on an RTL change needs a reason from a
+report, a review finding or a failing test, and the commit message names it.
+Test changes that answer surviving mutants or raise coverage touch the bench
+alone and need no such reason. Later changes asked for as an ECO leave the
+RTL and the scripts of the frozen design as they are and come as a patch in
+``eco/`` with a sign-off configuration of their own.
