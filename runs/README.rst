@@ -188,3 +188,53 @@ wires. Areas are the standard-cell and macro area that the stage reports.
      - 
      - 
      - 
+   * - `Partitions routed and first whole sign-off <09_partitions_signoff.rst>`_
+     - b9d83e6
+     - ``pwc_bank``
+     - GDS, whole sign-off
+     - +64.1 (sign-off)
+     - 0
+     - +9.0 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off lvs failed
+     - 6,678 (62.1% utilization)
+   * - `Partitions routed and first whole sign-off <09_partitions_signoff.rst>`_
+     - b322fa6
+     - ``pwc_epoch``
+     - GDS, whole sign-off
+     - +33.4 (sign-off)
+     - 0
+     - +11.9 (sign-off, FF)
+     - 0
+     - 0
+     - 3,025 (60.2% utilization)
+   * - `Partitions routed and first whole sign-off <09_partitions_signoff.rst>`_
+     - 75ba827
+     - ``pwc_bank``
+     - GDS, whole sign-off (second)
+     - +81.6 (sign-off)
+     - 0
+     - +7.9 (sign-off, FF)
+     - 0
+     - 0 in the sampled windows
+     - 6,936 (63.8% utilization)
+   * - `Top routed and first whole sign-off <10_top_signoff.rst>`_
+     - 394296c
+     - ``pwc``
+     - GDS, whole sign-off
+     - +46.7 (sign-off); +29.0 flat
+     - 0
+     - +2.8 (sign-off, FF); +1.9 flat
+     - 0 at a quarter of the reserve
+     - 0 (router); 2,149 M4.W.3 in the sampled windows
+     - 7,523 (top's own cells)
+   * - `Mutants at the partitions <11_partition_mutants.rst>`_
+     - bbf5631
+     - all
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
