@@ -144,9 +144,10 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call route_rules,$(level))))
 
-# PARTITION VIEWS
+# VIEWS
 # An abstract LEF and one Liberty view per corner, each corner in a session of
-# its own, from the routed partition and its extracted parasitics.
+# its own, from the routed level and its extracted parasitics. The top takes
+# the partitions' views; integration takes the top's.
 define view_rules
 $(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/$(VIEW_SOURCE).odb flow/setup.tcl flow/$(1).tcl flow/views.tcl \
 		$(SDC_DIR)/$(1)_func.sdc $(PNR_HOOKS) FORCE
@@ -165,7 +166,29 @@ $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib &: $(BUILD)/$(1)/
 views-$(1): $(BUILD)/$(1)/views/$(1).lef
 endef
 
-$(foreach partition,$(PARTITIONS_pwc),$(eval $(call view_rules,$(partition))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level))))
+
+# HAND-OFF
+# What integration takes of each level, copied from the routed level: GDS,
+# abstract, a Liberty view for each corner, netlist, parasitics and the
+# constraints of both modes.
+HANDOFF = $(BUILD)/handoff
+
+define handoff_rules
+.PHONY: handoff-$(1)
+handoff-$(1): $(BUILD)/$(1)/final/final.gds $(BUILD)/$(1)/views/$(1).lef
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/final/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	cp $(BUILD)/$(1)/final/final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(BUILD)/$(1)/final/final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(SDC_DIR)/$(1)_func.sdc $(SDC_DIR)/$(1)_shift.sdc $(HANDOFF)/$(1)/
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_rules,$(level))))
+
+.PHONY: handoff
+handoff: $(addprefix handoff-,$(LAYOUT_LEVELS))
 
 # FLOORPLAN CHECK ON A BAD INPUT
 # The case spoils a placed bank; the check must name each fault it brings.
