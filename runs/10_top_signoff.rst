@@ -71,11 +71,13 @@ commits 75ba827 (bank) and b0f511a (epoch)::
 
 Reading the misses:
 
-- The M4.W.3 markers all lie over the banks' register files, at the M4
-  pads of the vias between the register files' M4 supply pins, which are
-  96 nm tall, and the M5 straps over them. A pad as tall as the pin is twice
-  the minimum width, which the rule forbids. The partitions' own runs
-  sampled 36 windows each and none held such a via. Open.
+- The M4.W.3 markers all lie over the banks' register files, on their M4
+  supply pin stripes, which the kit's abstract draws 96 nm tall (twice the
+  minimum width), at the places where the M4 to M5 power vias land. The
+  bank's own runs report none, on two draws of 36 windows each (the second
+  with ``--only drc --seed 2``), and neither the top's nor the bank's GDS
+  holds shapes in the register-file cells. Why the top's run finds them and
+  the bank's does not is not settled. Open.
 - The 36 flush and B ports lie on the epoch partition's pins at the die
   edge, with nothing between them to extract, and the buffer behind each
   pin is inside the partition, where the top's run can't see it. Both rows

@@ -1,7 +1,10 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is at SS with the
+``signoff.csv`` is written by the sign-off command's ``--record``: the
+figures of the last recorded whole run of each level, which its ``record``
+check compares later runs with. One row below for each run that decided
+something. Slack is at SS with the
 functional constraints. Placement figures have ideal clocks and estimated
 wires. Areas are the standard-cell and macro area that the stage reports.
 
@@ -211,7 +214,7 @@ wires. Areas are the standard-cell and macro area that the stage reports.
    * - `Partitions routed and first whole sign-off <09_partitions_signoff.rst>`_
      - 75ba827
      - ``pwc_bank``
-     - GDS, whole sign-off (second)
+     - GDS, whole sign-off (third: SIGNOFF PASS)
      - +81.6 (sign-off)
      - 0
      - +7.9 (sign-off, FF)

@@ -1,0 +1,71 @@
+name,figure,value
+pwc,bench_cycles,11295
+pwc,bench_drain_any_order_gbps,63.84
+pwc,bench_drain_gbps,63.97
+pwc,bench_drain_run_gbps,61.74
+pwc,bench_ingress_any_order_gbps,64
+pwc,bench_ingress_gbps,63.87
+pwc,bench_ingress_run_gbps,61.93
+pwc,bench_short_epoch_drain_gbps,33.96
+pwc,bench_short_epoch_ingress_gbps,33.96
+pwc,bench_window_end_ns,8152
+pwc,bench_window_start_ns,3152
+pwc,cell_area_um2,7522.64
+pwc,core_area_um2,72168.4
+pwc,die_area_um2,111793
+pwc,excepted_endpoints,312
+pwc,exceptions,18
+pwc,hold_slack_ns,0.002813
+pwc,max_delays_ns,1
+pwc,period_ns,1
+pwc,power_mw,31.8181
+pwc,setup_slack_ns,0.046729
+pwc,synth_cells,16877
+pwc,timed_endpoints,42982
+pwc,wire_length_um,828204
+pwc_bank,bench_cycles,11295
+pwc_bank,bench_drain_any_order_gbps,63.84
+pwc_bank,bench_drain_gbps,63.97
+pwc_bank,bench_drain_run_gbps,61.74
+pwc_bank,bench_ingress_any_order_gbps,64
+pwc_bank,bench_ingress_gbps,63.87
+pwc_bank,bench_ingress_run_gbps,61.93
+pwc_bank,bench_short_epoch_drain_gbps,33.96
+pwc_bank,bench_short_epoch_ingress_gbps,33.96
+pwc_bank,bench_window_end_ns,8152
+pwc_bank,bench_window_start_ns,3152
+pwc_bank,cell_area_um2,6935.82
+pwc_bank,core_area_um2,15647.5
+pwc_bank,die_area_um2,15647.5
+pwc_bank,excepted_endpoints,0
+pwc_bank,exceptions,2
+pwc_bank,hold_slack_ns,0.007932
+pwc_bank,period_ns,1
+pwc_bank,power_mw,106.708
+pwc_bank,setup_slack_ns,0.081567
+pwc_bank,synth_cells,30082
+pwc_bank,timed_endpoints,46352
+pwc_bank,wire_length_um,325030
+pwc_epoch,bench_cycles,11295
+pwc_epoch,bench_drain_any_order_gbps,63.84
+pwc_epoch,bench_drain_gbps,63.97
+pwc_epoch,bench_drain_run_gbps,61.74
+pwc_epoch,bench_ingress_any_order_gbps,64
+pwc_epoch,bench_ingress_gbps,63.87
+pwc_epoch,bench_ingress_run_gbps,61.93
+pwc_epoch,bench_short_epoch_drain_gbps,33.96
+pwc_epoch,bench_short_epoch_ingress_gbps,33.96
+pwc_epoch,bench_window_end_ns,8152
+pwc_epoch,bench_window_start_ns,3152
+pwc_epoch,cell_area_um2,3025.39
+pwc_epoch,core_area_um2,7433.7
+pwc_epoch,die_area_um2,7433.7
+pwc_epoch,excepted_endpoints,0
+pwc_epoch,exceptions,2
+pwc_epoch,hold_slack_ns,0.011852
+pwc_epoch,period_ns,1
+pwc_epoch,power_mw,44.6871
+pwc_epoch,setup_slack_ns,0.033401
+pwc_epoch,synth_cells,18482
+pwc_epoch,timed_endpoints,14150
+pwc_epoch,wire_length_um,144397
