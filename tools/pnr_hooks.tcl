@@ -2,14 +2,19 @@
 # corner. Crosstalk is left out, because sign-off times extracted wires
 # without it; counted, it doubled the top's repair buffers and its crowding.
 # The setting stays in the database, so the partition views, which the top
-# times as plain Liberty, are written without it.
+# times as plain Liberty, are written without it. Its cures of nets that
+# neighbours may throw are left out for the same reason: no limit asks for
+# them, and at the top they took about 9,000 buffers on nets into and over
+# the partitions.
 if {$::stage in {gpl place}} {
   set_signoff_aim -coupling 1
+  set_signoff_parts -noise_cures 0
 } elseif {$::stage eq "cts"} {
   # From the clock tree on, data delays are read at the Liberty tables' own
   # value: at the default share of 0.94 the routed bank and epoch partition
   # met setup by 22 and 31 ps more than the sign-off's slow corner gave them.
   set_signoff_aim -coupling 1 -share 1.0
+  set_signoff_parts -noise_cures 0
 } elseif {$::stage eq "views"} {
   set_signoff_aim -off
 }
