@@ -147,7 +147,6 @@ module pwc
   pwc_ingress u_ingress (
     .core_clk       (core_clk),
     .core_rst_n     (core_reset_n),
-    .scan_en        (scan_en),
     .rx_valid       (rx_valid),
     .rx_ready       (rx_ready),
     .rx_data        (rx_data),

@@ -4,7 +4,6 @@ module pwc_ingress
 (
   input  logic                   core_clk,
   input  logic                   core_rst_n,
-  input  logic                   scan_en,
 
   // RECEIVE PIPELINE
   input  logic                   rx_valid,
@@ -109,7 +108,6 @@ module pwc_ingress
   ) u_skid (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
     .enable     (!init_busy_q),
     .in_valid   (rx_valid),
     .in_ready   (rx_ready),

@@ -67,7 +67,6 @@ module pwc_ring_node
   ) u_in (
     .clk        (ring_clk),
     .rst_n      (ring_rst_n),
-    .scan_en    (scan_en),
     .enable     (1'b1),
     .in_valid   (ring_in_valid),
     .in_ready   (ring_in_ready),

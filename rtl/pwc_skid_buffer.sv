@@ -4,7 +4,6 @@ module pwc_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             enable,          // lets ready rise
   input  logic             in_valid,
   output logic             in_ready,
@@ -45,24 +44,19 @@ module pwc_skid_buffer #(
   end
 
   // ENTRIES
-  // The free entry at the write pointer follows the input on every cycle, so
-  // its clock gate is enabled from registers only and never from in_valid.
+  // The entries load through an enable mux on the ungated clock, so the tree
+  // clocks them at its mean arrival, which the input budgets count from. A
+  // clock gate here delays their clock and costs hold buffers on every input.
   for (genvar i = 0; i < 2; i++) begin : g_entry
     logic             load;
-    logic             entry_clk;
     logic [WIDTH-1:0] data;
 
     assign load = !valid[i] && write_pointer == 1'(i);
 
-    pwc_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (load),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      data <= in_data;
+    always_ff @(posedge clk) begin
+      if (load) begin
+        data <= in_data;
+      end
     end
 
     assign entry[i] = data;
