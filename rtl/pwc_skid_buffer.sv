@@ -44,9 +44,9 @@ module pwc_skid_buffer #(
   end
 
   // ENTRIES
-  // The entries load through an enable mux on the ungated clock, so the tree
-  // clocks them at its mean arrival, which the input budgets count from. A
-  // clock gate here delays their clock and costs hold buffers on every input.
+  // The entries load through an enable mux on the ungated clock, so they stay
+  // on the balanced register tree, against whose mean arrival the input
+  // budgets are timed. A gated branch is balanced apart and adds its own skew.
   for (genvar i = 0; i < 2; i++) begin : g_entry
     logic             load;
     logic [WIDTH-1:0] data;
