@@ -2,9 +2,9 @@ Port registers and the top's hold buffers
 =========================================
 
 The top's hold buffers took 14.8% of its cell area at sign-off (13,360
-buffers), against the 10% cap. Finding L1 of the later review put this on
-the rx skid registers, which sat behind clock gates and were read as being
-clocked about 60 ps after the mean arrival at FF.
+buffers), against the 10% cap. Finding L1 of the design review's later review
+put this on the rx skid registers, which sat behind clock gates and were read
+as being clocked about 60 ps after the mean arrival at FF.
 
 We measured every port group at the clock tree stage. For each input port,
 the first registers behind it were taken from the port's hold paths, and
@@ -277,7 +277,7 @@ trial outside the repository.
      - 8,510 (10.01%)
      - 7,408 (8.81%)
    * - scan hop buffers, global route
-     - 4,677
+     - 4,718
      - 247
    * - bank output buffers, global route
      - 1,220
@@ -291,15 +291,75 @@ trial outside the repository.
 
 The bank outputs' buffers sit mostly on ``cand_data`` and ``cand_strb`` of
 ``u_bank1`` and ``u_bank3``. At FF, the path from ``u_bank1/cand_data[100]``
-meets hold by 61 ps with its three buffers, and by about 14 ps without
-them, so global route's repair saw these paths differently from the report
-that follows it. We did not find why.
+meets hold by 61 ps with its three buffers. They are the repair's reserve,
+described below.
+
+Hold repair beyond the margin
+-----------------------------
+
+Hold repair keeps slack in hand at ends that already meet its margin, and
+most of the top's hold buffers are that reserve. At global route the repair
+found 109 ends under the margin on the trial with chains by gate and added
+3,966 buffers. The path from ``u_bank1/cand_data[100]`` had +24.8 ps at FF
+before that repair and +57.7 ps after it. The repair can instead pad only
+the ends under the margin. We ran the top from placement with that setting
+on the hold repairs at the clock tree and global route, at the present
+margin of 5 ps and at 10 ps, which holds B0's 5 ps more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - hold repair
+     - clock tree
+     - global route
+     - setup / hold WNS at global route (ps)
+   * - by place
+     - margin 5, as committed
+     - 5,056 (6.20%)
+     - 8,510 (10.01%)
+     - +5.2 / -1.9
+   * - by place
+     - margin 5, to the margin only
+     - 3,602 (4.60%)
+     - 3,939 (4.63%)
+     - +56.1 / -4.8
+   * - by place
+     - margin 10, to the margin only
+     - 4,960 (6.10%)
+     - 5,391 (6.19%)
+     - +10.1 / -5.4
+   * - by gate
+     - margin 5, as committed
+     - 3,155 (4.11%)
+     - 7,408 (8.81%)
+     - +21.2 / +7.4
+   * - by gate
+     - margin 5, to the margin only
+     - 2,512 (3.37%)
+     - 3,007 (3.65%)
+     - +43.8 / -1.0
+   * - by gate
+     - margin 10, to the margin only
+     - 2,883 (3.81%)
+     - 3,351 (4.12%)
+     - +30.6 / +3.9
+
+The hold misses left at global route are the flush and B wires at the
+epoch partition's pins, which the top does not buffer.
+
+We routed the third row (chains by place, margin 10, to the margin only)
+to the end, with the routed repair padding to the margin only as well.
+The routed repair then found 5 ends under the margin and added no buffer.
+The routed top has 5,391 hold buffers (6.19% of 6,748.4 um2), setup +38.3
+ps and hold 0.0 ps at the epoch pins. With the routed repair left as it is,
+the same layout took 1,955 more buffers on those 5 ends (7,346, 8.45%).
 
 B0 trial
 --------
 
-On each database, the hold uncertainty was set to 10 ps and hold repair run
-again at the same margin.
+On each database, the hold uncertainty was set to 10 ps and hold repair
+run again at a margin of 5 ps, padding to the margin only, as an ECO would.
 
 .. list-table::
    :header-rows: 1
@@ -308,37 +368,41 @@ again at the same margin.
      - hold buffers added
      - cells touched
      - hold share after
-     - hold WNS after (ps)
    * - top, committed, clock tree
-     - 1,167
-     - 2.5%
-     - 7.8%
-     - -8.9
+     - 62
+     - 0.1%
+     - 6.3%
    * - top, committed, global route
-     - 3,299
-     - 5.8%
-     - 13.3%
-     - -8.4
-   * - top, chains by gate, global route
-     - 342
-     - 0.6%
-     - 9.2%
-     - +3.1
+     - 6
+     - 0.0%
+     - 10.0%
+   * - top, chains by place, margin 10, to the margin only, global route
+     - 63
+     - 0.1%
+     - 6.3%
+   * - top, chains by place, margin 5, to the margin only, global route
+     - 1,245
+     - 2.4%
+     - 5.9%
+   * - top, chains by gate, committed repair, global route
+     - 1
+     - 0.0%
+     - 8.8%
    * - bank, global route
-     - 765
-     - 1.7%
-     - about 6%
-     - +5.0
+     - 37
+     - 0.1%
+     - about 5%
    * - epoch, global route
-     - 97
-     - 0.4%
+     - 1
+     - 0.0%
      - under 1%
-     - +8.0
 
-With the committed chains, the top's ECO would break both the cap and the
-3% limit on cells touched, because most scan hops sit just above the
-margin. With chains ordered by gate, it fits both. The partitions have room
-(bank 6.13% and epoch 0.60% on their routed layouts).
+Hold WNS stays at -8.4 to -8.9 ps on the top, on the epoch pins. The same
+trial with the repair's reserve pads the whole design again (3,299
+buffers on the committed top at global route, 5.8% of its cells), so an ECO
+must run with it. The committed top fits B0 in cells touched, but its share
+is over the cap before B0 starts. A margin of 10 ps with padding to the
+margin alone leaves B0 almost nothing to do.
 
 Clock latency of the top
 ------------------------
@@ -444,12 +508,14 @@ early moved their hold onto the paths behind them and deepened the tree to
 Not done or not checked
 -----------------------
 
-- The top was not routed. The share is judged at global route, and the
-  routed repair added about 1,000 buffers on the last whole run.
-- The top still misses the cap at global route (10.01%), and B0 does not
-  fit. Chains ordered by clock gate bring it to 8.81%, with B0 at 9.2%, but
-  that change is to the chain stitching, which we do not own, and it was
-  tried on the top alone, not on the partitions or through scan simulation.
-- The over-repair of the bank outputs at global route is not explained.
+- Only the trial with chains by place, a 10 ps margin and padding to the
+  margin alone was routed, and none of the trials went through sign-off's
+  own timing or the scan simulations.
+- The committed layout flow still misses the cap at global route (10.01%).
+  What brings it under is in files that we do not own: the hold repairs'
+  settings at the clock tree, global route and routed repair, and the chain
+  stitching.
+- The hold misses at the epoch pins (-1.9 ps at global route, -8.4 ps at
+  B0) are left to the epoch partition's budget (finding L2).
 - No direct branch to the partition pins was built.
 - The partitions were not rebuilt. Their port registers need no change.
