@@ -40,7 +40,7 @@ if {$::stage eq "grt_reports"} {
 # The router mends the markers that detailed routing leaves, then checks again.
 if {$::stage in {route_finish routed_repair}} {
   if {$::stage eq "routed_repair"} {
-    repair_routed_timing -hold_margin $::hold_margin \
+    repair_routed_timing -hold_margin $::hold_margin -hold_args {-hold_missed_only} \
       -extract_args [list -ext_model_file $::platform/rcx_patterns.rules -exact]
   }
   finish_route
