@@ -26,7 +26,7 @@ if {$violations > 0} {
 # TIMING REPAIR
 # Hold and setup on extracted wires, where the router repairs a routed design;
 # each round is routed again.
-set hold_margin 5                       ;# beyond the uncertainty, as at the clock tree
+set hold_margin 5                       ;# beyond the uncertainty; only ends under it are padded
 run_hooks routed_repair
 set violations [count_violations $drc_report]
 if {$violations > 0} {

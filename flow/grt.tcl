@@ -81,8 +81,8 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 read_constraints $::env(FUNC_SDC)
 repair_timing -setup
-set hold_margin 5                       ;# beyond the uncertainty, as at the clock tree
-repair_timing -hold -hold_margin $hold_margin
+set hold_margin 10                      ;# beyond the uncertainty, as at the clock tree
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental
 
