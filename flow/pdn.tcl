@@ -41,6 +41,56 @@ foreach connect $macro_connects {
 
 pdngen
 
+# VIA LANDINGS
+# Rules M4.W.3 to M7.W.3 of the kit forbid a shape whose width across its
+# layer's direction is an even multiple of the minimum width. The wide M4 to
+# M5 via lands 96 nm tall on M4, which passes only where a register file's
+# pin of the same height covers it, and the top's GDS holds no such pins. A
+# taller landing would run into the register files' obstruction and leave M4
+# shapes that are not rectangles, so the landing shrinks by one minimum width
+# instead, with as many rows of cuts as still fit.
+proc cut_span {params axis} {
+  set cuts [expr {$axis eq "X" ? [$params getNumCutCols] : [$params getNumCutRows]}]
+  return [expr {$cuts * [$params get${axis}CutSize] + ($cuts - 1) * [$params get${axis}CutSpacing]}]
+}
+
+foreach via [[ord::get_db_block] getVias] {
+  if {![$via hasParams]} {
+    continue
+  }
+  set params [$via getViaParams]
+  set changed 0
+  foreach side {Bottom Top} {
+    set layer [$params get${side}Layer]
+    if {[$layer getName] ni {M4 M5 M6 M7}} {
+      continue
+    }
+    set axis [expr {[$layer getDirection] eq "HORIZONTAL" ? "Y" : "X"}]
+    set step [$layer getWidth]
+    set enclosure [$params get${axis}${side}Enclosure]
+    set span [expr {[cut_span $params $axis] + 2 * $enclosure}]
+    if {$span % (2 * $step) != 0} {
+      continue
+    }
+    set target [expr {$span - $step}]
+    while {[cut_span $params $axis] + 2 * $enclosure > $target} {
+      if {$axis eq "X" && [$params getNumCutCols] > 1} {
+        $params setNumCutCols [expr {[$params getNumCutCols] - 1}]
+      } elseif {$axis eq "Y" && [$params getNumCutRows] > 1} {
+        $params setNumCutRows [expr {[$params getNumCutRows] - 1}]
+      } else {
+        error "via [$via getName]: its cuts do not fit a landing of $target database units on [$layer getName]"
+      }
+    }
+    $params set${axis}${side}Enclosure [expr {($target - [cut_span $params $axis]) / 2}]
+    set changed 1
+  }
+  if {$changed} {
+    $via setViaParams $params
+    puts "via [$via getName]: [$params getNumCutRows] by [$params getNumCutCols] cuts, landings of odd multiples of the minimum width"
+  }
+}
+
 # Rails and straps that end on the die edge become pins too; the partition
 # keeps its supply pins on the pin layer alone.
 foreach net {VDD VSS} {
