@@ -12,8 +12,12 @@ define_pdn_grid -name core -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 foreach strap $grid_straps {
-  lassign $strap layer width pitch offset
-  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset -extend_to_core_ring
+  lassign $strap layer width pitch offset spacing
+  set options {}
+  if {$spacing ne ""} {
+    lappend options -spacing $spacing
+  }
+  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset {*}$options -extend_to_core_ring
 }
 foreach connect $grid_connects {
   lassign $connect lower upper cut_pitch

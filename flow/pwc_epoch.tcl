@@ -28,12 +28,17 @@ set pin_groups {
 set routing_layers M2-M6
 
 # POWER
-# Straps as width, pitch and offset; the supply pins are the M6 straps, which
+# Straps as width, pitch, offset and, where given, the gap from the VSS strap
+# to the VDD strap of each pair; the supply pins are the M6 straps, which
 # the top reaches through M7. The register files get M5 straps of their own
 # across their M4 supply pins.
 set grid_pin_layer M6
+# Each VDD strap stands 2.1 um east of its VSS strap, not 2.7, so that one
+# runs along the west end of the rows beside u_ids. The register files' clock
+# buffers are placed at that end, which was fed over 5 um of rail, and the
+# drop there was 1.14% on VDD.
 set grid_straps {
-  {M5 0.12 5.4 0.3}
+  {M5 0.12 5.4 0.3 1.98}
   {M6 0.288 5.4 0.513}
 }
 set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
