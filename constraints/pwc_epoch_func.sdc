@@ -24,33 +24,31 @@ set_case_analysis 0 [get_ports scan_en]
 # PORT BUDGETS
 # Every port has a register at its pin. Spine ports split the cycle as at the
 # banks: 650 ps for the wire at the top, 350 ps inside. Flush and B ports come
-# straight from the top's pins on the north and east edges, which this
-# partition abuts, so they take the top's budgets plus 50 ps for the top's
-# port buffer and wire.
+# from the top's pins on the north and east edges through the top's port
+# buffers, and the inputs also through the top's hold buffers, so they take
+# the top's budgets plus what that path takes at SS.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-# The top wires the flush and B ports straight through to its pins, so hold
-# on them is met here alone. The top's tree clocks this partition's registers
-# up to about 15 ps off the mean of the top's own (at the top's global
-# route), and flat timing reads a partition's hold 4 to 6 ps worse: their
-# minimum delays keep 25 ps for that.
-set pass_through_hold -25
+# The flush and B inputs pass the top's port buffer, whose delay at FF is at
+# least 15 ps. Hold on these inputs in B0 counts on that delay, so the top
+# keeps the buffer from being resized.
+set port_buffer_min 15
 
 # Flush request and acknowledge: 450 ps at the top
 set ports [get_ports flush_* -filter "direction == input"]
-set_input_delay {*}$core -max 500 $ports
-set_input_delay {*}$core -min $pass_through_hold $ports
+set_input_delay {*}$core -max 550 $ports
+set_input_delay {*}$core -min $port_buffer_min $ports
 set ports [get_ports flush_* -filter "direction == output"]
-set_output_delay {*}$core -max 500 $ports
-set_output_delay {*}$core -min $pass_through_hold $ports
+set_output_delay {*}$core -max 520 $ports
+set_output_delay {*}$core -min 0 $ports
 
 # AXI write response: 500 ps in and 550 ps out at the top
 set ports [get_ports m_axi_b* -filter "direction == input"]
-set_input_delay {*}$core -max 550 $ports
-set_input_delay {*}$core -min $pass_through_hold $ports
-set_output_delay {*}$core -max 600 [get_ports m_axi_bready]
-set_output_delay {*}$core -min $pass_through_hold [get_ports m_axi_bready]
+set_input_delay {*}$core -max 630 $ports
+set_input_delay {*}$core -min $port_buffer_min $ports
+set_output_delay {*}$core -max 610 [get_ports m_axi_bready]
+set_output_delay {*}$core -min 0 [get_ports m_axi_bready]
 
 # Increments and held writes from ingress, and the synchronized reset
 set ports [get_ports {core_rst_n inc_valid inc_conn* inc_epoch* held_*}]

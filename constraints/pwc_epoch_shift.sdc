@@ -31,9 +31,3 @@ set_input_delay {*}$core -max 3000 $ports
 set_input_delay {*}$core -min 0 $ports
 set_output_delay {*}$core -max 3000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
-
-# The flush and B ports keep the functional mode's hold margin, since the top
-# wires them straight through (see the functional constraints).
-set pass_through_hold -25
-set_input_delay {*}$core -min $pass_through_hold [get_ports {flush_* m_axi_b*} -filter "direction == input"]
-set_output_delay {*}$core -min $pass_through_hold [get_ports {flush_* m_axi_b*} -filter "direction == output"]

@@ -10,18 +10,18 @@ set_routing_layers -signal $routing_layers
 # PORT BUFFERS
 # Sign-off wants a buffer between every port that switches and the logic
 # behind it, and the placement repairs left some ports on logic directly.
-# Each of these gets a buffer of its own, kept from later repairs. A port
-# wired straight to a partition pin at the top keeps that wire: the
-# partition's own buffer stands behind its pin.
+# Each of these gets a buffer of its own, kept from later repairs. A
+# partition pin counts as logic here, since the top's run sees the
+# partition only by its abstract.
 set port_buffer BUFx4_ASAP7_75t_R
 
-# Whether one of the pins is on a cell of logic: no buffer, tie or partition
+# Whether one of the pins is on logic or a partition: no buffer or tie
 proc on_logic {pins} {
   foreach pin $pins {
     set cell [get_cells -of_objects $pin]
-    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]
-        || [get_property [get_property $cell liberty_cell] is_buffer]
-        || [llength [get_pins -of_objects $cell -filter "direction == input"]] == 0} {
+    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]
+        && ([get_property [get_property $cell liberty_cell] is_buffer]
+        || [llength [get_pins -of_objects $cell -filter "direction == input"]] == 0)} {
       continue
     }
     return 1

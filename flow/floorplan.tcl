@@ -387,6 +387,11 @@ if {$::env(PARTITIONS) eq ""} {
   # upright in the north-east corner. The spine takes what the 1.6:1 outline
   # leaves, and at least what its wires need on the horizontal layers: the
   # broadcast inputs of the banks and the outputs of one bank.
+  # The epoch partition keeps clear of the north and east edges, so that the
+  # flush and B ports get their port buffers and wires like every other port.
+  # East of it lies one channel. North of it lies the distance that rows keep
+  # from a partition's north and south edges plus half a channel, so that
+  # about 2.16 um of rows are left on both sides.
   set banks [macros_of pwc_bank]
   set epoch [lindex [macros_of pwc_epoch] 0]
   set bank_master [[lindex $banks 0] getMaster]
@@ -436,19 +441,22 @@ if {$::env(PARTITIONS) eq ""} {
   set x_grid [microns $x_grid]
   set y_grid [microns $y_grid]
 
-  set row_width [expr {2 * $bank_width + 2 * $channel + $epoch_width}]
+  set row_width [expr {2 * $bank_width + 3 * $channel + $epoch_width}]
   set height [expr {max($row_width * $aspect, 2 * $bank_height + $spine_min)}]
   set west [snap [expr {$height / $aspect - $row_width}] $x_grid]
   set east_x [snap [expr {$west + $bank_width + $channel}] $x_grid]
   set epoch_x [snap [expr {$east_x + $bank_width + $channel}] $x_grid]
-  set width [expr {$epoch_x + $epoch_width}]
+  set width [expr {$epoch_x + $epoch_width + $channel}]
   set height [snap [expr {$width * $aspect}] $row_height]
   set north_y [expr {$height - $bank_height}]
-  set epoch_y [expr {floor(($height - $epoch_height) / $y_grid + 1e-6) * $y_grid}]
+  set north_room [expr {$macro_halo_y + $channel / 2}]
+  set epoch_y [expr {floor(($height - $epoch_height - $north_room) / $y_grid + 1e-6) * $y_grid}]
   initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
   source $platform/openRoad/make_tracks.tcl
   puts [format "outline %.3f x %.3f um, spine %.1f um, its wires need %.1f (%d broadcast, %d from one bank)" \
     $width $height [expr {$height - 2 * $bank_height}] $spine_min $broadcast $bank_outputs]
+  puts [format "epoch partition at %.3f %.3f um, %.3f um from the north edge and %.3f um from the east edge" \
+    $epoch_x $epoch_y [expr {$height - $epoch_y - $epoch_height}] [expr {$width - $epoch_x - $epoch_width}]]
 
   # PARTITION PLACEMENT
   # Bank k sits in column k mod 2 and row k / 2.
@@ -466,22 +474,46 @@ if {$::env(PARTITIONS) eq ""} {
     $inst setPlacementStatus FIRM
   }
 
-  # PASS-THROUGH PORTS
-  # A port wired straight to a partition pin keeps that wire, since the
-  # partition's own register stands behind the pin. Hold buffers on the
-  # epoch partition's B inputs had to stand below it, off the die edge where
-  # both pins lie, and overflowed the global route along that edge.
-  # Scan ports are left out, since the chains are stitched through them.
+  # PARTITION PORT BUFFERS
+  # A port wired straight to a partition pin gets its port buffer here rather
+  # than with the other port buffers after placement. The buffer is left
+  # unplaced at a spot in the room beside the pin, which the pin placer reads
+  # to put the port across from it, and is kept from later repairs because
+  # the epoch partition's input budgets count on its delay. Scan ports are
+  # left out, since the chains are stitched through them.
+  set port_buffer BUFx4_ASAP7_75t_R
+  set die [$block getDieArea]
+  set buffered 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match scan_* [$bterm getName]]} {
       continue
     }
     set iterms [$net getITerms]
-    if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
-      $net setDoNotTouch 1
+    if {[llength $iterms] != 1 || ![[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
+      continue
     }
+    set pin [[lindex $iterms 0] getBBox]
+    set partition [[[lindex $iterms 0] getInst] getBBox]
+    set x [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set y [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    if {[$pin yMax] >= [$partition yMax]} {
+      set y [microns [expr {([$partition yMax] + [$die yMax]) / 2}]]
+    } elseif {[$pin xMax] >= [$partition xMax]} {
+      set x [microns [expr {([$partition xMax] + [$die xMax]) / 2}]]
+    } elseif {[$pin yMin] <= [$partition yMin]} {
+      set y [microns [expr {([$partition yMin] + [$die yMin]) / 2}]]
+    } else {
+      set x [microns [expr {([$partition xMin] + [$die xMin]) / 2}]]
+    }
+    set port [get_ports [$bterm getName]]
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] -location "$x $y" \
+      -buffer_name port_buffer -net_name port_buffer]
+    set_dont_touch $buffer
+    [sta::sta_to_db_inst $buffer] setPlacementStatus NONE
+    incr buffered
   }
+  puts "$buffered ports wired straight to a partition pin take a port buffer"
 }
 
 check_macros

@@ -85,9 +85,17 @@ proc ports_by_group {taken} {
   return $groups
 }
 
+# Low and high end of a box along an edge, in dbu
+proc along_edge {box edge} {
+  if {$edge in {top bottom}} {
+    return [list [$box xMin] [$box xMax]]
+  }
+  return [list [$box yMin] [$box yMax]]
+}
+
 # Each interface keeps to the longest stretch of its edge that no partition
-# reaches to within a halo.
-proc free_spans {edge from to} {
+# reaches to within a halo and that no other interface has claimed.
+proc free_spans {edge from to claimed} {
   set die [$::block getDieArea]
   set reach [expr {round($::macro_halo * $::dbu)}]
   if {$edge in {top bottom}} {
@@ -99,7 +107,7 @@ proc free_spans {edge from to} {
   }
   set begin [expr {$low + $from * ($high - $low)}]
   set end [expr {$low + $to * ($high - $low)}]
-  set spans [list [list $begin $end]]
+  set covers $claimed
   foreach inst [$::block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -108,14 +116,12 @@ proc free_spans {edge from to} {
     set touches [dict create \
       bottom [expr {[$box yMin] <= [$die yMin] + $reach}] top [expr {[$box yMax] >= [$die yMax] - $reach}] \
       left [expr {[$box xMin] <= [$die xMin] + $reach}] right [expr {[$box xMax] >= [$die xMax] - $reach}]]
-    if {![dict get $touches $edge]} {
-      continue
+    if {[dict get $touches $edge]} {
+      lappend covers [along_edge $box $edge]
     }
-    if {$edge in {top bottom}} {
-      set covered [list [$box xMin] [$box xMax]]
-    } else {
-      set covered [list [$box yMin] [$box yMax]]
-    }
+  }
+  set spans [list [list $begin $end]]
+  foreach covered $covers {
     set cut {}
     foreach span $spans {
       lassign $span a b
@@ -137,51 +143,64 @@ proc free_spans {edge from to} {
   return [list [expr {[lindex $longest 0] / double($::dbu)}] [expr {[lindex $longest 1] / double($::dbu)}]]
 }
 
-# PASS-THROUGH PINS
-# A port wired only to a partition pin that faces the die edge takes the shape
-# of that pin, drawn out to the edge. The partition covers the edge there, so
-# the pin placer would move such a port away.
-set through {}
-set die [$block getDieArea]
-set reach [expr {round($macro_halo * $dbu)}]
-foreach bterm [$block getBTerms] {
+# PARTITION PORTS
+# Ports whose buffers feed a partition's pins, or are fed by them, keep to
+# the stretch of their edge that the partition faces, close to those pins,
+# and the other interfaces of that edge keep off it.
+proc partition_behind {bterm} {
   set net [$bterm getNet]
-  if {[$bterm getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
-    continue
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    return ""
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {![[[$iterm getInst] getMaster] isBlock]} {
-    continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return $inst
   }
-  set box [$iterm getBBox]
-  set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
-  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
-  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
-  if {$vertical && $y2 >= [$die yMax] - $reach} {
-    set y2 [$die yMax]
-  } elseif {$vertical && $y1 <= [$die yMin] + $reach} {
-    set y1 [$die yMin]
-  } elseif {!$vertical && $x2 >= [$die xMax] - $reach} {
-    set x2 [$die xMax]
-  } elseif {!$vertical && $x1 <= [$die xMin] + $reach} {
-    set x1 [$die xMin]
-  } else {
-    continue
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  if {$cell eq "" || ![get_property $cell is_buffer]} {
+    return ""
   }
-  set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
-  $bpin setPlacementStatus FIRM
-  dict set through [$bterm getName] 1
+  foreach iterm [$inst getITerms] {
+    set beyond [$iterm getNet]
+    if {$beyond eq "NULL" || $beyond eq $net || [$beyond getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$beyond getITerms] {
+      if {[[[$other getInst] getMaster] isBlock]} {
+        return [$other getInst]
+      }
+    }
+  }
+  return ""
 }
 
-set groups [ports_by_group $through]
+set groups [ports_by_group {}]
+set facing {}
+set claimed {}
+for {set i 0} {$i < [llength $pin_groups]} {incr i} {
+  set edge [lindex $pin_groups $i 0]
+  set partition [lsort -unique [lmap name [lindex $groups $i] {partition_behind [$block findBTerm $name]}]]
+  if {[llength $partition] == 1 && [lindex $partition 0] ne ""} {
+    set span [along_edge [[lindex $partition 0] getBBox] $edge]
+    dict set facing $i [lmap end $span {expr {$end / double($dbu)}}]
+    dict lappend claimed $edge $span
+  }
+}
+
 for {set i 0} {$i < [llength $pin_groups]} {incr i} {
   lassign [lindex $pin_groups $i] edge from to
   set names [lindex $groups $i]
   if {[llength $names] == 0} {
     continue
   }
-  lassign [free_spans $edge $from $to] begin end
+  if {[dict exists $facing $i]} {
+    lassign [dict get $facing $i] begin end
+    puts [format "%d ports on the %s edge face %s, %.3f to %.3f um" [llength $names] $edge \
+      [[partition_behind [$block findBTerm [lindex $names 0]]] getName] $begin $end]
+  } else {
+    set others [expr {[dict exists $claimed $edge] ? [dict get $claimed $edge] : {}}]
+    lassign [free_spans $edge $from $to $others] begin end
+  }
   set_io_pin_constraint -pin_names $names -region $edge:$begin-$end
 }
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical

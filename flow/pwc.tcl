@@ -12,8 +12,8 @@ set macro_halo_y 5.0
 set tap_distance 25
 
 # One row per interface: edge, share of the edge from and to, port patterns.
-# Each keeps to the part of its edge that no partition covers; flush and B
-# ports sit on the epoch partition's own pins, which abut the die edge. The
+# Each keeps to the part of its edge that no partition covers, except that
+# the flush and B ports face the epoch partition, whose pins they feed. The
 # chains of the west banks (0 and 2) enter in the channel between the south
 # banks, the others in the south-east corner.
 set pin_layers_horizontal {M4 M6}

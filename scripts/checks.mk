@@ -8,7 +8,6 @@ CHECK_OUT ?= $(BUILD)/checks
 CHECK_CPUS ?= 12-14
 CHECK_THREADS ?= 3
 CHECK_TOOL = taskset -c $(CHECK_CPUS) $(PNR_TOOL)
-PASS_THROUGH_ABSTRACTS = $(foreach partition,pwc_bank pwc_epoch,$(partition)=$(BUILD)/$(partition)/views/$(partition).lef)
 IR_REPORT_pwc_bank ?= $(BUILD)/signoff/pwc_bank/report.json
 IR_REPORT_pwc_epoch ?= $(BUILD)/signoff/pwc_epoch/report.json
 IR_REPORT_pwc ?= $(BUILD)/signoff/pwc/report.json
@@ -23,8 +22,7 @@ $(addprefix check-targets-,$(CHECK_LEVELS)): check-targets-%:
 		> $(CHECK_OUT)/targets_$*.log 2>&1; layout=$$?; \
 	grep -E '^(PASS|FAIL|Error)' $(CHECK_OUT)/targets_$*.log; \
 	ir=0; if [ $* = pwc ]; then \
-		python3 scripts/check_ir.py $(IR_REPORT_pwc) $(IR_REPORT_pwc_bank) $(IR_REPORT_pwc_epoch); ir=$$?; \
-		python3 scripts/check_pass_through.py $(BUILD)/pwc/final/final.def $(PASS_THROUGH_ABSTRACTS) || ir=1; fi; \
+		python3 scripts/check_ir.py $(IR_REPORT_pwc) $(IR_REPORT_pwc_bank) $(IR_REPORT_pwc_epoch); ir=$$?; fi; \
 	test $$layout -eq 0 -a $$ir -eq 0
 
 # FLAT TIMING
@@ -79,9 +77,6 @@ check-targets-bad:
 		$(CHECK_TOOL) -exit scripts/check_targets.tcl,targets_absent,missing database)
 	@$(call expect_failure,python3 scripts/check_ir.py tests/cases/ir_over_share.json tests/cases/ir_over_share.json,ir_over_share,FAIL ir VDD)
 	@$(call expect_failure,python3 scripts/check_ir.py tests/cases/ir_over_share.json tests/cases/ir_not_run.json,ir_not_run,FAIL ir)
-	@sed -f tests/cases/pass_through_moved.sed $(BUILD)/pwc/final/final.def > $(CHECK_BAD_OUT)/pass_through_moved.def
-	@$(call expect_failure,python3 scripts/check_pass_through.py $(CHECK_BAD_OUT)/pass_through_moved.def \
-		$(PASS_THROUGH_ABSTRACTS),pass_through_moved,FAIL pass-through)
 	@$(call expect_failure,$(call flat_env,func,SS) FLAT_TOP=pwc_epoch FLAT_NETLISTS=$(BUILD)/pwc_epoch/final/final.v \
 		FLAT_SPEFS=$(BUILD)/pwc_epoch/final/final.spef FLAT_SDC=tests/cases/flat_margins.sdc \
 		FLAT_REPORT=$(CHECK_BAD_OUT)/flat_margins.rpt $(CHECK_TOOL) -exit scripts/flat_timing.tcl,flat_margins,FAIL hold func SS pwc_epoch)
