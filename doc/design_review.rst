@@ -298,3 +298,62 @@ specification.
        traffic of the connection, which must not wait for the traffic to
        end, and a pending flush across the close and reopening of a covered
        slot)
+
+Review of the top port buffers
+==============================
+
+After the first full layout, one reviewer who had no part in it checked the
+change that gives the 36 ``flush_req_``, ``flush_ack_`` and ``m_axi_b*``
+ports their own port buffers and routed wires to the epoch partition's pins.
+Until then the partition abutted the north and east edges and these ports
+lay on its pins, with no top cell or wire between. The reviewer read the
+requirements, the plan and the measured figures. The change held on setup at
+SS, on flush latency (no register is added), on pin counts against the edge
+lengths and on room within the outline goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - The rx input registers stand behind clock gates and are clocked about
+       60 ps after the mean at FF, while the minimum input delay is 0 at the
+       mean. Each of about 630 inputs then carries about 60 ps of hold
+       delay, 14.8% of the top's cell area at A0. B0 adds 5 ps to each and
+       its ECO may not touch the clock tree, so the share only rises against
+       the same 10% cap. The epoch partition's port registers follow the
+       same rule.
+     - high
+     - Every level's port registers are brought to the mean clock arrival in
+       A0, by an earlier tap for their gates or an ungated first stage, and
+       the B0 ECO is tried on the A0 candidate before A0 is frozen.
+     - see record "Top port registers"
+   * - L2
+     - Hold at the epoch partition's flush and B inputs in B0 rests on the
+       new port buffers' own delay. Without a top buffer these inputs read
+       -3.1 ps flat at the 10 ps uncertainty of B0, so a faster cell swapped
+       in by the ECO breaks them.
+     - medium
+     - The partition's minimum input delay on these ports is the least
+       delay of the top's ``BUFx4_ASAP7_75t_R`` at FF, 15 ps. The top's port
+       buffers are marked dont_touch in its database, which the repairs
+       respect, and the B0 ECO must leave them as they are.
+     - ``make flat-timing`` (hold at FF with every level's parasitics) and
+       record "Port buffers on the flush and B ports". The 10 ps case was
+       not run on this layout.
+   * - L3
+     - Growing the die by one channel in both directions breaks the outline
+       goal. 4.32 um more height and width at 1.6:1 gives 429.6 x 268.5 um
+       = 115,360 um2, over the 115,000 um2 goal.
+     - medium
+     - The epoch partition slides 4.6 um south and stands 7.3 um clear of
+       the north edge. The die widens by one channel only, to 427.248 x
+       267.030 um = 114,088 um2.
+     - ``make check-floorplan-pwc`` (outline and channels), the sign-off's
+       ``die_area_um2`` goal and record "Port buffers on the flush and B
+       ports"
