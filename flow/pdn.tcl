@@ -67,7 +67,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Ports of the design for each group of pin_groups, each port in the first group that matches.
-proc ports_by_group {taken} {
+proc ports_by_group {} {
+  set taken {}
   set groups {}
   foreach group $::pin_groups {
     set names {}
@@ -174,7 +175,7 @@ proc partition_behind {bterm} {
   return ""
 }
 
-set groups [ports_by_group {}]
+set groups [ports_by_group]
 set facing {}
 set claimed {}
 for {set i 0} {$i < [llength $pin_groups]} {incr i} {
