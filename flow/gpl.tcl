@@ -271,10 +271,15 @@ foreach chain $chains {
   set clock ""
   if {[llength $flops] > 0} {
     set clock [clock_of [lindex $flops 0]]
+    # The chain must not end on a first synchronizer stage: the nearest flop
+    # that is none moves to the end, also past several first stages.
     set last [expr {[llength $flops] - 1}]
-    while {$last > 0 && [first_stage [lindex $flops $last] $clock]} {
-      set flops [lreplace $flops $last-1 $last [lindex $flops $last] [lindex $flops $last-1]]
-      incr last -1
+    set keep $last
+    while {$keep >= 0 && [first_stage [lindex $flops $keep] $clock]} {
+      incr keep -1
+    }
+    if {$keep >= 0 && $keep < $last} {
+      set flops [concat [lreplace $flops $keep $keep] [list [lindex $flops $keep]]]
     }
     foreach flop $flops {
       [$flop findITerm SI] connect $previous
