@@ -24,10 +24,9 @@ if {![info exists routing_adjustments]} {
 # congestion gives the overflow of each layer; the congestion report that it
 # writes beside may also list edges that are only full. A route that ends
 # over in a few places is routed again with half, and then a quarter, of
-# that reserve, since the top's spine and the epoch partition's
-# pass-through pins came out one to three tracks over on one to four gcell
-# edges in most runs, each with free tracks. One that is still over stops
-# the stage.
+# that reserve, since the top's spine came out one to three tracks over on
+# one to four gcell edges in several runs, each with free tracks. One that
+# is still over stops the stage.
 proc set_reserve {scale} {
   dict for {layer share} $::routing_adjustments {
     set_global_routing_layer_adjustment $layer [expr {$share * $scale}]
