@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
 import re
 import sys
@@ -40,6 +41,20 @@ def rail_drops(path):
     return drops
 
 
+def judged_current(path):
+    """Whether the report judged the GDS that is on disk now."""
+    report = json.loads(Path(path).read_text())
+    layouts = [name for name in report.get("inputs", {}) if name.endswith(".gds")]
+    if not layouts:
+        verdict("ir layout", False, f"{path} names no GDS that it judged")
+        return
+    for name in layouts:
+        if not Path(name).is_file():
+            verdict("ir layout", False, f"{path} judged {name}, which is not there")
+        elif hashlib.sha256(Path(name).read_bytes()).hexdigest() != report["inputs"][name]:
+            verdict("ir layout", False, f"{path} judged an older {name}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("top", help="the top's sign-off report")
@@ -52,6 +67,9 @@ def main():
     except (OSError, ValueError, KeyError) as error:
         verdict("ir", False, f"no figure: {error}")
         return 1
+
+    for path in [arguments.top, *arguments.partitions]:
+        judged_current(path)
 
     for rail, drop in sorted(top.items()):
         inside = [level[rail] for level in below if rail in level]

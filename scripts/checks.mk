@@ -77,6 +77,7 @@ check-targets-bad:
 		$(CHECK_TOOL) -exit scripts/check_targets.tcl,targets_absent,missing database)
 	@$(call expect_failure,python3 scripts/check_ir.py tests/cases/ir_over_share.json tests/cases/ir_over_share.json,ir_over_share,FAIL ir VDD)
 	@$(call expect_failure,python3 scripts/check_ir.py tests/cases/ir_over_share.json tests/cases/ir_not_run.json,ir_not_run,FAIL ir)
+	@$(call expect_failure,python3 scripts/check_ir.py tests/cases/ir_stale.json tests/cases/ir_stale.json,ir_stale,FAIL ir layout)
 	@$(call expect_failure,$(call flat_env,func,SS) FLAT_TOP=pwc_epoch FLAT_NETLISTS=$(BUILD)/pwc_epoch/final/final.v \
 		FLAT_SPEFS=$(BUILD)/pwc_epoch/final/final.spef FLAT_SDC=tests/cases/flat_margins.sdc \
 		FLAT_REPORT=$(CHECK_BAD_OUT)/flat_margins.rpt $(CHECK_TOOL) -exit scripts/flat_timing.tcl,flat_margins,FAIL hold func SS pwc_epoch)
