@@ -448,18 +448,51 @@ line carrying that write had an error response.
    * - a write to an address whose line is in flight (AW sent, B not yet
        returned), or whose B arrives in the same cycle
      - The write goes to a new line, which is offered on AXI only after that
-       B handshake.
+       B handshake. The new line is not picked for drain before then, so
+       further writes of its connection and epoch combine into it, up to 63.
    * - B responses of different IDs
      - Any order. Each B makes its own line durable.
    * - lines of consecutive epochs
      - No AW or W of a line of epoch e+1 is offered before the B handshake of
-       every line of epoch e and older. Lines of one epoch, apart from the
-       same-address rule, leave in any order.
+       every line of epoch e and older.
 
 Each line is one beat. ``m_axi_awid`` is one of 128 IDs, unique among lines
 whose B has not returned, so at most 128 lines are outstanding. The host must
 return exactly one B for each line. A B whose ID is not outstanding is
 accepted and ignored.
+
+Order at the ports
+==================
+
+The orders that the design guarantees are given where they arise: writes are
+settled in the order of their rx handshakes (Epochs), lines of one address
+and lines of consecutive epochs leave in the order given under Writes, lines
+and AXI order, a flush is acknowledged only after the B handshakes of the
+writes it covers (Flush), and ring packets leave in the order they arrived
+(Register ring). W beats follow the order of their AW, as AXI4 requires.
+
+Every other order is free and may change with the implementation, so the
+testbench must accept any of them.
+
+.. list-table:: Free orders
+   :header-rows: 1
+
+   * - events
+     - what is free
+   * - lines of one epoch to different addresses
+     - Any AW order, across banks and within a bank. A bank's choice among
+       the lines that wait for drain is not specified.
+   * - AW and W of one line
+     - Either may be accepted first (see Handshakes).
+   * - flush acknowledgements
+     - Any order relative to the requests and to each other, also for two
+       flushes of the same connection and epoch, which the acknowledgement
+       cannot tell apart.
+   * - AXI IDs
+     - Any ID that is not outstanding may be given to a line.
+   * - combining
+     - Whether writes share a line, within the rules under Writes, lines and
+       AXI order.
 
 Flush
 =====
@@ -493,9 +526,8 @@ named epoch, but it never waits for a write accepted after its handshake to
 settle this. Flushing an epoch that was never opened is a host error, and its
 acknowledgement guarantees nothing.
 
-Every accepted flush gets exactly one acknowledgement. Acknowledgements may
-leave in any order relative to their requests, and two flushes of the same
-connection and epoch are acknowledged separately.
+Every accepted flush gets exactly one acknowledgement, and two flushes of the
+same connection and epoch are acknowledged separately.
 
 Up to eight flushes can wait for durable writes. A further flush waits in the
 block's two-entry input buffer until one of them is acknowledged, even if it
@@ -614,6 +646,12 @@ write has had its B handshake by tf-4. For tb+6 the B in tb is the last one
 outstanding in the cache. In both cases no other flush is pending, no write
 is accepted and no other flush is accepted or acknowledged from 5 cycles
 before tf or tb until the acknowledgement, and ``flush_ack_ready`` is high.
+
+A flush that names a closed epoch is held to tf+5 also when up to two writes
+of the newest epoch, of any connection, were accepted between tf-5 and tf-1.
+Such writes cannot open the named epoch, so the flush does not wait for them
+to be counted. The conditions above still apply to every other write and
+flush.
 
 The rates are measured by the testbench's workload run, which prints
 ``FIGURE ingress_gbps`` (64 bytes per rx handshake) and
