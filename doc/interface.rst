@@ -449,7 +449,8 @@ line carrying that write had an error response.
        returned), or whose B arrives in the same cycle
      - The write goes to a new line, which is offered on AXI only after that
        B handshake. The new line is not picked for drain before then, so
-       further writes of its connection and epoch combine into it, up to 63.
+       further writes of its connection and epoch combine into it while it
+       is the youngest line of its address, up to 63 writes.
    * - B responses of different IDs
      - Any order. Each B makes its own line durable.
    * - lines of consecutive epochs
