@@ -648,8 +648,9 @@ outstanding in the cache. In both cases no other flush is pending, no write
 is accepted and no other flush is accepted or acknowledged from 5 cycles
 before tf or tb until the acknowledgement, and ``flush_ack_ready`` is high.
 
-A flush that names a closed epoch is held to tf+5 also when up to two writes
-of the newest epoch, of any connection, were accepted between tf-5 and tf-1.
+A flush that names a closed epoch is held to tf+5 also when up to four
+writes of the newest epoch, of any connection, were accepted from tf-5 to tf,
+and when one other such flush was accepted in the cycle before or after it.
 Such writes cannot open the named epoch, so the flush does not wait for them
 to be counted. The conditions above still apply to every other write and
 flush.
