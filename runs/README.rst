@@ -241,3 +241,53 @@ wires. Areas are the standard-cell and macro area that the stage reports.
      - 
      - 
      - 
+   * - `Partition power grid <12_partition_grid.rst>`_
+     - f9f408e
+     - ``pwc_bank``, ``pwc_epoch``
+     - GDS; sign-off ir, drc and slack (bank), whole run (epoch)
+     - +56.1, +18.9 (sign-off)
+     - 0
+     - +6.2, +8.6 (sign-off, FF)
+     - 0
+     - 0 M4.W.3 edges on the whole bank GDS (12,784 before)
+     - 
+   * - `Flush and B ports with top port buffers <13_pass_through_ports.rst>`_
+     - 19de2fc
+     - ``pwc``, ``pwc_epoch``
+     - GDS; sign-off timing groups, electrical and parasitics at the top
+     - +52.9 (sign-off); +24.9 flat
+     - 0
+     - +10.6 (sign-off, FF); +8.1 flat
+     - 0 at the full reserve
+     - 0 (router)
+     - 
+   * - `Port registers and the top's hold buffers <14_port_register_clocks.rst>`_
+     - a700204
+     - ``pwc``
+     - global route, trials routed
+     - +5.2 (router)
+     - 0
+     - -1.9 (router, FF)
+     - 
+     - not run
+     - 
+   * - `Flush check mutants and order checks <16_mutants_and_order.rst>`_
+     - 178e432
+     - all
+     - bench, mutants at the top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `Top repair buffers against neighbour noise <17_noise_cures.rst>`_
+     - d22f738
+     - ``pwc``
+     - global route
+     - +43.6 (router)
+     - 0
+     - +1.9 (router, FF)
+     - 1 edge, one track
+     - not run
+     - 
