@@ -25,6 +25,12 @@ if {$::stage eq "place_reports"} {
   check_routability -allow_congestion -report_file $::results/reports/place_congestion.rpt
 }
 
+# Hold repair pads only the ends under its margin, not those that meet it
+# narrowly.
+if {$::stage eq "hold_repair"} {
+  set ::hold_options {-hold_missed_only}
+}
+
 # Skew and slew limits of the tree builder. The register files' own tree
 # comes out as early as it can, not balanced to the registers'.
 if {$::stage eq "clock_tree"} {
