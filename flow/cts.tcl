@@ -107,11 +107,13 @@ estimate_parasitics -placement
 repair_timing -setup
 # Hold is repaired 10 ps beyond the uncertainty: flat timing reads a
 # partition's hold 4 to 6 ps worse, and B0 adds 5 ps of uncertainty that its
-# ECO may not take from the tree. Only ends under that margin are padded;
-# padding every end that met it narrowly took about 3,000 of the top's
-# hold buffers.
+# ECO may not take from the tree. The hook limits the padding to ends under
+# that margin where the repair can: padding every end that met it narrowly
+# took about 3,000 of the top's hold buffers.
 set hold_margin 10
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set hold_options {}
+run_hooks hold_repair
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 check_placement -verbose -report_file_name $results/reports/cts_legal.rpt
 

@@ -81,7 +81,9 @@ repair_design -slew_margin 10 -cap_margin 10
 read_constraints $::env(FUNC_SDC)
 repair_timing -setup
 set hold_margin 10                      ;# beyond the uncertainty, as at the clock tree
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set hold_options {}
+run_hooks hold_repair
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 global_route -end_incremental
 
