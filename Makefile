@@ -10,6 +10,7 @@ include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
+include eco/eco.mk
 
 # CONTINUOUS INTEGRATION
 # The function checks of every level, the bank through global placement with

@@ -1,0 +1,125 @@
+# B0 ECO
+# Each level's round starts from a copy of its A0 routed database and
+# extraction in $(ECO_BUILD)/LEVEL and writes drt.odb there; the flow's own
+# fill, final, GDS and view stages then run on that folder with the B0
+# constraints. The top's round reads the partitions' B0 views, which lie
+# beside it. The A0 files are only read.
+ECO_BUILD = $(BUILD)/b0
+ECO_LEVELS = pwc_bank pwc_epoch pwc
+ECO_CPUS ?= $(LAYOUT_CPUS)
+ECO_THREADS ?= $(LAYOUT_THREADS)
+# Share of a level's cells, in percent, that the round may add, resize or move
+ECO_CELL_LIMIT ?= 3.0
+ECO_TOOL = taskset -c $(ECO_CPUS) $(PNR_TOOL)
+
+eco_env = $(call layout_env,$(1)) RESULTS=$(ECO_BUILD)/$(1) THREADS=$(ECO_THREADS) \
+	FUNC_SDC=$(SDC_DIR)/$(1)_func_b0.sdc
+
+# Arguments: level, step, script, database written
+define eco_stage
+	@mkdir -p $(ECO_BUILD)/$(1)/logs
+	@echo "B0 $(2) of $(1)"
+	@$(call eco_env,$(1)) $(ECO_TOOL) -exit $(3) > $(ECO_BUILD)/$(1)/logs/$(2).log 2>&1 \
+		|| { grep -E 'ERROR|Error' $(ECO_BUILD)/$(1)/logs/$(2).log | tail -20; rm -f $(ECO_BUILD)/$(1)/$(4).odb; exit 1; }
+endef
+
+define eco_rules
+ECO_INPUTS_$(1) = flow/setup.tcl flow/$(1).tcl flow/corners.tcl $(SDC_DIR)/$(1)_func_b0.sdc $(PNR_HOOKS) \
+	$(foreach partition,$(PARTITIONS_$(1)),$(ECO_BUILD)/$(partition)/views/$(partition).lef \
+	$(foreach corner,slow typical fast,$(ECO_BUILD)/$(partition)/views/$(partition)_$(corner).lib))
+
+$(ECO_BUILD)/$(1)/a0.odb: $(BUILD)/$(1)/final.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final.odb $$@
+	cp $(BUILD)/$(1)/final/final.spef $(ECO_BUILD)/$(1)/a0.spef
+
+$(ECO_BUILD)/$(1)/stamps/eco: $(ECO_BUILD)/$(1)/a0.odb eco/$(1).tcl eco/round.tcl $$(ECO_INPUTS_$(1)) FORCE
+	$$(call stamp,$(1),$$(filter-out FORCE,$$^))
+$(ECO_BUILD)/$(1)/stamps/fill: $(ECO_BUILD)/$(1)/drt.odb $$(ECO_INPUTS_$(1)) flow/fill.tcl FORCE
+	$$(call stamp,$(1),$$(filter-out FORCE,$$^))
+$(ECO_BUILD)/$(1)/stamps/final: $(ECO_BUILD)/$(1)/fill.odb $$(ECO_INPUTS_$(1)) flow/final.tcl FORCE
+	$$(call stamp,$(1),$$(filter-out FORCE,$$^))
+$(ECO_BUILD)/$(1)/stamps/gds: $(ECO_BUILD)/$(1)/final.odb flow/gds.py \
+		$(foreach partition,$(PARTITIONS_$(1)),$(ECO_BUILD)/$(partition)/final/final.gds) FORCE
+	$$(call stamp,$(1),$$(filter-out FORCE,$$^))
+$(ECO_BUILD)/$(1)/stamps/views: $(ECO_BUILD)/$(1)/final.odb flow/views.tcl $$(ECO_INPUTS_$(1)) FORCE
+	$$(call stamp,$(1),$$(filter-out FORCE,$$^))
+
+$(ECO_BUILD)/$(1)/drt.odb: $(ECO_BUILD)/$(1)/stamps/eco
+	$$(call eco_stage,$(1),eco,eco/$(1).tcl,drt)
+	@grep -E '^(added|resized|moved|removed|touched):' $(ECO_BUILD)/$(1)/reports/eco_cells.rpt
+$(ECO_BUILD)/$(1)/fill.odb: $(ECO_BUILD)/$(1)/stamps/fill
+	$$(call eco_stage,$(1),fill,flow/fill.tcl,fill)
+$(ECO_BUILD)/$(1)/final.odb: $(ECO_BUILD)/$(1)/stamps/final
+	$$(call eco_stage,$(1),final,flow/final.tcl,final)
+	@head -7 $(ECO_BUILD)/$(1)/reports/final_timing.rpt | grep -v '^$$$$'
+
+$(ECO_BUILD)/$(1)/final/final.gds: $(ECO_BUILD)/$(1)/stamps/gds
+	@echo "B0 GDS of $(1)"
+	@$(call eco_env,$(1)) klayout -zz -r flow/gds.py > $(ECO_BUILD)/$(1)/logs/gds.log 2>&1 \
+		|| { tail -5 $(ECO_BUILD)/$(1)/logs/gds.log; rm -f $$@; exit 1; }
+
+# One session a corner, as for A0's views
+$(ECO_BUILD)/$(1)/views/$(1).lef $(foreach corner,slow typical fast,$(ECO_BUILD)/$(1)/views/$(1)_$(corner).lib) &: \
+		$(ECO_BUILD)/$(1)/stamps/views
+	@mkdir -p $(ECO_BUILD)/$(1)/views
+	@for corner in slow typical fast; do \
+		echo "B0 $$$$corner view of $(1)"; \
+		$(call eco_env,$(1)) VIEW_CORNER=$$$$corner VIEW_SOURCE=final $(ECO_TOOL) -exit flow/views.tcl \
+			> $(ECO_BUILD)/$(1)/logs/views_$$$$corner.log 2>&1 \
+			|| { grep -E 'ERROR|Error' $(ECO_BUILD)/$(1)/logs/views_$$$$corner.log | tail; exit 1; }; \
+	done
+
+# Timing, slew and hold buffers of the A0 start and of the B0 result, both
+# under the B0 constraints
+$(ECO_BUILD)/$(1)/reports/eco_figures.rpt: $(ECO_BUILD)/$(1)/final.odb eco/figures.tcl
+	@echo "B0 figures of $(1)"
+	@$(call eco_env,$(1)) FIGURES_STAGE=a0 FIGURES_SPEF=$(ECO_BUILD)/$(1)/a0.spef \
+		FIGURES_REPORT=$(ECO_BUILD)/$(1)/reports/eco_figures_a0.rpt $(ECO_TOOL) -exit eco/figures.tcl \
+		> $(ECO_BUILD)/$(1)/logs/figures_a0.log 2>&1 || { tail -5 $(ECO_BUILD)/$(1)/logs/figures_a0.log; exit 1; }
+	@$(call eco_env,$(1)) FIGURES_STAGE=final FIGURES_SPEF=$(ECO_BUILD)/$(1)/final/final.spef \
+		FIGURES_REPORT=$(ECO_BUILD)/$(1)/reports/eco_figures_b0.rpt $(ECO_TOOL) -exit eco/figures.tcl \
+		> $(ECO_BUILD)/$(1)/logs/figures_b0.log 2>&1 || { tail -5 $(ECO_BUILD)/$(1)/logs/figures_b0.log; exit 1; }
+	@paste $(ECO_BUILD)/$(1)/reports/eco_figures_a0.rpt $(ECO_BUILD)/$(1)/reports/eco_figures_b0.rpt \
+		| awk -F'\t' 'BEGIN {print "figure\tA0\tB0"} $$$$1 ~ /^[a-z]/ {split($$$$1, a, ": "); split($$$$2, b, ": "); print a[1] "\t" a[2] "\t" b[2]}' > $$@
+	@cat $$@
+
+.PHONY: eco-$(1) eco-views-$(1) eco-figures-$(1) check-eco-cells-$(1)
+eco-$(1): $(ECO_BUILD)/$(1)/final/final.gds
+eco-views-$(1): $(ECO_BUILD)/$(1)/views/$(1).lef
+eco-figures-$(1): $(ECO_BUILD)/$(1)/reports/eco_figures.rpt
+
+# The share of cells that the round added, resized or moved
+check-eco-cells-$(1): $(ECO_BUILD)/$(1)/drt.odb
+	@awk -v limit=$(ECO_CELL_LIMIT) '/^touched:/ {found = 1; share = $$$$3 + 0; \
+		printf "%s cells of $(1) touched by the ECO: %s of the start, limit %s%%\n", (share <= limit ? "PASS" : "FAIL"), $$$$3, limit; \
+		exit (share <= limit ? 0 : 1)} END {if (!found) {print "FAIL no cell count in the ECO report"; exit 1}}' \
+		$(ECO_BUILD)/$(1)/reports/eco_cells.rpt
+endef
+
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
+
+# Every level's B0 layout and views, the partitions first, and the cell counts
+.PHONY: eco
+eco:
+	$(MAKE) eco-pwc_bank eco-views-pwc_bank check-eco-cells-pwc_bank
+	$(MAKE) eco-pwc_epoch eco-views-pwc_epoch check-eco-cells-pwc_epoch
+	$(MAKE) eco-pwc eco-views-pwc check-eco-cells-pwc
+
+# SIGN-OFF OF B0
+# The whole sign-off of each level's B0 configuration, the partitions first,
+# then the project's own target checks and flat timing on the B0 layouts.
+# Every step runs; the target fails if any of them failed.
+ECO_CHECK_ARGS = BUILD=$(ECO_BUILD) CHECK_OUT=$(ECO_BUILD)/checks 'FLAT_SDC=$(SDC_DIR)/$$(FLAT_TOP)_$$(1)_b0.sdc' \
+	$(foreach level,$(ECO_LEVELS),IR_REPORT_$(level)=$(CI_OUT)/$(level)_b0/report.json)
+
+.PHONY: signoff-b0
+signoff-b0: eco
+	@failed=""; \
+	for level in $(ECO_LEVELS); do \
+	  signoff run signoff/$${level}_b0.toml --out $(CI_OUT)/$${level}_b0 || failed="$$failed $$level"; \
+	done; \
+	for check in $(addprefix check-targets-,$(ECO_LEVELS)) flat-timing; do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_ARGS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
