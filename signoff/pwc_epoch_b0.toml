@@ -1,0 +1,108 @@
+include = "signoff/pwc_epoch.limits.toml"
+design = "designs/pwc_epoch.json"
+patience = 2
+
+[files]
+synth = "build/pwc_epoch/final/final.v"
+def = "build/b0/pwc_epoch/final/final.def"
+gds = "build/b0/pwc_epoch/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pwc_epoch_func_b0.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pwc_epoch_shift_b0.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# The banks' tag memories stand in the top's bench, which tests this partition where it stands.
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "synthesis"
+reason = "scan chains are stitched after global placement of A0, whose routed netlist the ECO starts from"
+
+# Flush and B ports pass straight through the top: the top's budget plus
+# 50 ps of wire to the abutted edge.
+[[timing.port]]
+name = ["flush_*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["m_axi_b*"]
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Every spine port is registered at its pin, so the top's wire and its own
+# register take 650 ps of the cycle and the partition keeps 350 ps.
+[[timing.port]]
+name = ["inc_*", "held_*", "issue_*", "error_clear_*", "core_rst_n", "newest_epoch*", "drain_epoch*", "next_open", "init_busy", "id_*", "rel_*", "stat_*"]
+modes = ["func"]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# An AXI slave answers OKAY, EXOKAY, SLVERR or DECERR; only the high bit
+# (SLVERR or DECERR) marks a failed write, and the PWC issues no exclusive
+# access, so the low bit is left unread.
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp[0]"]
+reason = "only bresp[1] tells a failed write; no exclusive access is issued"
+
+# The ECO starts from A0's routed partition: the netlist may change only by
+# sizes and buffers, and ports, pins, outline, clock tree and every placed
+# cell stay.
+[frozen]
+start = "build/pwc_epoch/final/final.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+
+# B0 holds the clock to 10 ps of hold uncertainty.
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+uncertainty_ns = [0.010, 0.030]
+
+# At most 3% of the A0 cells added, resized or moved
+[[goal]]
+figure = "eco_cells_pct"
+value = "100 * (cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 3.0
