@@ -73,11 +73,12 @@ if {[info exists kept_partition_pins]} {
 }
 
 # SLEW AND HOLD REPAIR
-# Fillers leave the rows to the new and resized cells, and every other cell
-# is locked where it stands, so that no repair shifts a neighbour to make
-# room. Slew and load come first, with the scan enable's case analysis lifted
-# as at global routing, so that sizing and buffering settle the weak drivers
-# and long nets before hold cells go on the short paths that still miss.
+# Fillers leave the rows to the new cells, and every A0 cell is locked where
+# it stands. Unlocked, the repairs shifted a neighbour to make room and
+# upsized a hundred hold buffers, for more cells touched in all; locked, they
+# mend slew with buffers alone. Slew and load come first, with the scan
+# enable's case analysis lifted as at global routing, so that the long nets
+# are settled before hold cells go on the short paths that still miss.
 remove_fillers
 set statuses {}
 foreach inst [$block getInsts] {
@@ -133,7 +134,12 @@ foreach inst [$block getInsts] {
     lappend moved $inst
   }
 }
-set removed [lmap name [dict keys $start_cells] {expr {[dict exists $current $name] ? [continue] : $name}}]
+set removed {}
+foreach name [dict keys $start_cells] {
+  if {![dict exists $current $name]} {
+    lappend removed $name
+  }
+}
 set touched [expr {[llength $added] + [llength $resized] + [llength $moved]}]
 set share [expr {100.0 * $touched / [dict size $start_cells]}]
 set channel [open $results/reports/eco_cells.rpt w]
@@ -177,16 +183,12 @@ dict for {name net} $changed_nets {
 puts "rerouting [dict size $changed_nets] nets"
 global_route -end_incremental
 
-proc count_violations {report} {
-  set channel [open $report]
-  set count [regexp -all -line {^violation type:} [read $channel]]
-  close $channel
-  return $count
-}
 set drc_report $results/reports/eco_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 run_hooks route_finish
-set violations [count_violations $drc_report]
+set channel [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
 if {$violations > 0} {
   error "routing of the changed nets left $violations violations: see $drc_report"
 }
