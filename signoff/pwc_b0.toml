@@ -7,6 +7,9 @@ synth = "build/pwc/final/final.v"
 def = "build/b0/pwc/final/final.def"
 gds = "build/b0/pwc/final/final.gds"
 
+# B0's hold uncertainty of 10 ps and transition limit of 100 ps stand in its
+# constraints alone: the locked limits' clock entries bind first, and their
+# slew limit cannot be set twice.
 [[mode]]
 name = "func"
 sdc = ["constraints/pwc_func_b0.sdc"]
@@ -102,12 +105,6 @@ reason = "one 64-byte beat per write at a line address, with fixed attributes, a
 [frozen]
 start = "build/pwc/final/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-
-# B0 holds both clocks to 10 ps of hold uncertainty.
-[[timing.clock]]
-name = ["core_clk", "ring_clk"]
-modes = ["func"]
-uncertainty_ns = [0.010, 0.030]
 
 # At most 3% of the A0 cells added, resized or moved
 [[goal]]

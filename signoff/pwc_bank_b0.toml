@@ -7,6 +7,9 @@ synth = "build/pwc_bank/final/final.v"
 def = "build/b0/pwc_bank/final/final.def"
 gds = "build/b0/pwc_bank/final/final.gds"
 
+# B0's hold uncertainty of 10 ps and transition limit of 100 ps stand in its
+# constraints alone: the locked limits' clock entries bind first, and their
+# slew limit cannot be set twice.
 [[mode]]
 name = "func"
 sdc = ["constraints/pwc_bank_func_b0.sdc"]
@@ -68,12 +71,6 @@ load_ff = 5.0
 [frozen]
 start = "build/pwc_bank/final/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-
-# B0 holds the clock to 10 ps of hold uncertainty.
-[[timing.clock]]
-name = ["core_clk"]
-modes = ["func"]
-uncertainty_ns = [0.010, 0.030]
 
 # At most 3% of the A0 cells added, resized or moved
 [[goal]]
