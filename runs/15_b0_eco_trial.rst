@@ -202,9 +202,11 @@ What is open
   constraints' ``set_max_transition 100`` is what the electrical check
   reads. The hold-buffer cap has no figure in the sign-off and stays with
   the project's target check.
-- Whether the B0 entry for the clocks' hold uncertainty binds over the
-  locked 5 ps was not seen to fail on an A0 SDC: the sdc check passes it,
-  and reports no tighter entry that binds nothing.
+- The sign-off configuration cannot hold the clocks' hold uncertainty to
+  10 ps either. A B0 ``[[timing.clock]]`` entry of 10 ps was accepted, but
+  the locked entry binds first: the epoch partition's B0 configuration with
+  A0's constraints (5 ps) still passed the sdc check (22 of 22 items), so
+  the entry was taken out. The 10 ps stands in the B0 SDCs alone.
 - Not run on B0: DRC, LVS, IR drop, power, the function checks, the scan
   shift and reset simulations, the project's target checks, and every
   sign-off item that the runs above leave out. The hold-buffer shares in
