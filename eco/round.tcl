@@ -91,7 +91,9 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 read_constraints $::env(FUNC_SDC)
-repair_timing -hold -hold_margin $hold_margin
+set hold_options {}
+run_hooks hold_repair
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
   repair_timing -setup
 }
