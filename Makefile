@@ -43,7 +43,8 @@ ci-early: gpl-pwc_bank synth-pwc_epoch synth-pwc
 # whole sign-off of each level, one at a time, and the project's own checks:
 # the scan shift and reset simulations of each level's final netlist, flat
 # timing across the hierarchy and the targets that the sign-off does not
-# measure. Every step runs; the target fails if any of them failed.
+# measure. Then the B0 ECO of every level from A0's routed databases and its
+# sign-off. Every step runs; the target fails if any of them failed.
 OWN_CHECKS = $(foreach level,$(SIGNOFF_LEVELS),scan-sim-$(level) reset-sim-$(level) check-targets-$(level)) flat-timing
 
 .PHONY: signoff
@@ -58,6 +59,7 @@ signoff:
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) --no-print-directory signoff-b0 || failed="$$failed b0"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 include scripts/checks.mk
