@@ -34,18 +34,18 @@ pwc_bank,bench_short_epoch_drain_gbps,33.96
 pwc_bank,bench_short_epoch_ingress_gbps,33.96
 pwc_bank,bench_window_end_ns,8152
 pwc_bank,bench_window_start_ns,3152
-pwc_bank,cell_area_um2,6935.82
+pwc_bank,cell_area_um2,6910.77
 pwc_bank,core_area_um2,15647.5
 pwc_bank,die_area_um2,15647.5
 pwc_bank,excepted_endpoints,0
 pwc_bank,exceptions,2
-pwc_bank,hold_slack_ns,0.007932
+pwc_bank,hold_slack_ns,0.007696
 pwc_bank,period_ns,1
-pwc_bank,power_mw,106.708
-pwc_bank,setup_slack_ns,0.081567
+pwc_bank,power_mw,107.193
+pwc_bank,setup_slack_ns,0.059286
 pwc_bank,synth_cells,30082
 pwc_bank,timed_endpoints,46352
-pwc_bank,wire_length_um,325030
+pwc_bank,wire_length_um,327071
 pwc_epoch,bench_cycles,11295
 pwc_epoch,bench_drain_any_order_gbps,63.84
 pwc_epoch,bench_drain_gbps,63.97
