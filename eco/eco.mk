@@ -23,6 +23,25 @@ define eco_stage
 		|| { grep -E 'ERROR|Error' $(ECO_BUILD)/$(1)/logs/$(2).log | tail -20; rm -f $(ECO_BUILD)/$(1)/$(4).odb; exit 1; }
 endef
 
+# B0's constraints are A0's with the two tighter figures, written by a script
+# so that the revisions' budgets cannot drift apart. The files are committed,
+# since the B0 sign-off configurations name them.
+B0_SDCS = $(foreach level,$(ECO_LEVELS),$(foreach mode,func shift,$(SDC_DIR)/$(level)_$(mode)_b0.sdc))
+$(SDC_DIR)/%_b0.sdc: $(SDC_DIR)/%.sdc eco/b0_sdc.py
+	python3 eco/b0_sdc.py $< $@
+
+.PHONY: b0-constraints check-b0-sdc-bad
+b0-constraints: $(B0_SDCS)
+
+# The script must refuse a file that lacks one of the two figures.
+check-b0-sdc-bad:
+	@mkdir -p $(ECO_BUILD)/bad
+	@grep -v '^set_max_transition' $(SDC_DIR)/pwc_epoch_func.sdc > $(ECO_BUILD)/bad/no_transition.sdc
+	@python3 eco/b0_sdc.py $(ECO_BUILD)/bad/no_transition.sdc $(ECO_BUILD)/bad/no_transition_b0.sdc \
+		> $(ECO_BUILD)/bad/no_transition.log 2>&1 && { echo "b0_sdc: the script passed a bad input"; exit 1; }; \
+	grep -q "expected one hold uncertainty and one maximum transition" $(ECO_BUILD)/bad/no_transition.log \
+		&& echo "b0_sdc: failed as it should (no maximum transition)"
+
 define eco_rules
 ECO_INPUTS_$(1) = flow/setup.tcl flow/$(1).tcl flow/corners.tcl $(SDC_DIR)/$(1)_func_b0.sdc $(PNR_HOOKS) \
 	$(foreach partition,$(PARTITIONS_$(1)),$(ECO_BUILD)/$(partition)/views/$(partition).lef \
@@ -114,7 +133,7 @@ ECO_CHECK_ARGS = BUILD=$(ECO_BUILD) CHECK_OUT=$(ECO_BUILD)/checks 'FLAT_SDC=$(SD
 	$(foreach level,$(ECO_LEVELS),IR_REPORT_$(level)=$(CI_OUT)/$(level)_b0/report.json)
 
 .PHONY: signoff-b0
-signoff-b0: eco
+signoff-b0: b0-constraints eco
 	@failed=""; \
 	for level in $(ECO_LEVELS); do \
 	  signoff run signoff/$${level}_b0.toml --out $(CI_OUT)/$${level}_b0 || failed="$$failed $$level"; \
