@@ -171,8 +171,17 @@ proc free_spans {edge from to claimed} {
     set touches [dict create \
       bottom [expr {[$box yMin] <= [$die yMin] + $reach}] top [expr {[$box yMax] >= [$die yMax] - $reach}] \
       left [expr {[$box xMin] <= [$die xMin] + $reach}] right [expr {[$box xMax] >= [$die xMax] - $reach}]]
+    # At the top a pin keeps a halo from a partition's side too. One right
+    # beside a bank's corner had no way down past the bank's obstructions
+    # and was routed 177 um round them, with a slew of 141 ps at its port
+    # buffer.
     if {[dict get $touches $edge]} {
-      lappend covers [along_edge $box $edge]
+      lassign [along_edge $box $edge] low_end high_end
+      if {[[$inst getMaster] getName] in [split $::env(PARTITIONS)]} {
+        set low_end [expr {$low_end - $reach}]
+        set high_end [expr {$high_end + $reach}]
+      }
+      lappend covers [list $low_end $high_end]
     }
   }
   set spans [list [list $begin $end]]
