@@ -171,15 +171,15 @@ proc free_spans {edge from to claimed} {
     set touches [dict create \
       bottom [expr {[$box yMin] <= [$die yMin] + $reach}] top [expr {[$box yMax] >= [$die yMax] - $reach}] \
       left [expr {[$box xMin] <= [$die xMin] + $reach}] right [expr {[$box xMax] >= [$die xMax] - $reach}]]
-    # At the top a pin keeps a halo from a partition's side too. One right
-    # beside a bank's corner had no way down past the bank's obstructions
-    # and was routed 177 um round them, with a slew of 141 ps at its port
-    # buffer.
+    # At the top a pin keeps half a halo from a partition's side too, which
+    # leaves room in the 4.32 um channel mouths. One right beside a bank's
+    # corner had no way down past the bank's obstructions and was routed
+    # 177 um round them, with a slew of 141 ps at its port buffer.
     if {[dict get $touches $edge]} {
       lassign [along_edge $box $edge] low_end high_end
       if {[[$inst getMaster] getName] in [split $::env(PARTITIONS)]} {
-        set low_end [expr {$low_end - $reach}]
-        set high_end [expr {$high_end + $reach}]
+        set low_end [expr {$low_end - $reach / 2}]
+        set high_end [expr {$high_end + $reach / 2}]
       }
       lappend covers [list $low_end $high_end]
     }
