@@ -5,11 +5,17 @@ Guanaco-PWC integration notes
 The PWC is delivered as one hard block, ``pwc``, closed in ASAP7 at 1.0 GHz
 (SS, 0.63 V, 100 C). Inside it are four copies of the bank partition
 ``pwc_bank`` and one epoch partition ``pwc_epoch``, each hardened and signed
-off on its own. Two revisions are delivered from the same floorplan, pins and
-clock tree. A0 meets the base hold and transition targets, and B0 is an ECO of
-A0 for the tighter ones. The block has one supply (VDD, VSS) and no power
-domains. Its ports, protocols and register map are specified in the
+off on its own. Two revisions are delivered from the same floorplan, pins,
+macros and clock tree. A0 meets the base hold and transition targets, and B0
+is an ECO of A0 for the tighter ones. The block has one supply (VDD, VSS) and
+no power domains. Its ports, protocols and register map are specified in the
 Guanaco-PWC interface specification.
+
+The figures below were read from the A0 candidate's routed layouts and their
+B0 ECO. Each table names the report it came from, as a path in the build
+folder (``build/LEVEL`` for A0, ``build/b0/LEVEL`` for B0). Slack and static
+drop figures rest on the register files' typical-only Liberty view, derated by
+10% for timing, and are estimates.
 
 Clocks
 ======
@@ -20,15 +26,15 @@ Clocks
    * - clock
      - functional
      - scan shift
-     - pin
+     - pin (south edge)
    * - ``core_clk``
      - 1.0 GHz
      - 100 MHz
-     - south edge, at the channel between ``u_bank0`` and ``u_bank1``
+     - x = 412.1 um, M5, in the south-east corner
    * - ``ring_clk``
      - 100 MHz, asynchronous to ``core_clk``
      - 100 MHz
-     - south edge, east of ``u_bank1``
+     - x = 372.2 um, M7, beside the ring ports
 
 * Every register is clocked on the rising edge. No clock is divided,
   generated or sent out by the block.
@@ -44,13 +50,92 @@ Clocks
   the next request, and that wait is safe only under this ratio. At 1.0 GHz
   and 100 MHz the ratio is 10.
 
+Clock latency
+-------------
+
+The top's tree drives the five partition clock pins early, so that each
+partition's own tree brings its registers close to the top's. We timed the
+rising edge at each partition pin on the top's final database and its
+extraction (``build/pwc/final.odb``, ``build/pwc/final/final.spef``, A0
+functional constraints), early and late with the 5% derates. The partitions'
+insertion delay is the mean arrival at their registers from their own clock
+pin (``build/LEVEL/reports/final_clock.rpt``).
+
+.. list-table:: ``core_clk`` arrival in ps
+   :header-rows: 1
+
+   * - point
+     - SS early
+     - SS late
+     - FF early
+     - FF late
+   * - ``u_bank0/core_clk``
+     - 273.9
+     - 313.7
+     - 163.1
+     - 187.0
+   * - ``u_bank1/core_clk``
+     - 270.5
+     - 308.8
+     - 155.5
+     - 177.6
+   * - ``u_bank2/core_clk``
+     - 274.3
+     - 314.1
+     - 163.5
+     - 187.5
+   * - ``u_bank3/core_clk``
+     - 270.1
+     - 308.4
+     - 155.1
+     - 177.1
+   * - ``u_epoch/core_clk``
+     - 407.2
+     - 465.7
+     - 235.8
+     - 269.7
+   * - top's own ``core_clk`` registers, mean (8,811)
+     - 542.7
+     -
+     - 307.6
+     -
+
+.. list-table:: Partition insertion delay and balance against the top, in ps
+   :header-rows: 1
+
+   * - partition
+     - insertion, SS
+     - insertion, FF
+     - registers after the top's mean, SS
+     - registers after the top's mean, FF
+   * - ``pwc_bank`` (10,484 registers)
+     - 279.9
+     - 153.7
+     - +26 to +31
+     - +12 to +22
+   * - ``pwc_epoch`` (3,211 registers)
+     - 118.0
+     - 74.2
+     - +12
+     - +19
+
+The last two columns are the mean of the pin's early and late arrival plus
+the insertion delay, less the top's mean. The B0 database gives the same arrivals to within 0.1 ps.
+``ring_clk`` clocks only the top's 245 ring node registers, at 94.3 to
+116.1 ps at SS (``build/pwc/reports/final_timing.rpt``). The chip's tree sees
+the top's Liberty view, whose arcs include this latency.
+
 Resets
 ======
 
-* ``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous at the
-  pins. Each is synchronized in its own domain by two flops, so it takes effect
-  two clock edges later. Hold each low for at least 3 cycles of its clock, with
-  the clock running. Assert both at power-up.
+* ``core_rst_n`` (south edge, x = 357.8 um) and ``ring_rst_n`` (x = 382.2 um)
+  are active low and asynchronous at the pins. Each is synchronized in its own
+  domain by two flops, so it takes effect two clock edges later. Hold each low
+  for at least 3 cycles of its clock, with the clock running. Assert both at
+  power-up.
+* Each reset pin reaches only the first flop of its synchronizer and is
+  bounded to one core period. The partitions take the synchronized core reset
+  on their ``core_rst_n`` pin within the spine budget below.
 * ``core_rst_n`` is also the reset of the AXI link. The host interface's AXI
   slave port must be reset with it, so that no B response is owed across a
   core reset. The block frees all its AXI IDs in a core reset, and a B
@@ -84,149 +169,475 @@ AXI link
   that takes W ahead of AW therefore holds at most two W beats without their
   AW.
 
-Port budgets and edges
-======================
+Port budgets
+============
 
-Budgets count from the mean clock arrival at the port registers. Each top
-port has a register next to its pin, except ``flush_*`` and ``m_axi_b*``,
-which are wired through to the epoch partition's port registers at the
-abutted north and east edges. Drivers are modelled as ``BUFx4_ASAP7_75t_L``
-and loads as 5 fF.
+Budgets count from the mean clock arrival at the port registers of the
+port's clock. Every functional top port has a port buffer and a register next
+to its pin, except ``flush_*`` and ``m_axi_b*``, whose port buffer and routed
+wire lead to the epoch partition's port registers. Drivers are modelled as
+``BUFx4_ASAP7_75t_L`` and loads as 5 fF. Pin spans were read from
+``build/pwc/final/final.def`` and are the same in B0.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
-     - edge
      - pins
+     - edge, span (um), layers
      - outside budget
    * - ``rx_``
-     - west, at the spine
      - 634
+     - west, y 88.7 to 155.4, M4 and M6
      - 400 ps, inputs and ``rx_ready``
    * - AW and W
-     - east, below the epoch partition
      - 654
+     - east below ``u_epoch``, y 82.3 to 137.6, M4 and M6
      - 550 ps, outputs and both readies
    * - B
-     - east, beside the epoch partition
      - 11
+     - east beside ``u_epoch``, y 138.4 to 181.1, M4 and M6
      - 500 ps on the inputs, 550 ps on ``m_axi_bready``
    * - flush
-     - north, above the epoch partition
      - 25
+     - north above ``u_epoch``, x 392.7 to 396.0, M5 and M7
      - 450 ps
    * - register ring
-     - south
      - 68
+     - south, x 369.5 to 383.1, M5 and M7
      - 5 ns of 10 ns
-   * - clocks, resets, scan
-     - south
-     - 27
-     - scan ports 500 ps in functional mode
-   * - every port in scan shift
-     - 
-     - 
+   * - scan
+     - 23
+     - south, see Scan
+     - 500 ps in functional mode
+   * - clocks and resets
+     - 4
+     - south, see Clocks and Resets
+     -
+   * - every data port in scan shift
+     - 1,415
+     -
      - 3 ns of 10 ns
 
-The reset pins reach only the first flop of their synchronizer and are bounded
-to one core period.
+Inside the block every spine port of a partition keeps 350 ps and gives
+650 ps to the top's wire, and the scan ports of a partition take the top's
+500 ps plus 100 ps. The epoch partition's flush and B budgets are the top's
+plus an allowance for the top's port buffer and wire, derived from the top's
+global route (run record Port buffers on the flush and B ports). We timed the
+top's part of each path on the final top, as for the clock latency above,
+from the port to the partition pin:
+
+.. list-table:: Epoch partition budgets on the flush and B ports, in ps
+   :header-rows: 1
+
+   * - ports
+     - top budget
+     - partition maximum, minimum
+     - allowance
+     - top's part at SS, late
+     - top's part at FF, early
+   * - ``flush_*`` inputs (12)
+     - 450
+     - 550, +15
+     - 100
+     - 46.5 to 125.8
+     - 18.4 to 50.8
+   * - ``flush_*`` outputs (13)
+     - 450
+     - 520, 0
+     - 70
+     - 47.8 to 62.5
+     -
+   * - ``m_axi_b*`` inputs (10)
+     - 500
+     - 630, +15
+     - 130
+     - 40.2 to 183.1
+     - 15.5 to 69.9
+   * - ``m_axi_bready``
+     - 550
+     - 610, 0
+     - 60
+     - 45.1
+     -
+
+The +15 ps minimum is the least delay of the top's ``BUFx4_ASAP7_75t_R``
+port buffer at FF, and the top's part at FF is at least 15.5 ps
+(``m_axi_bresp[0]``). Hold on these inputs in B0 counts on that delay, so the
+port buffers are kept from resizing in the layout and in the ECO. On the inputs the top's
+part includes its hold buffers, and it exceeds the allowance on five flush
+inputs (``flush_req_conn[4]`` to ``[7]`` and ``flush_req_epoch[1]``, by up to
+26 ps) and on nine B inputs (all but ``m_axi_bresp[0]``, by up to 53 ps). The
+top times these paths itself against the partition's view and meets setup on
+them, so the budget split is missed but the paths are closed. The outputs
+stay within their allowance. The B0 top gives the same figures to within
+0.1 ps.
 
 Scan
 ====
 
-* The block has full scan with muxed scan flops. ``scan_en`` selects shift
-  when 1 and must be 0 in functional use. In shift both clock ports run at
-  10 ns. Clock gates are transparent while ``scan_en`` is 1.
-* There are 11 chains. Top chains 2k and 2k+1 run through chains 0 and 1 of
+* The block has full scan with muxed scan flops. ``scan_en`` (south edge,
+  x = 372.4 um) selects shift when 1 and must be 0 in functional use. In
+  shift both clock ports run at 10 ns. Clock gates are transparent while
+  ``scan_en`` is 1.
+* There are 11 chains. Top chain 2k and 2k+1 run through chains 0 and 1 of
   ``u_bank<k>`` (k = 0 to 3), chains 8 and 9 through chains 0 and 1 of
   ``u_epoch``, and chain 10 holds the top's ``ring_clk`` flops. The top's own
-  ``core_clk`` flops join chains 0 to 9. No chain mixes the two clocks, and no
-  chain ends on the first stage of a synchronizer.
-* The kit's scan flop has only an inverted output, so a chain may invert. The
-  stitched netlist of each level gives the length and the parity of its
-  chains.
+  ``core_clk`` flops join chains 0 to 9 after the partition's part. No chain
+  mixes the two clocks, and no chain ends on the first stage of a
+  synchronizer.
+* The kit's scan flop has only an inverted output, so a chain may invert.
 
-Partitions
-==========
-
-.. list-table::
+.. list-table:: Chains, from the chain trace that ``make scan-sim-pwc`` writes (``chains.txt``), run on the A0 and B0 netlists alike
    :header-rows: 1
 
-   * - partition
-     - instances
-     - orientation
-     - outline (estimate)
-     - macros
-   * - ``pwc_bank``
-     - ``u_bank0`` south-west, ``u_bank1`` south-east, ``u_bank2``
-       north-west, ``u_bank3`` north-east
-     - R0 in the south row, MX in the north row
-     - 146 x 73 um
-     - 4 ``fakeregfile_32x46``, 9 ``fakeregfile_128x64``
-   * - ``pwc_epoch``
-     - ``u_epoch``, north-east corner
-     - R0
-     - 60 x 120 um
-     - 5 ``fakeregfile_128x64``
+   * - chain
+     - partition part
+     - top flops
+     - length
+     - scan_out
+     - pins (x, um)
+   * - 0
+     - ``u_bank0`` chain 0, 5,242
+     - 997
+     - 6,239
+     - inverted
+     - in 176.8, out 177.0
+   * - 1
+     - ``u_bank0`` chain 1, 5,242
+     - 656
+     - 5,898
+     - true
+     - in 176.8, out 177.0
+   * - 2
+     - ``u_bank1`` chain 0, 5,242
+     - 2,398
+     - 7,640
+     - true
+     - in 357.8, out 358.0
+   * - 3
+     - ``u_bank1`` chain 1, 5,242
+     - 2,133
+     - 7,375
+     - inverted
+     - in 357.9, out 358.1
+   * - 4
+     - ``u_bank2`` chain 0, 5,242
+     - 892
+     - 6,134
+     - true
+     - in 176.9, out 177.1
+   * - 5
+     - ``u_bank2`` chain 1, 5,242
+     - 671
+     - 5,913
+     - inverted
+     - in 176.9, out 177.2
+   * - 6
+     - ``u_bank3`` chain 0, 5,242
+     - 587
+     - 5,829
+     - inverted
+     - in 357.9, out 358.2
+   * - 7
+     - ``u_bank3`` chain 1, 5,242
+     - 211
+     - 5,453
+     - inverted
+     - in 358.0, out 358.2
+   * - 8
+     - ``u_epoch`` chain 0, 1,605
+     - 172
+     - 1,777
+     - inverted
+     - in 362.9, out 397.9
+   * - 9
+     - ``u_epoch`` chain 1, 1,606
+     - 94
+     - 1,700
+     - true
+     - in 363.0, out 398.2
+   * - 10
+     - none
+     - 245 (``ring_clk``)
+     - 245
+     - inverted
+     - in 426.2, out 381.2
 
-* Each partition is a hardened block with its own SDC per mode, its own
-  sign-off configuration with the same limits as the top, and its own LEF,
-  Liberty and GDS. The top is timed on the partitions' Liberty views, and a
-  flat timing run across the hierarchy checks the spine paths between them.
-* Every partition port has a register next to its pin. A spine port keeps
-  350 ps inside the partition and gives 650 ps to the top. The epoch
-  partition's flush and B ports take the top's budget plus 50 ps for the top's
-  wire to the abutted edge.
-* Partitions route M1 to M6, with pins on M4 to M6 and their power grid up to
-  M6. The top routes M1 to M7, its grid is on M8 and M9, and it joins the
-  partitions' M6 straps through M7.
-* The 3% static IR limit is shared as 1% inside a partition and 2% at the
-  top. Each 128x64 macro is modelled at 2 mW and each 32x46 macro at 0.8 mW.
-* All copies of the bank are tested where they stand, in the top's testbench.
+The longest chain takes 7,640 shift cycles, 76.4 us at 100 MHz. In shift the
+tester has 3 ns of the 10 ns cycle at every port. The partitions' whole
+sign-off runs (``build/signoff/LEVEL/report.json``) give these shift slacks:
+
+.. list-table:: Shift mode slack (estimate)
+   :header-rows: 1
+
+   * - level
+     - setup at SS
+     - hold at FF
+   * - ``pwc_bank``
+     - +6.746 ns
+     - +7.7 ps
+   * - ``pwc_epoch``
+     - +6.630 ns
+     - +1.95 ps, ``m_axi_bvalid`` to its port register
+   * - ``pwc``
+     - run not finished
+     - run not finished
+
+The epoch partition's shift constraints keep a minimum input delay of 0 on the
+B and flush ports, so its worst hold leaves out the top port buffer's 15 ps.
+
+Power
+=====
+
+.. list-table:: Supply pins, from ``build/LEVEL/views/LEVEL.lef``
+   :header-rows: 1
+
+   * - level
+     - layer
+     - straps
+   * - ``pwc``
+     - M9, vertical
+     - 20 VDD and 20 VSS, 1.6 um wide, each net every 21.6 um, over the full
+       height
+   * - ``pwc_bank``
+     - M6, horizontal
+     - 16 VDD and 17 VSS, 0.288 um wide, each net every 5.4 um, over the full
+       width
+   * - ``pwc_epoch``
+     - M6, horizontal
+     - 22 VDD and 23 VSS, 0.288 um wide, each net every 5.4 um, over the full
+       width
+
+The top's straps run on M5 to M9 (M7 straps of 0.544 um every 10.8 um, M8 and
+M9 of 1.6 um every 21.6 um), and its M7 straps cross the partitions and meet
+their M6 supply pins through vias. The chip's grid connects to the top's M9
+straps.
+
+The 3% static drop of each rail is shared as 1% inside a partition and 2% at
+the top, because their drops add. At the TT supply of 0.7 V that is 7 mV and
+14 mV. The sign-off takes the power of its workload run on the final
+netlist, in which a bank's 13 register files draw 93.1 mW and the epoch
+partition's five 37.6 mW from their typical-only Liberty, against the 21.2 mW
+and 10 mW that the specification models for static drop.
+
+.. list-table:: Static drop (estimate)
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - report
+   * - ``pwc_bank``
+     - 1%
+     - 0.36%, 2.52 mV
+     - 0.45%, 3.14 mV
+     - ``build/signoff/pwc_bank/report.json``, PASS
+   * - ``pwc_epoch``
+     - 1%
+     - 0.38%, 2.65 mV
+     - 0.52%, 3.66 mV
+     - ``build/signoff/pwc_epoch/report.json``, PASS
+   * - ``pwc``
+     - 2%
+     - not judged yet
+     - not judged yet
+     - ``build/signoff/pwc``, run in progress
+
+The top's run has written its drop analysis of both rails
+(``build/signoff/pwc/ir``) but not yet judged it. At 504 mW for the whole
+block its logs read a worst drop of 36.2 mV (5.17%) on VDD and 18.6 mV
+(2.66%) on VSS. The voltage maps put each partition's whole current on one
+node at its centre. The four bank nodes read 33.7 to 36.2 mV on VDD and 13.1
+to 18.6 mV on VSS, and the epoch partition's node 7.9 and 7.5 mV. The top's
+own cells see at most 5.7 mV (0.81%) on VDD, in the spine, and 5.0 mV (0.72%)
+on VSS. If the sign-off judges the worst node, the top misses its 2% share on
+both rails and the sum misses 3%. A partition draws its current through its
+M6 pins over its whole area, so the single node at its centre is a point to
+settle with the finished run.
+
+Outlines and keep-outs
+======================
+
+.. list-table:: From ``build/pwc/final/final.def`` and the views' LEF
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - placed at (um), orientation
+     - pins
+   * - ``pwc``
+     - 427.248 x 267.030, 114,088 um2
+     -
+     - all four edges, M4 and M6 on west and east, M5 and M7 on north and
+       south
+   * - ``pwc_bank``
+     - 176.688 x 88.560, 15,647 um2
+     - ``u_bank0`` (0, 0) R0, ``u_bank1`` (181.008, 0) R0, ``u_bank2``
+       (0, 178.470) MX, ``u_bank3`` (181.008, 178.470) MX
+     - 1,284 signal pins on the spine edge, M5
+   * - ``pwc_epoch``
+     - 60.912 x 122.040, 7,434 um2
+     - ``u_epoch`` (362.016, 137.664) R0
+     - flush on the north edge, B on the east edge, the rest on the south
+       edge
+
+* Each level's LEF obstructs every routing layer it uses over its whole
+  outline: M1 to M6 for the partitions, M1 to M9 for the top. The chip
+  routes around the block.
+* The banks abut the west edge, the south banks the south edge and the north
+  banks the north edge. The plain channels between partitions are 4.32 um
+  wide and hold no rows, and the spine between the bank rows is 89.9 um.
+* The epoch partition stands 7.326 um below the north edge and 4.320 um in
+  from the east edge, which leaves about 2.2 um of rows on each side for the
+  flush and B port buffers.
+* At the top, rows keep 2.16 um from a partition's east and west edges and
+  5 um from its north and south edges. Inside a partition, rows keep 1 um from
+  each register file, and the register files stand along the edge away from
+  the spine (nine 128x64 and four 32x46 in a bank, five 128x64 in the epoch
+  partition).
 
 Hand-off views
 ==============
 
-``make views`` builds the hand-off set of every level from its routed
-database. The B0 views are built the same way from the ECO result of each
-level.
+``make handoff`` copies each level's A0 views into ``build/handoff/LEVEL``.
+``make eco`` builds the same views of B0 in ``build/b0/LEVEL``, where they
+stay, because ``make handoff`` does not gather B0 yet.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file, for LEVEL in ``pwc_bank``, ``pwc_epoch``, ``pwc``
+     - A0, in ``build/handoff/LEVEL``
+     - B0, in ``build/b0/LEVEL``
    * - GDS
-     - ``build/LEVEL/final/final.gds``
+     - ``LEVEL.gds``
+     - ``final/final.gds``
    * - LEF
-     - ``build/LEVEL/views/LEVEL.lef``
+     - ``LEVEL.lef``
+     - ``views/LEVEL.lef``, the same file as A0's
    * - Liberty, one per corner, each written alone
-     - ``build/LEVEL/views/LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``views/LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
    * - netlist
-     - ``build/LEVEL/final/final.v``
-   * - SPEF, one per corner
-     - ``build/LEVEL/final/LEVEL_slow.spef``, ``_typical.spef``,
-       ``_fast.spef``
+     - ``LEVEL.v``
+     - ``final/final.v``
+   * - SPEF
+     - ``LEVEL.spef``, one for every corner
+     - ``final/final.spef``
    * - SDC, one per mode
-     - ``constraints/LEVEL_func.sdc``, ``constraints/LEVEL_shift.sdc``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``constraints/LEVEL_func_b0.sdc``, ``LEVEL_shift_b0.sdc``
 
-The Liberty views are written from an SDC without the input driving cells,
-one corner to a session, so that the top sees each corner's own
-clock-to-output.
+* The kit has one set of extraction rules, so the flow extracts each level
+  once and the same SPEF serves the slow, typical and fast corners. The
+  sign-off's own extraction writes a file per corner
+  (``build/signoff/LEVEL/parasitics``), which is not part of the hand-off.
+* The Liberty views are written from the functional SDC without its driving
+  cells, one corner to a session, so that the top sees each corner's own
+  clock-to-output. B0's are written from the B0 SDC.
+* B0's SDCs are A0's with the two tighter figures, written by
+  ``make b0-constraints``.
+* The SDCs take their port budgets from the mean clock arrival through the
+  sign-off command's SDC procedures (``source /opt/signoff/sdc.tcl``), so a
+  timer that reads them needs that file.
+* The B0 layouts sit beside A0's in the same build and need A0's routed
+  databases first.
 
-Estimates
-=========
+B0
+==
 
-Synthesis has replaced the planned cell counts with measured ones, which the
-Guanaco-PWC design plan gives with their runs in section Cell counts. Until
-placement, these figures in the plan remain estimates, and the run records
-replace them:
+B0 is a script on each level's frozen A0 routed database. It reads the B0
+constraints, locks every A0 cell where it stands, and adds buffers for slew
+and hold. The floorplan, pins, macros and clock tree are untouched. Every
+level's LEF is identical to A0's, the partitions stand where they stood, and
+the clock arrivals above differ by at most 0.1 ps. The partitions were
+repaired first and the top on their B0 views.
 
-* the partition outlines, which were derived from the planned counts
-* the top outline (368 x 230 um) and the spine height
-* every timing figure that rests on the macros' typical-only Liberty view,
-  derated by 10%, including the W2 and count update cycles
-* the split of each port budget between a partition and the top
-* the IR figures, which use the modelled macro power
-* the rates at a 120-cycle B latency, which depend on the workload's traffic
+.. list-table:: A0 and B0 under their own constraints, from ``reports/final_timing.rpt``, ``final_clock.rpt``, ``final_limits.rpt``, ``eco_cells.rpt`` and ``logs/eco.log``
+   :header-rows: 1
+
+   * - figure
+     - ``pwc_bank`` A0
+     - B0
+     - ``pwc_epoch`` A0
+     - B0
+     - ``pwc`` A0
+     - B0
+   * - hold uncertainty, maximum transition (ps)
+     - 5, 130
+     - 10, 100
+     - 5, 130
+     - 10, 100
+     - 5, 130
+     - 10, 100
+   * - setup WNS at SS, router (ps, estimate)
+     - +26.3
+     - +26.2
+     - +33.0
+     - +33.0
+     - +42.3
+     - +42.3
+   * - hold WNS, router (ps, estimate)
+     - +7.8
+     - +5.1
+     - +8.7
+     - +4.3
+     - +8.1
+     - +3.1
+   * - transition misses
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+   * - cells added for slew / hold
+     -
+     - 6 / 55
+     -
+     - 2 / 2
+     -
+     - 61 / 0
+   * - cells resized or moved
+     -
+     - 0
+     -
+     - 0
+     -
+     - 0
+   * - share of the A0 cells touched (limit 3%)
+     -
+     - 0.15%
+     -
+     - 0.02%
+     -
+     - 0.14%
+   * - hold buffers
+     - 4,465
+     - 4,520
+     - 104
+     - 106
+     - 5,550
+     - 5,550
+
+The top's one transition miss in B0 is the input of the ``core_rst_n`` port
+buffer, at 120.2 ps against 100 ps. The pin is on M7 at x = 357.8 um and the
+buffer lies 2.2 um east of it, but the routed wire climbs to y = 88.7 um on M7
+and returns on M5, about 177 um in all. The round's slew repair leaves that
+net as it is.
+
+Open items
+==========
+
+* The top's whole A0 sign-off is still running, so its static drop, shift
+  slack and judged timing are not given here. Its drop analysis points to a
+  drop over the top's share on both rails (section Power).
+* No B0 level has had a sign-off run on these layouts, nor flat timing, the
+  scan and reset simulations or the target checks. The run record B0 hold and
+  transition ECO, trial on the A0 candidate, covers an earlier trial only.
+* ``make handoff`` gathers A0 only.
+* The top's ``core_rst_n`` input misses the B0 transition limit.
+* The top's part of five flush inputs and nine B inputs exceeds the epoch
+  partition's input allowance (section Port budgets).
