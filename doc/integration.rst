@@ -70,34 +70,34 @@ pin (``build/LEVEL/reports/final_clock.rpt``).
      - FF early
      - FF late
    * - ``u_bank0/core_clk``
-     - 273.9
-     - 313.7
-     - 163.1
-     - 187.0
+     - 208.0
+     - 236.3
+     - 141.4
+     - 160.5
    * - ``u_bank1/core_clk``
-     - 270.5
-     - 308.8
-     - 155.5
-     - 177.6
+     - 208.6
+     - 236.7
+     - 142.6
+     - 161.8
    * - ``u_bank2/core_clk``
-     - 274.3
-     - 314.1
-     - 163.5
-     - 187.5
+     - 208.0
+     - 236.3
+     - 141.4
+     - 160.5
    * - ``u_bank3/core_clk``
-     - 270.1
-     - 308.4
-     - 155.1
-     - 177.1
+     - 208.3
+     - 236.3
+     - 142.2
+     - 161.2
    * - ``u_epoch/core_clk``
-     - 407.2
-     - 465.7
-     - 235.8
-     - 269.7
+     - 327.5
+     - 372.0
+     - 220.4
+     - 250.0
    * - top's own ``core_clk`` registers, mean (8,811)
-     - 542.7
+     - 469.9
      -
-     - 307.6
+     - 310.8
      -
 
 .. list-table:: Partition insertion delay and balance against the top, in ps
@@ -111,24 +111,25 @@ pin (``build/LEVEL/reports/final_clock.rpt``).
    * - ``pwc_bank`` (10,484 registers)
      - 279.9
      - 153.7
-     - +26 to +31
-     - +12 to +22
+     - +32 to +33
+     - -6 to -5
    * - ``pwc_epoch`` (3,211 registers)
      - 118.0
      - 74.2
-     - +12
-     - +19
+     - -2
+     - -1
 
 The last two columns are the mean of the pin's early and late arrival plus
-the insertion delay, less the top's mean. The B0 database gives the same arrivals to within 0.1 ps.
-``ring_clk`` clocks only the top's 245 ring node registers, at 94.3 to
-116.1 ps at SS (``build/pwc/reports/final_timing.rpt``). The chip's tree sees
-the top's Liberty view, whose arcs include this latency.
+the insertion delay, less the top's mean. The B0 database gives the same
+arrivals to within 0.1 ps. ``ring_clk`` clocks only the top's 245 ring node
+registers, at 76.6 to 94.6 ps at SS (``build/pwc/reports/final_timing.rpt``).
+The chip's tree sees the top's Liberty view, whose arcs include this
+latency.
 
 Resets
 ======
 
-* ``core_rst_n`` (south edge, x = 357.8 um) and ``ring_rst_n`` (x = 382.2 um)
+* ``core_rst_n`` (south edge, x = 358.8 um) and ``ring_rst_n`` (x = 382.5 um)
   are active low and asynchronous at the pins. Each is synchronized in its own
   domain by two flops, so it takes effect two clock edges later. Hold each low
   for at least 3 cycles of its clock, with the clock running. Assert both at
@@ -188,7 +189,7 @@ wire lead to the epoch partition's port registers. Drivers are modelled as
      - outside budget
    * - ``rx_``
      - 634
-     - west, y 88.7 to 155.4, M4 and M6
+     - west, y 89.7 to 177.3, M4 and M6
      - 400 ps, inputs and ``rx_ready``
    * - AW and W
      - 654
@@ -204,7 +205,7 @@ wire lead to the epoch partition's port registers. Drivers are modelled as
      - 450 ps
    * - register ring
      - 68
-     - south, x 369.5 to 383.1, M5 and M7
+     - south, x 369.6 to 383.1, M5 and M7
      - 5 ns of 10 ns
    * - scan
      - 23
@@ -240,44 +241,42 @@ from the port to the partition pin:
      - 450
      - 550, +15
      - 100
-     - 46.5 to 125.8
-     - 18.4 to 50.8
+     - 44.7 to 97.3
+     - 17.5 to 39.9
    * - ``flush_*`` outputs (13)
      - 450
      - 520, 0
      - 70
-     - 47.8 to 62.5
+     - 47.9 to 62.5
      -
    * - ``m_axi_b*`` inputs (10)
      - 500
      - 630, +15
      - 130
-     - 40.2 to 183.1
-     - 15.5 to 69.9
+     - 40.3 to 151.5
+     - 15.5 to 57.8
    * - ``m_axi_bready``
      - 550
      - 610, 0
      - 60
-     - 45.1
+     - 45.0
      -
 
 The +15 ps minimum is the least delay of the top's ``BUFx4_ASAP7_75t_R``
 port buffer at FF, and the top's part at FF is at least 15.5 ps
 (``m_axi_bresp[0]``). Hold on these inputs in B0 counts on that delay, so the
-port buffers are kept from resizing in the layout and in the ECO. On the inputs the top's
-part includes its hold buffers, and it exceeds the allowance on five flush
-inputs (``flush_req_conn[4]`` to ``[7]`` and ``flush_req_epoch[1]``, by up to
-26 ps) and on nine B inputs (all but ``m_axi_bresp[0]``, by up to 53 ps). The
-top times these paths itself against the partition's view and meets setup on
-them, so the budget split is missed but the paths are closed. The outputs
-stay within their allowance. The B0 top gives the same figures to within
-0.1 ps.
+port buffers are kept from resizing in the layout and in the ECO. The flush
+ports and the outputs stay within their allowance. On nine B inputs (all but
+``m_axi_bresp[0]``) the top's part exceeds the allowance, by up to 21.5 ps.
+The top times these paths itself against the partition's view and meets
+setup on them, so the budget split is missed but the paths are closed. The
+B0 top gives the same figures to within 0.1 ps.
 
 Scan
 ====
 
 * The block has full scan with muxed scan flops. ``scan_en`` (south edge,
-  x = 372.4 um) selects shift when 1 and must be 0 in functional use. In
+  x = 374.2 um) selects shift when 1 and must be 0 in functional use. In
   shift both clock ports run at 10 ns. Clock gates are transparent while
   ``scan_en`` is 1.
 * There are 11 chains. Top chain 2k and 2k+1 run through chains 0 and 1 of
@@ -299,72 +298,72 @@ Scan
      - pins (x, um)
    * - 0
      - ``u_bank0`` chain 0, 5,242
-     - 997
-     - 6,239
-     - inverted
-     - in 176.8, out 177.0
+     - 1,024
+     - 6,266
+     - true
+     - in 177.8, out 178.0
    * - 1
      - ``u_bank0`` chain 1, 5,242
-     - 656
-     - 5,898
-     - true
-     - in 176.8, out 177.0
+     - 785
+     - 6,027
+     - inverted
+     - in 177.8, out 178.1
    * - 2
      - ``u_bank1`` chain 0, 5,242
-     - 2,398
-     - 7,640
+     - 1,974
+     - 7,216
      - true
-     - in 357.8, out 358.0
+     - in 358.9, out 359.1
    * - 3
      - ``u_bank1`` chain 1, 5,242
-     - 2,133
-     - 7,375
-     - inverted
-     - in 357.9, out 358.1
+     - 1,774
+     - 7,016
+     - true
+     - in 358.9, out 359.1
    * - 4
      - ``u_bank2`` chain 0, 5,242
-     - 892
-     - 6,134
-     - true
-     - in 176.9, out 177.1
+     - 1,179
+     - 6,421
+     - inverted
+     - in 177.9, out 178.1
    * - 5
      - ``u_bank2`` chain 1, 5,242
-     - 671
-     - 5,913
-     - inverted
-     - in 176.9, out 177.2
+     - 628
+     - 5,870
+     - true
+     - in 177.9, out 178.2
    * - 6
      - ``u_bank3`` chain 0, 5,242
-     - 587
-     - 5,829
-     - inverted
-     - in 357.9, out 358.2
+     - 388
+     - 5,630
+     - true
+     - in 359.0, out 359.2
    * - 7
      - ``u_bank3`` chain 1, 5,242
-     - 211
-     - 5,453
-     - inverted
-     - in 358.0, out 358.2
+     - 32
+     - 5,274
+     - true
+     - in 359.1, out 359.2
    * - 8
      - ``u_epoch`` chain 0, 1,605
-     - 172
-     - 1,777
+     - 922
+     - 2,527
      - inverted
      - in 362.9, out 397.9
    * - 9
      - ``u_epoch`` chain 1, 1,606
-     - 94
-     - 1,700
-     - true
+     - 105
+     - 1,711
+     - inverted
      - in 363.0, out 398.2
    * - 10
      - none
      - 245 (``ring_clk``)
      - 245
      - inverted
-     - in 426.2, out 381.2
+     - in 426.3, out 381.4
 
-The longest chain takes 7,640 shift cycles, 76.4 us at 100 MHz. In shift the
+The longest chain takes 7,216 shift cycles, 72.2 us at 100 MHz. In shift the
 tester has 3 ns of the 10 ns cycle at every port. The partitions' whole
 sign-off runs (``build/signoff/LEVEL/report.json``) give these shift slacks:
 
@@ -441,21 +440,20 @@ and 10 mW that the specification models for static drop.
      - ``build/signoff/pwc_epoch/report.json``, PASS
    * - ``pwc``
      - 2%
-     - not judged yet
-     - not judged yet
-     - ``build/signoff/pwc``, run in progress
+     - 5.17%, 36.2 mV
+     - 2.66%, 18.6 mV
+     - ``signoff/pending``, layout before the last pin change
 
-The top's run has written its drop analysis of both rails
-(``build/signoff/pwc/ir``) but not yet judged it. At 504 mW for the whole
-block its logs read a worst drop of 36.2 mV (5.17%) on VDD and 18.6 mV
-(2.66%) on VSS. The voltage maps put each partition's whole current on one
-node at its centre. The four bank nodes read 33.7 to 36.2 mV on VDD and 13.1
-to 18.6 mV on VSS, and the epoch partition's node 7.9 and 7.5 mV. The top's
-own cells see at most 5.7 mV (0.81%) on VDD, in the spine, and 5.0 mV (0.72%)
-on VSS. If the sign-off judges the worst node, the top misses its 2% share on
-both rails and the sum misses 3%. A partition draws its current through its
-M6 pins over its whole area, so the single node at its centre is a point to
-settle with the finished run.
+The top's whole run on the layout before its last pin change, which has the
+same grid, read 5.17% (36.2 mV) on VDD and 2.66% (18.6 mV) on VSS at 504 mW
+for the whole block, and ``signoff/pending`` lists both. Its voltage maps
+(``build/signoff/pwc/ir``) take each partition's current at the middle of
+its M6 supply straps, although its cells draw it along their whole length.
+The four banks' points read 33.7 to 36.2 mV on VDD and 13.1 to 18.6 mV on
+VSS, the epoch partition's 7.9 and 7.5 mV. The top's own cells saw
+at most 5.7 mV (0.81%) on VDD, in the spine, and 5.0 mV (0.72%) on VSS. The
+top therefore misses its 2% share on both rails, and the sum misses 3%. The
+run on the present layout has not reached its drop check yet.
 
 Outlines and keep-outs
 ======================
@@ -577,29 +575,29 @@ repaired first and the top on their B0 views.
      - +26.2
      - +33.0
      - +33.0
-     - +42.3
-     - +42.3
+     - +7.4
+     - +7.4
    * - hold WNS, router (ps, estimate)
      - +7.8
      - +5.1
      - +8.7
      - +4.3
-     - +8.1
-     - +3.1
+     - +5.6
+     - +0.7
    * - transition misses
      - 0
      - 0
      - 0
      - 0
      - 0
-     - 1
+     - 0
    * - cells added for slew / hold
      -
      - 6 / 55
      -
      - 2 / 2
      -
-     - 61 / 0
+     - 62 / 0
    * - cells resized or moved
      -
      - 0
@@ -619,25 +617,22 @@ repaired first and the top on their B0 views.
      - 4,520
      - 104
      - 106
-     - 5,550
-     - 5,550
+     - 6,544
+     - 6,544
 
-The top's one transition miss in B0 is the input of the ``core_rst_n`` port
-buffer, at 120.2 ps against 100 ps. The pin is on M7 at x = 357.8 um and the
-buffer lies 2.2 um east of it, but the routed wire climbs to y = 88.7 um on M7
-and returns on M5, about 177 um in all. The round's slew repair leaves that
-net as it is.
+The top meets B0 hold with 0.7 ps to spare without a new hold buffer, and
+its 62 new cells all mend slew.
 
 Open items
 ==========
 
-* The top's whole A0 sign-off is still running, so its static drop, shift
-  slack and judged timing are not given here. Its drop analysis points to a
-  drop over the top's share on both rails (section Power).
+* The top's whole A0 sign-off on the present layout is still running, so its
+  shift slack and judged timing are not given here, and its static drop
+  comes from the layout before (section Power), where it misses the top's
+  share on both rails.
 * No B0 level has had a sign-off run on these layouts, nor flat timing, the
   scan and reset simulations or the target checks. The run record B0 hold and
   transition ECO, trial on the A0 candidate, covers an earlier trial only.
 * ``make handoff`` gathers A0 only.
-* The top's ``core_rst_n`` input misses the B0 transition limit.
-* The top's part of five flush inputs and nine B inputs exceeds the epoch
-  partition's input allowance (section Port budgets).
+* The top's part of nine B inputs exceeds the epoch partition's input
+  allowance (section Port budgets).
