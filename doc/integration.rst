@@ -442,18 +442,18 @@ and 10 mW that the specification models for static drop.
      - 2%
      - 5.17%, 36.2 mV
      - 2.66%, 18.6 mV
-     - ``signoff/pending``, layout before the last pin change
+     - ``build/signoff/pwc/ir``, run in progress
 
-The top's whole run on the layout before its last pin change, which has the
-same grid, read 5.17% (36.2 mV) on VDD and 2.66% (18.6 mV) on VSS at 504 mW
-for the whole block, and ``signoff/pending`` lists both. Its voltage maps
-(``build/signoff/pwc/ir``) take each partition's current at the middle of
-its M6 supply straps, although its cells draw it along their whole length.
-The four banks' points read 33.7 to 36.2 mV on VDD and 13.1 to 18.6 mV on
-VSS, the epoch partition's 7.9 and 7.5 mV. The top's own cells saw
-at most 5.7 mV (0.81%) on VDD, in the spine, and 5.0 mV (0.72%) on VSS. The
-top therefore misses its 2% share on both rails, and the sum misses 3%. The
-run on the present layout has not reached its drop check yet.
+The top's whole run on the present layout has written its drop analysis of
+both rails (``build/signoff/pwc/ir``), at 505 mW for the whole block, but has
+not yet judged it. The layout before, with the same grid, gave the same
+figures, which ``signoff/pending`` lists. The analysis takes each
+partition's current at the middle of its M6 supply straps, although its cells
+draw it along their whole length. The four banks' points read 33.7 to
+36.2 mV on VDD and 13.1 to 18.6 mV on VSS, the epoch partition's 7.9 and
+7.5 mV. The top's own cells see at most 5.9 mV (0.84%) on VDD and 5.0 mV
+(0.71%) on VSS. The top therefore misses its 2% share on both rails, and the
+sum misses 3%.
 
 Outlines and keep-outs
 ======================
@@ -627,9 +627,8 @@ Open items
 ==========
 
 * The top's whole A0 sign-off on the present layout is still running, so its
-  shift slack and judged timing are not given here, and its static drop
-  comes from the layout before (section Power), where it misses the top's
-  share on both rails.
+  shift slack and judged timing are not given here. Its drop analysis misses
+  the top's share on both rails (section Power).
 * No B0 level has had a sign-off run on these layouts, nor flat timing, the
   scan and reset simulations or the target checks. The run record B0 hold and
   transition ECO, trial on the A0 candidate, covers an earlier trial only.
