@@ -345,8 +345,8 @@ from the epoch partition to the banks, which pass one top register. Every
 partition port is registered next to its pin (each input captured before any
 logic uses it, each output driven straight from a register), and the top's own
 ends of the spine are registered too. ``flush_req_*``, ``flush_ack_*`` and
-``m_axi_b*`` are wired straight through the top, and the epoch partition's
-port registers are the only registers on them. All pulses are one cycle per
+``m_axi_b*`` pass the top through a port buffer and a routed wire each, and
+the epoch partition's port registers are the only registers on them. All pulses are one cycle per
 event.
 
 .. list-table::
@@ -534,8 +534,9 @@ Top
 The banks form a 2 by 2 array with a horizontal spine between the rows. Bank k
 sits in column k mod 2 and row k / 2 (``u_bank0`` south-west, ``u_bank3``
 north-east). The north row is mirrored so that every bank's pin edge faces the
-spine. The epoch partition stands upright in the north-east corner, abutting
-the north and east edges.
+spine. The epoch partition stands upright in the north-east corner, 7.3 um below
+the north edge and 4.32 um in from the east edge, which leaves room for the
+top's port buffers and wires of the flush and B ports.
 
 ::
 
@@ -557,7 +558,9 @@ pins are on the west edge at the spine.
 
 * The width is two banks, the epoch partition and two plain channels of 8 um
   (146 + 8 + 146 + 8 + 60 = 368 um). At 1.6:1 the height is 230 um, and the
-  spine gets 230 - 2 x 73 = 84 um.
+  spine gets 230 - 2 x 73 = 84 um. These were the first estimates: the
+  outline was 422.9 x 264.3 um at the RTL freeze and is 427.2 x 267.0 um
+  with the port buffers of the flush and B ports.
 * About 1,300 wires cross the middle of the spine: the ingress broadcast to
   the east banks (630), the west pair's drain payload (640) and about 40
   others. M4 and M6 give 20.8 + 15.6 = 36.4 tracks per um, of which we count
@@ -567,10 +570,11 @@ pins are on the west edge at the spine.
   pins. ``pwc_drain``, its line FIFO and the AW and W buffers sit at the east
   end below the epoch partition, next to the 654 AW and W pins on the 110 um
   of the east edge below it.
-* ``core_clk`` enters at the south end of the channel between the south banks,
-  which leads straight to the middle of the spine where the clock tree starts.
-  The ring node, ``ring_clk``, the resets and the scan ports are on the south
-  edge east of ``u_bank1``.
+* The clock and reset pins, the ring node's pins and the scan ports are on the
+  south edge east of ``u_bank1``, apart from four chains' scan ports in the
+  channel mouth between the south banks. The pin placer sets them; in the
+  layout of record "A0 candidate" ``core_clk`` enters 15 um from the
+  south-east corner.
 * Plain channels between partitions are at most 8 um wide. The spine is top
   logic, not a plain channel.
 
@@ -868,9 +872,11 @@ inside share needs only a buffer and a clock-to-output or setup.
 We give every spine port 350 ps inside its partition and 650 ps to the top. A
 port register needs about 150 ps on an output (clock-to-output, buffer, skew
 to the mean arrival) and 110 ps on an input (buffer, setup, skew). On the
-epoch partition the flush and B ports take the top's budget plus 50 ps for the
-top's wire to the abutted edge (500 ps for flush, 550 ps for B in, 600 ps for
-``m_axi_bready``).
+epoch partition the flush and B ports take the top's budget plus what the
+top's port buffer and wire take at SS (550 ps for flush in, 520 ps for flush
+out, 630 ps for B in, 610 ps for ``m_axi_bready``), and their inputs keep
+the buffer's least delay at FF, 15 ps, as a minimum (record "Flush and B
+ports with top port buffers").
 
 Every spine path runs between a partition and a top register, because
 ``drain_epoch``, ``next_open`` and ``rel_*`` pass one register at the top on
