@@ -329,10 +329,18 @@ lengths and on room within the outline goal.
        the same 10% cap. The epoch partition's port registers follow the
        same rule.
      - high
-     - Every level's port registers are brought to the mean clock arrival in
-       A0, by an earlier tap for their gates or an ungated first stage, and
-       the B0 ECO is tried on the A0 candidate before A0 is frozen.
-     - see record "Top port registers"
+     - Measured, every level's port registers were already within 9 ps of
+       the mean. The 60 ps is the hold window of a top input: derates on
+       about 360 ps of latency at FF with no common-path credit between the
+       budget's reference register and the capturing one. Most of the top's
+       hold buffers were the repair's padding of ends that already met its
+       margin, and scan hops between gated branches. The skid entries now
+       load under an enable on the ungated clock, and hold repair pads only
+       ends under a 10 ps margin: the top's share is 8.1% in the A0
+       candidate, and its B0 ECO adds no hold buffer.
+     - records "Port registers and the top's hold buffers", "A0 candidate"
+       and "B0 hold and transition ECO, trial on the A0 candidate"
+       (``check-targets-pwc`` on A0 and B0)
    * - L2
      - Hold at the epoch partition's flush and B inputs in B0 rests on the
        new port buffers' own delay. Without a top buffer these inputs read

@@ -211,3 +211,71 @@ What is open
   shift and reset simulations, the project's target checks, and every
   sign-off item that the runs above leave out. The hold-buffer shares in
   the table come from the ECO's own figures report.
+
+On the A0 candidate
+-------------------
+
+The same rounds ran again on the A0 candidate of record "A0 candidate"
+(layouts of commit a62e853), with the B0 constraints written from A0's by
+``eco/b0_sdc.py`` and hold padded only at ends under the margin, as in A0.
+Both columns are the router's timing under the B0 constraints
+(``make eco-figures-LEVEL``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bank A0
+     - bank B0
+     - epoch A0
+     - epoch B0
+     - top A0
+     - top B0
+   * - setup WNS (ps)
+     - +26.3
+     - +26.2
+     - +33.0
+     - +33.0
+     - +7.4
+     - +7.4
+   * - hold WNS (ps)
+     - +2.8
+     - +5.1
+     - +3.7
+     - +4.3
+     - +0.6
+     - +0.7
+   * - worst slew (ps)
+     - 119.9
+     - 94.5
+     - 102.4
+     - 92.0
+     - 119.1
+     - 95.0
+   * - slew misses at 100 ps
+     - 51
+     - 0
+     - 6
+     - 0
+     - 198
+     - 0
+   * - hold-buffer share of cell area
+     - 5.0%
+     - 5.1%
+     - 0.3%
+     - 0.3%
+     - 8.1%
+     - 8.1%
+   * - cells added / resized / moved
+     -
+     - 61 / 0 / 0 (0.15%)
+     -
+     - 4 / 0 / 0 (0.02%)
+     -
+     - 62 / 0 / 0 (0.14%)
+
+The bank took 6 buffers for slew and 55 for hold, the epoch partition 2 and
+2, the top 62 for slew and none for hold. The top's hold at B0 is +0.7 ps
+by the router, with no room. The flush and B inputs' hold now rests on the
+top's port buffers, which the round keeps. The B0 sign-off, flat timing and
+simulations were not run on these layouts.
