@@ -241,7 +241,7 @@ wires. Areas are the standard-cell and macro area that the stage reports.
      - 
      - 
      - 
-   * - `Partition power grid <12_partition_grid.rst>`_
+   * - `Partition grids <12_partition_grid.rst>`_
      - f9f408e
      - ``pwc_bank``, ``pwc_epoch``
      - GDS; sign-off ir, drc and slack (bank), whole run (epoch)
@@ -251,7 +251,7 @@ wires. Areas are the standard-cell and macro area that the stage reports.
      - 0
      - 0 M4.W.3 edges on the whole bank GDS (12,784 before)
      - 
-   * - `Flush and B ports with top port buffers <13_pass_through_ports.rst>`_
+   * - `Port buffers on the flush and B ports <13_pass_through_ports.rst>`_
      - 19de2fc
      - ``pwc``, ``pwc_epoch``
      - GDS; sign-off timing groups, electrical and parasitics at the top
@@ -271,7 +271,7 @@ wires. Areas are the standard-cell and macro area that the stage reports.
      - 
      - not run
      - 
-   * - `Flush check mutants and order checks <16_mutants_and_order.rst>`_
+   * - `Flush check mutants and the bench's order checks <16_mutants_and_order.rst>`_
      - 178e432
      - all
      - bench, mutants at the top
@@ -290,4 +290,24 @@ wires. Areas are the standard-cell and macro area that the stage reports.
      - +1.9 (router, FF)
      - 1 edge, one track
      - not run
+     - 
+   * - `B0 hold and transition ECO, trial on the A0 candidate <15_b0_eco_trial.rst>`_
+     - a62e853
+     - all, B0
+     - ECO round to GDS and views
+     - +26.2, +33.0, +7.4 (router, B0)
+     - 0
+     - +5.1, +4.3, +0.7 (router, FF, 10 ps)
+     - 
+     - not run
+     - 61, 4 and 62 cells added
+   * - `A0 candidate <18_a0_candidate.rst>`_
+     - a62e853
+     - all
+     - GDS, whole sign-off of every level
+     - +59.3, +38.0, +13.7 (sign-off); -7.6 flat
+     - 0
+     - +7.7, +2.0, +7.6 (sign-off); +5.7 flat
+     - 0
+     - cleanROW
      - 

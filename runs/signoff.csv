@@ -10,19 +10,19 @@ pwc,bench_short_epoch_drain_gbps,33.96
 pwc,bench_short_epoch_ingress_gbps,33.96
 pwc,bench_window_end_ns,8152
 pwc,bench_window_start_ns,3152
-pwc,cell_area_um2,7522.64
-pwc,core_area_um2,72168.4
-pwc,die_area_um2,111793
+pwc,cell_area_um2,6623.26
+pwc,core_area_um2,114088
+pwc,die_area_um2,114088
 pwc,excepted_endpoints,312
 pwc,exceptions,18
-pwc,hold_slack_ns,0.002813
+pwc,hold_slack_ns,0.007563
 pwc,max_delays_ns,1
 pwc,period_ns,1
-pwc,power_mw,31.8181
-pwc,setup_slack_ns,0.046729
-pwc,synth_cells,16877
-pwc,timed_endpoints,42982
-pwc,wire_length_um,828204
+pwc,power_mw,504.806
+pwc,setup_slack_ns,0.01374
+pwc,synth_cells,19563
+pwc,timed_endpoints,42974
+pwc,wire_length_um,823373
 pwc_bank,bench_cycles,11295
 pwc_bank,bench_drain_any_order_gbps,63.84
 pwc_bank,bench_drain_gbps,63.97
