@@ -84,3 +84,6 @@ check-targets-bad:
 	@$(call expect_failure,$(call flat_env,func,SS) FLAT_TOP=pwc_epoch FLAT_NETLISTS=$(BUILD)/pwc_epoch/final/final.v \
 		FLAT_SPEFS= FLAT_SDC=$(SDC_DIR)/pwc_epoch_func.sdc \
 		FLAT_REPORT=$(CHECK_BAD_OUT)/flat_unextracted.rpt $(CHECK_TOOL) -exit scripts/flat_timing.tcl,flat_unextracted,FAIL parasitics)
+	@sed 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' $(SDC_DIR)/pwc_func.sdc > $(CHECK_BAD_OUT)/flat_no_reference.sdc
+	@$(call expect_failure,$(call flat_env,func,SS) FLAT_SDC=$(CHECK_BAD_OUT)/flat_no_reference.sdc \
+		FLAT_REPORT=$(CHECK_BAD_OUT)/flat_no_reference.rpt $(CHECK_TOOL) -exit scripts/flat_timing.tcl,flat_no_reference,sets no port budget from at_mean_arrival)

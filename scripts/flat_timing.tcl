@@ -97,11 +97,77 @@ foreach spef $::env(FLAT_SPEFS) {
 # The design is timed once ahead of the constraints, so that what the timer
 # says of the parasitics stays out of the check of the constraints. Port
 # budgets count from the registers' mean clock arrival once the tree is built.
+#
+# At the top's sign-off the partitions are hardened blocks, so the mean that
+# its port budgets count from is that of the top's own registers. Read flat,
+# the partitions' registers are plain cells, and at_mean_arrival would take
+# them into the mean too (about 15 ps later at SS than the top's own), which
+# would time the ports against another reference than the one they were
+# budgeted and signed off to. Where the design holds partitions, the SDC is
+# read with at_mean_arrival taken as the top's own register nearest the mean
+# clock arrival of the top's own registers.
+proc rising_arrival {pin} {
+  with_output_to_variable text {report_arrival -digits 6 $pin}
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc top_mean_reference {clock} {
+  set_propagated_clock [all_clocks]
+  set times {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $::instances [lindex [split $name /] 0]]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    set gate 0
+    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $out]} {
+        set gate 1
+      }
+    }
+    if {$gate} {
+      continue
+    }
+    set time [rising_arrival $pin]
+    if {$time ne ""} {
+      dict set times $pin $time
+    }
+  }
+  if {[dict size $times] == 0} {
+    error "no register of the top's own on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+  set ranked [lmap {pin time} $times {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+  set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+  puts [format "port reference of %s: %s, %.2f ps from the mean of %d registers of the top's own (%.2f ps)" \
+    $clock [lindex $nearest 1] [lindex $nearest 0] [dict size $times] $mean]
+  return [list -clock $clock -reference_pin [lindex $nearest 2]]
+}
+
 worst_slack -max
 set ::clock_tree_built 1
+set sdc_path [require_file $::env(FLAT_SDC)]
+if {[dict size $instances] > 0} {
+  set sdc_text [file_text $sdc_path]
+  set calls [regsub -all {\[at_mean_arrival\s+(\w+)\]} $sdc_text {[top_mean_reference \1]} sdc_text]
+  if {$calls == 0} {
+    error "$sdc_path sets no port budget from at_mean_arrival"
+  }
+  set sdc_path [file rootname $report]_top_reference.sdc
+  set channel [open $sdc_path w]
+  puts -nonewline $channel $sdc_text
+  close $channel
+}
 set sdc_log [file rootname $report]_sdc.log
 log_begin $sdc_log
-read_sdc [require_file $::env(FLAT_SDC)]
+read_sdc $sdc_path
 log_end
 set warnings [lsearch -all -inline -regexp [split [file_text $sdc_log] \n] {WARNING|ERROR}]
 if {[llength $warnings] > 0} {
