@@ -45,6 +45,9 @@ ci-early: gpl-pwc_bank synth-pwc_epoch synth-pwc
 # timing across the hierarchy and the targets that the sign-off does not
 # measure. Then the B0 ECO of every level from A0's routed databases and its
 # sign-off. Every step runs; the target fails if any of them failed.
+# SIGNOFF_ARGS=--record writes the figures of every whole run to
+# runs/signoff.csv.
+SIGNOFF_ARGS ?=
 OWN_CHECKS = $(foreach level,$(SIGNOFF_LEVELS),scan-sim-$(level) reset-sim-$(level) check-targets-$(level)) flat-timing
 
 .PHONY: signoff
@@ -54,7 +57,7 @@ signoff:
 	$(MAKE) gds-pwc views-pwc handoff
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(CI_OUT)/$$level || failed="$$failed $$level"; \
+	  signoff run signoff/$$level.toml --out $(CI_OUT)/$$level $(SIGNOFF_ARGS) || failed="$$failed $$level"; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

@@ -157,7 +157,7 @@ signoff-b0: b0-constraints eco
 	$(MAKE) handoff-b0
 	@failed=""; \
 	for level in $(ECO_LEVELS); do \
-	  signoff run signoff/$${level}_b0.toml --out $(CI_OUT)/$${level}_b0 || failed="$$failed $$level"; \
+	  signoff run signoff/$${level}_b0.toml --out $(CI_OUT)/$${level}_b0 $(SIGNOFF_ARGS) || failed="$$failed $$level"; \
 	done; \
 	for check in $(addprefix check-targets-,$(ECO_LEVELS)) flat-timing; do \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_ARGS) || failed="$$failed $$check"; \

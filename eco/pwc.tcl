@@ -1,10 +1,10 @@
 source [file dirname [info script]]/../flow/setup.tcl
 
 # REPAIR MARGINS
-# The top's hold at B0 binds on the hold-buffer share, which it already
-# breaks in A0. A margin just under zero pads no end that meets hold: at
-# 2 ps the repair added 869 buffers for two ends that it could not mend.
-# The partitions keep their own 5 ps inside their views.
+# A margin just under zero pads no end that meets hold. At 2 ps, on an
+# earlier top whose hold buffers were 14.8% of its area, the repair added
+# 869 buffers for two ends that it could not mend. The partitions keep
+# their own 5 ps inside their views.
 set hold_margin -0.01
 set slew_margin 5
 
