@@ -54,7 +54,7 @@ OWN_CHECKS = $(foreach level,$(SIGNOFF_LEVELS),scan-sim-$(level) reset-sim-$(lev
 signoff:
 	$(MAKE) gds-pwc_bank views-pwc_bank
 	$(MAKE) gds-pwc_epoch views-pwc_epoch
-	$(MAKE) gds-pwc views-pwc handoff
+	$(MAKE) gds-pwc views-pwc handoff-a0
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(CI_OUT)/$$level $(SIGNOFF_ARGS) || failed="$$failed $$level"; \

@@ -145,6 +145,10 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_handoff_rules,$(level))))
 .PHONY: handoff-b0
 handoff-b0: $(addprefix handoff-b0-,$(ECO_LEVELS))
 
+# Both revisions of every level
+.PHONY: handoff
+handoff: handoff-a0 handoff-b0
+
 # SIGN-OFF OF B0
 # The whole sign-off of each level's B0 configuration, the partitions first,
 # then the project's own target checks and flat timing on the B0 layouts.

@@ -187,8 +187,8 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_rules,$(level))))
 
-.PHONY: handoff
-handoff: $(addprefix handoff-,$(LAYOUT_LEVELS))
+.PHONY: handoff-a0
+handoff-a0: $(addprefix handoff-,$(LAYOUT_LEVELS))
 
 # FLOORPLAN CHECK ON A BAD INPUT
 # The case spoils a placed bank; the check must name each fault it brings.
