@@ -667,3 +667,35 @@ changes out of its timed window, and epochs must be about 13,700 lines long at
 120 cycles for the changes to cost under 1%. Short epochs run well below full
 rate. The testbench's short_epochs run measures the rate with an epoch change
 every 16 writes and a B latency of 2 to 4 cycles, and holds it to no bound.
+
+The write rate holds also when every write goes to one bank. The Guanaco-PWC
+statement of work (section Function) asks for one write accepted per cycle
+and sets no condition on the addresses, and the design plan (section Round
+trips and queue depths) sizes the write credits of a bank for one write a
+cycle into that bank. The bank and set of an address are given in the
+design plan, sections Top units and Write pipeline. A burst of writes to new
+lines of one bank is taken one write a cycle as long as:
+
+* each write finds a free way in its set,
+* no write goes to the set of either of the two writes to that bank just
+  ahead of it,
+* the bank reads no line for drain, and
+* no flush is accepted.
+
+The last three conditions leave out the cases in which the plan lets a bank
+lose a cycle. A set with one free way takes a write only every other cycle
+(section Findings), a drain read that has waited a cycle holds the bank's
+next write for that cycle (section Drain pick and candidates), and a flush
+that takes a read slot of the counts holds the ingress for a cycle (section
+Counts).
+
+The ordering run checks the rule at its end, with a line of the drain epoch
+held in flight and two newer epochs open, so that the banks it writes hold
+no line they may drain. It writes two bursts of new lines of the newest epoch:
+
+* 128 lines that fill one bank, in four rounds that each write one line to
+  every set in turn, and
+* 32 lines that take the last free way of every set of another bank, after
+  the first three ways were filled with one write every four cycles.
+
+The rx handshakes of each burst must fall in consecutive cycles.
