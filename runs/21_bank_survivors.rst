@@ -1,11 +1,16 @@
 Two surviving mutants of the bank
 =================================
 
-The sign-off's mutant draw of ``pwc_bank`` (draw "all", default seed) on the
-current main left two survivors. Both were caught by the ``ordering`` run
-until the record "Flush check mutants and the bench's order checks" took out
-the round-robin checks that held the bank to an order the interface
-specification leaves free. We applied each mutant by hand to a scratch copy
+The sign-off's mutant draw of ``pwc_bank`` (draw "all", default seed) left
+two survivors in the release run (record "Release sign-off"). The A0
+candidate's run caught both in the ``ordering`` run with the same bench, RTL
+and netlists by the hashes in both reports. The sign-off counts a run that
+fails or hangs as a catch, and the A0 candidate's run was made on a busier
+machine, so a run judged hung is the likely difference; it was not
+confirmed. The record "Flush check mutants and the bench's order checks" had
+taken out the round-robin checks that held the bank to an order the
+interface specification leaves free, and no other check of the twelve runs
+sees either mutant. We applied each mutant by hand to a scratch copy
 of the RTL and ran the twelve runs on it. Mutant 28 costs write rate into one
 bank, which the ordering run now checks. Mutant 5 changes only the order of
 lines within an epoch, and we give the argument below. The RTL did not
