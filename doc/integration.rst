@@ -11,8 +11,8 @@ is an ECO of A0 for the tighter ones. The block has one supply (VDD, VSS) and
 no power domains. Its ports, protocols and register map are specified in the
 Guanaco-PWC interface specification.
 
-The figures below were read from the A0 candidate's routed layouts and their
-B0 ECO. Each table names the report it came from, as a path in the build
+The figures below were read from the routed layouts of the release build
+(a clean checkout of commit 6d860bb) and their B0 ECO. Each table names the report it came from, as a path in the build
 folder (``build/LEVEL`` for A0, ``build/b0/LEVEL`` for B0). Slack and static
 drop figures rest on the register files' typical-only Liberty view, derated by
 10% for timing, and are estimates.
@@ -54,8 +54,8 @@ Clock latency
 -------------
 
 The top's tree drives the five partition clock pins early, so that each
-partition's own tree brings its registers close to the top's. We timed the
-rising edge at each partition pin on the top's final database and its
+partition's own tree brings its registers close to the top's. The rising edge was
+timed at each partition pin on the top's final database and its
 extraction (``build/pwc/final.odb``, ``build/pwc/final/final.spef``, A0
 functional constraints), early and late with the 5% derates. The partitions'
 insertion delay is the mean arrival at their registers from their own clock
@@ -70,34 +70,34 @@ pin (``build/LEVEL/reports/final_clock.rpt``).
      - FF early
      - FF late
    * - ``u_bank0/core_clk``
-     - 208.0
-     - 236.3
-     - 141.4
-     - 160.5
+     - 205.2
+     - 232.2
+     - 136.5
+     - 154.4
    * - ``u_bank1/core_clk``
-     - 208.6
-     - 236.7
-     - 142.6
-     - 161.8
+     - 206.4
+     - 233.5
+     - 137.6
+     - 155.6
    * - ``u_bank2/core_clk``
-     - 208.0
-     - 236.3
-     - 141.4
-     - 160.5
+     - 209.7
+     - 237.3
+     - 137.1
+     - 155.0
    * - ``u_bank3/core_clk``
-     - 208.3
-     - 236.3
-     - 142.2
-     - 161.2
+     - 207.8
+     - 235.7
+     - 129.7
+     - 146.7
    * - ``u_epoch/core_clk``
-     - 327.5
-     - 372.0
-     - 220.4
-     - 250.0
-   * - top's own ``core_clk`` registers, mean (8,811)
-     - 469.9
+     - 344.7
+     - 389.9
+     - 212.4
+     - 239.9
+   * - top's own ``core_clk`` registers, mean of early and late (8,811)
+     - 478.7
      -
-     - 310.8
+     - 294.5
      -
 
 .. list-table:: Partition insertion delay and balance against the top, in ps
@@ -111,20 +111,25 @@ pin (``build/LEVEL/reports/final_clock.rpt``).
    * - ``pwc_bank`` (10,484 registers)
      - 279.9
      - 153.7
-     - +32 to +33
-     - -6 to -5
+     - +19.9 to +24.6
+     - -2.6 to +5.8
    * - ``pwc_epoch`` (3,211 registers)
      - 118.0
      - 74.2
-     - -2
-     - -1
+     - +6.6
+     - +5.8
 
 The last two columns are the mean of the pin's early and late arrival plus
-the insertion delay, less the top's mean. The B0 database gives the same
-arrivals to within 0.1 ps. ``ring_clk`` clocks only the top's 245 ring node
-registers, at 76.6 to 94.6 ps at SS (``build/pwc/reports/final_timing.rpt``).
-The chip's tree sees the top's Liberty view, whose arcs include this
-latency.
+the insertion delay, less the top's mean. ``ring_clk`` clocks only the top's
+245 ring node registers, whose mean arrivals lie at 90.0 to 92.2 ps at SS and
+52.3 to 57.3 ps at FF. The chip's tree sees the top's Liberty view, whose
+arcs include this latency. These arrivals were read on the release build's
+top (``build/pwc/final.odb`` and ``build/pwc/final/final.spef`` with the A0
+functional constraints, the partitions' Liberty views of each corner, one
+corner to a session); the top's mean is the one that its port budgets
+count from (section Port budgets). The B0 database, read the same way with
+the B0 constraints and the partitions' B0 views, gives the same arrivals to
+within 0.01 ps.
 
 Resets
 ======
@@ -224,9 +229,9 @@ Inside the block every spine port of a partition keeps 350 ps and gives
 650 ps to the top's wire, and the scan ports of a partition take the top's
 500 ps plus 100 ps. The epoch partition's flush and B budgets are the top's
 plus an allowance for the top's port buffer and wire, derived from the top's
-global route (run record Port buffers on the flush and B ports). We timed the
-top's part of each path on the final top, as for the clock latency above,
-from the port to the partition pin:
+global route (run record Port buffers on the flush and B ports). The top's
+part of each path, from the port to the partition pin, was timed on the
+release build's top as for the clock latency above:
 
 .. list-table:: Epoch partition budgets on the flush and B ports, in ps
    :header-rows: 1
@@ -241,36 +246,37 @@ from the port to the partition pin:
      - 450
      - 550, +15
      - 100
-     - 44.7 to 97.3
-     - 17.5 to 39.9
+     - 37.7 to 52.9
+     - 17.5 to 24.0
    * - ``flush_*`` outputs (13)
      - 450
      - 520, 0
      - 70
-     - 47.9 to 62.5
+     - 46.5 to 59.1
      -
    * - ``m_axi_b*`` inputs (10)
      - 500
      - 630, +15
      - 130
-     - 40.3 to 151.5
-     - 15.5 to 57.8
+     - 32.9 to 85.8
+     - 15.5 to 38.5
    * - ``m_axi_bready``
      - 550
      - 610, 0
      - 60
-     - 45.0
+     - 44.4
      -
 
 The +15 ps minimum is the least delay of the top's ``BUFx4_ASAP7_75t_R``
 port buffer at FF, and the top's part at FF is at least 15.5 ps
 (``m_axi_bresp[0]``). Hold on these inputs in B0 counts on that delay, so the
 port buffers are kept from resizing in the layout and in the ECO. The flush
-ports and the outputs stay within their allowance. On nine B inputs (all but
-``m_axi_bresp[0]``) the top's part exceeds the allowance, by up to 21.5 ps.
-The top times these paths itself against the partition's view and meets
-setup on them, so the budget split is missed but the paths are closed. The
-B0 top gives the same figures to within 0.1 ps.
+ports, the B ports and the outputs all stay within their allowance, with
+45 ps left on the slowest B input (``m_axi_bvalid``). The layout before the
+release, whose top was built on abstracts with each supply strap as one
+shape, routed nine B inputs longer and exceeded the allowance there by up
+to 21.5 ps (run record A0 candidate). The B0 top gives the same figures to
+within 0.1 ps.
 
 Scan
 ====
@@ -364,8 +370,9 @@ Scan
      - in 426.3, out 381.4
 
 The longest chain takes 7,216 shift cycles, 72.2 us at 100 MHz. In shift the
-tester has 3 ns of the 10 ns cycle at every port. The partitions' whole
-sign-off runs (``build/signoff/LEVEL/report.json``) give these shift slacks:
+tester has 3 ns of the 10 ns cycle at every port. The whole
+sign-off runs of the release (``build/signoff/LEVEL/report.json``) give these
+shift slacks:
 
 .. list-table:: Shift mode slack (estimate)
    :header-rows: 1
@@ -380,8 +387,8 @@ sign-off runs (``build/signoff/LEVEL/report.json``) give these shift slacks:
      - +6.630 ns
      - +1.95 ps, ``m_axi_bvalid`` to its port register
    * - ``pwc``
-     - run not finished
-     - run not finished
+     - +0.806 ns
+     - +7.8 ps
 
 The epoch partition's shift constraints keep a minimum input delay of 0 on the
 B and flush ports, so its worst hold leaves out the top port buffer's 15 ps.
@@ -440,20 +447,26 @@ and 10 mW that the specification models for static drop.
      - ``build/signoff/pwc_epoch/report.json``, PASS
    * - ``pwc``
      - 2%
-     - 5.17%, 36.2 mV
-     - 2.66%, 18.6 mV
-     - ``build/signoff/pwc/ir``, run in progress
+     - 0.92%, 6.46 mV
+     - 0.70%, 4.90 mV
+     - ``build/signoff/pwc/report.json``, PASS
+   * - sum of the top and the worst partition
+     - 3%
+     - 1.30%
+     - 1.22%
+     - ``make check-targets-pwc``, PASS
 
-The top's whole run on the present layout has written its drop analysis of
-both rails (``build/signoff/pwc/ir``), at 505 mW for the whole block, but has
-not yet judged it. The layout before, with the same grid, gave the same
-figures, which ``signoff/pending`` lists. The analysis takes each
-partition's current at the middle of its M6 supply straps, although its cells
-draw it along their whole length. The four banks' points read 33.7 to
-36.2 mV on VDD and 13.1 to 18.6 mV on VSS, the epoch partition's 7.9 and
-7.5 mV. The top's own cells see at most 5.9 mV (0.84%) on VDD and 5.0 mV
-(0.71%) on VSS. The top therefore misses its 2% share on both rails, and the
-sum misses 3%.
+The figures are those of the release run (A0, commit 6d860bb), at 505 mW for
+the whole block. The top's analysis takes each partition's power from the
+partition's own run and draws it at the middle of each of the partition's
+supply pin shapes. The partitions' abstracts therefore give each M6 strap
+as abutting pieces of 10 to 11 um (about the top's M7 pitch), so that the current
+leaves the top's grid at each crossing of the top's straps, as the
+partition's cells draw it along the strap. The union of the pieces is the
+strap as drawn, and the partitions' layouts and GDS hold whole straps. With
+one shape a strap the top's figure was 5.17% (run record Partition supply
+straps as pieces in their abstracts). A chip tool that reads the LEF sees
+the pieces as one pin.
 
 Outlines and keep-outs
 ======================
@@ -550,10 +563,10 @@ B0 is a script on each level's frozen A0 routed database. It reads the B0
 constraints, locks every A0 cell where it stands, and adds buffers for slew
 and hold. The floorplan, pins, macros and clock tree are untouched. Every
 level's LEF is identical to A0's, the partitions stand where they stood, and
-the clock arrivals above differ by at most 0.1 ps. The partitions were
+the clock arrivals above differ by at most 0.01 ps. The partitions were
 repaired first and the top on their B0 views.
 
-.. list-table:: A0 and B0 under their own constraints, from ``reports/final_timing.rpt``, ``final_clock.rpt``, ``final_limits.rpt``, ``eco_cells.rpt`` and ``logs/eco.log``
+.. list-table:: A0 and B0 under their own constraints, by the router's final reports (``reports/final_timing.rpt``, ``final_limits.rpt``, ``eco_cells.rpt`` and ``logs/eco.log``)
    :header-rows: 1
 
    * - figure
@@ -570,34 +583,34 @@ repaired first and the top on their B0 views.
      - 10, 100
      - 5, 130
      - 10, 100
-   * - setup WNS at SS, router (ps, estimate)
+   * - setup WNS at SS (ps, estimate)
      - +26.3
      - +26.2
      - +33.0
      - +33.0
-     - +7.4
-     - +7.4
-   * - hold WNS, router (ps, estimate)
+     - +60.0
+     - +60.0
+   * - hold WNS (ps, estimate)
      - +7.8
      - +5.1
      - +8.7
      - +4.3
-     - +5.6
-     - +0.7
-   * - transition misses
-     - 0
-     - 0
-     - 0
-     - 0
-     - 0
-     - 0
+     - +6.7
+     - +1.7
+   * - worst transition under the B0 limit of 100 ps (ps)
+     - 119.9
+     - 94.5
+     - 102.4
+     - 92.0
+     - 113.6
+     - 95.0
    * - cells added for slew / hold
      -
      - 6 / 55
      -
      - 2 / 2
      -
-     - 62 / 0
+     - 84 / 0
    * - cells resized or moved
      -
      - 0
@@ -611,27 +624,30 @@ repaired first and the top on their B0 views.
      -
      - 0.02%
      -
-     - 0.14%
-   * - hold buffers
-     - 4,465
-     - 4,520
-     - 104
-     - 106
-     - 6,544
-     - 6,544
+     - 0.18%
+   * - hold buffers, share of cell area
+     - 4,465, 5.0%
+     - 4,520, 5.1%
+     - 104, 0.3%
+     - 106, 0.3%
+     - 3,505, 4.1%
+     - 3,505, 4.1%
 
-The top meets B0 hold with 0.7 ps to spare without a new hold buffer, and
-its 62 new cells all mend slew.
+The worst transitions of A0 were read under the B0 constraints
+(``eco/figures.tcl`` on A0's routed database). The bank's 55 hold buffers
+mend scan shift hops into the input queue (the worst end was
+``u_input_queue.g_slot[1].data[339]``'s scan input), which the 10 ps hold
+uncertainty of B0 brings under zero. The top meets B0 hold with 1.7 ps to
+spare without a new hold buffer, and its 84 new cells all mend slew. The
+sign-off's figures of both revisions are in the README and the run record
+Release sign-off.
 
 Open items
 ==========
 
-* The top's whole A0 sign-off on the present layout is still running, so its
-  shift slack and judged timing are not given here. Its drop analysis misses
-  the top's share on both rails (section Power).
-* No B0 level has had a sign-off run on these layouts, nor flat timing, the
-  scan and reset simulations or the target checks. The run record B0 hold and
-  transition ECO, trial on the A0 candidate, covers an earlier trial only.
-* ``make handoff`` gathers A0 only.
-* The top's part of nine B inputs exceeds the epoch partition's input
-  allowance (section Port budgets).
+* The epoch partition's worst hold is +1.95 ps, in shift mode on
+  ``m_axi_bvalid`` (section Scan), where its shift constraints leave out the
+  top port buffer's 15 ps.
+* Flat timing times the ports against the mean clock arrival of the top's own
+  registers, as the top's sign-off does. Against the mean of every register
+  of the hierarchy the top's inputs read about 15 ps tighter at SS.
