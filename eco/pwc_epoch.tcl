@@ -7,4 +7,9 @@ source [file dirname [info script]]/../flow/setup.tcl
 set hold_margin 5
 set slew_margin 5
 
+# The functional constraints let the flush and B inputs change no earlier
+# than the top's port buffer (15 ps), and the shift constraints from 0. At
+# B0's 10 ps of hold uncertainty, m_axi_bvalid missed hold in shift by 3 ps.
+set shift_hold_inputs {flush_* m_axi_b*}
+
 source [file dirname [info script]]/round.tcl

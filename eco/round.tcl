@@ -91,6 +91,12 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 read_constraints $::env(FUNC_SDC)
+
+# A level may name inputs whose hold the shift constraints time from a
+# minimum input delay of 0, below the functional one; they are repaired so.
+if {[info exists shift_hold_inputs]} {
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports $shift_hold_inputs -filter "direction == input"]
+}
 set hold_options {}
 run_hooks hold_repair
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options

@@ -33,21 +33,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "synthesis"
 reason = "scan chains are stitched after global placement of A0, whose routed netlist the ECO starts from"
 
-# Flush and B ports pass straight through the top: the top's budget plus
-# 50 ps of wire to the abutted edge.
+# Flush and B ports reach the top's pins through its port buffers, and the
+# inputs through its hold buffers too: the top's budget plus that path at SS,
+# and inputs that change no earlier than the port buffer's 15 ps at FF.
 [[timing.port]]
 name = ["flush_*"]
 modes = ["func"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+input_ns = [0.015, 0.550]
+output_ns = [0.0, 0.520]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["m_axi_b*"]
 modes = ["func"]
-input_ns = [0.0, 0.550]
-output_ns = [0.0, 0.600]
+input_ns = [0.015, 0.630]
+output_ns = [0.0, 0.610]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
