@@ -151,7 +151,8 @@ handoff: handoff-a0 handoff-b0
 
 # SIGN-OFF OF B0
 # The whole sign-off of each level's B0 configuration, the partitions first,
-# then the project's own target checks and flat timing on the B0 layouts.
+# then the project's own scan and reset simulations, target checks and flat
+# timing on the B0 layouts.
 # Every step runs; the target fails if any of them failed.
 ECO_CHECK_ARGS = BUILD=$(ECO_BUILD) CHECK_OUT=$(ECO_BUILD)/checks 'FLAT_SDC=$(SDC_DIR)/$$(FLAT_TOP)_$$(1)_b0.sdc' \
 	$(foreach level,$(ECO_LEVELS),IR_REPORT_$(level)=$(CI_OUT)/$(level)_b0/report.json)
@@ -163,7 +164,7 @@ signoff-b0: b0-constraints eco
 	for level in $(ECO_LEVELS); do \
 	  signoff run signoff/$${level}_b0.toml --out $(CI_OUT)/$${level}_b0 $(SIGNOFF_ARGS) || failed="$$failed $$level"; \
 	done; \
-	for check in $(addprefix check-targets-,$(ECO_LEVELS)) flat-timing; do \
+	for check in $(foreach level,$(ECO_LEVELS),scan-sim-$(level) reset-sim-$(level) check-targets-$(level)) flat-timing; do \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_ARGS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
