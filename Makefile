@@ -44,25 +44,25 @@ ci-early: gpl-pwc_bank synth-pwc_epoch synth-pwc
 # the scan shift and reset simulations of each level's final netlist, flat
 # timing across the hierarchy and the targets that the sign-off does not
 # measure. Then the B0 ECO of every level from A0's routed databases and its
-# sign-off. Every step runs; the target fails if any of them failed.
+# sign-off. scripts/signoff.sh says which builds run beside which sign-off
+# runs. Every step runs; the target fails if any of them failed.
 # SIGNOFF_ARGS=--record writes the figures of every whole run to
 # runs/signoff.csv.
 SIGNOFF_ARGS ?=
 OWN_CHECKS = $(foreach level,$(SIGNOFF_LEVELS),scan-sim-$(level) reset-sim-$(level) check-targets-$(level)) flat-timing
 
-.PHONY: signoff
+SIDE_CPUS ?= 0-3
+
+.PHONY: signoff own-checks
 signoff:
-	$(MAKE) gds-pwc_bank views-pwc_bank
-	$(MAKE) gds-pwc_epoch views-pwc_epoch
-	$(MAKE) gds-pwc views-pwc handoff-a0
+	MAKE="$(MAKE)" BUILD=$(BUILD) CI_OUT=$(CI_OUT) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIDE_CPUS=$(SIDE_CPUS) \
+		bash scripts/signoff.sh
+
+own-checks:
 	@failed=""; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(CI_OUT)/$$level $(SIGNOFF_ARGS) || failed="$$failed $$level"; \
-	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	$(MAKE) --no-print-directory signoff-b0 || failed="$$failed b0"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 include scripts/checks.mk

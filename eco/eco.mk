@@ -157,13 +157,18 @@ handoff: handoff-a0 handoff-b0
 ECO_CHECK_ARGS = BUILD=$(ECO_BUILD) CHECK_OUT=$(ECO_BUILD)/checks 'FLAT_SDC=$(SDC_DIR)/$$(FLAT_TOP)_$$(1)_b0.sdc' \
 	$(foreach level,$(ECO_LEVELS),IR_REPORT_$(level)=$(CI_OUT)/$(level)_b0/report.json)
 
-.PHONY: signoff-b0
+.PHONY: signoff-b0 own-checks-b0
 signoff-b0: b0-constraints eco
 	$(MAKE) handoff-b0
 	@failed=""; \
 	for level in $(ECO_LEVELS); do \
 	  signoff run signoff/$${level}_b0.toml --out $(CI_OUT)/$${level}_b0 $(SIGNOFF_ARGS) || failed="$$failed $$level"; \
 	done; \
+	$(MAKE) --no-print-directory own-checks-b0 || failed="$$failed own-checks-b0"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+own-checks-b0:
+	@failed=""; \
 	for check in $(foreach level,$(ECO_LEVELS),scan-sim-$(level) reset-sim-$(level) check-targets-$(level)) flat-timing; do \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_ARGS) || failed="$$failed $$check"; \
 	done; \

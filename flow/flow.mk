@@ -13,10 +13,13 @@ layout_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(LAYOUT_PLATFORM) TH
 	PARTITIONS="$(PARTITIONS_$(1))" NETLIST=$(BUILD)/$(1)/1_synth/synth.v FUNC_SDC=$(SDC_DIR)/$(1)_func.sdc
 
 # Writes the stamp only when the hash of the listed files differs from the one it holds.
+# The new hash goes to a file of this shell's own, so that two make runs that
+# check the same stamp at once (make signoff runs builds side by side) cannot
+# meet on it.
 define stamp
 	@mkdir -p $(@D)
-	@cat $(2) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) of $(1): inputs changed"; fi
+	@new=$@.new.$$$$; cat $(2) | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $@) of $(1): inputs changed"; fi
 endef
 
 define run_stage
