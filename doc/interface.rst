@@ -696,6 +696,10 @@ no line they may drain. It writes two bursts of new lines of the newest epoch:
 * 128 lines that fill one bank, in four rounds that each write one line to
   every set in turn, and
 * 32 lines that take the last free way of every set of another bank, after
-  the first three ways were filled with one write every four cycles.
+  the first three ways were filled with one write every four cycles, and
+* 64 lines that take the last two free ways of every set of a third bank,
+  after the first two ways were filled with one write every four cycles:
+  one round over the sets in turn, then one over the even sets and then the
+  odd ones.
 
 The rx handshakes of each burst must fall in consecutive cycles.

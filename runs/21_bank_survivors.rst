@@ -64,6 +64,45 @@ The check sits in the ordering run rather than the workload run, so that the
 workload's cycle count, which the sign-off records as ``bench_cycles``, stays
 at 11,295.
 
+Mutant 28 as the sign-off draws it
+----------------------------------
+
+The release run (record "Release sign-off") drew the bank's mutants again
+with the two bursts above in the bench, and mutant 28 survived once more. The
+sign-off places the fault in one copy of the ``g_taken`` loop only, the one
+for way 2, so that only an allocation of way 2 in W3 counts as taken in
+every set. The hand mutation above had put it in all four copies. Neither
+burst meets the way-2 copy: the second burst's heads find only way 3 free,
+and in the full fill of bank 2 the heads that the fault turns from way 2 to
+way 3 leave way 2 for the next round, which the order of the rounds then
+takes without a stall. With the fault applied by hand to the way-2 copy
+only::
+
+  | (w3_valid & w3_alloc & ((w3_set == head_set) | (w == 2)) & (w3_way == WAY_W'(w)));
+
+both bursts were taken at full rate and all twelve runs passed.
+
+A third burst now goes to bank 3 after the second. The first two ways of
+every set are filled with spaced writes (the set of the line that the run
+wrote to bank 3 earlier takes one fewer), then 64 writes take the last two
+ways at full rate: one round over the sets in turn, then one round over the
+even sets and then the odd ones. On the clean RTL every head of the first
+round takes way 2 and every head of the second round way 3. With the fault,
+a head of the first round whose write two ahead allocated way 2 takes way 3
+instead, so that the sets are left with way 2 or way 3 free in pairs
+(2, 2, 3, 3, ...); in the second round's order, writes two apart then need
+the same way, and a head whose only free way is 2 waits behind a W3 that
+allocates way 2 in another set. The ordering run with seed 1::
+
+  clean RTL:     NOTE last two ways of bank 3 at full rate: 64 writes taken in 64 cycles
+  way-2 fault:   BENCH FAIL cycle 7801: last two ways of bank 3 at full rate: 64 writes took 76 cycles on rx
+
+The burst keeps to the interface specification's rule (section Latency and
+throughput): each write finds a free way, and no write goes to the set of
+either of the two writes ahead of it, at the junction of the rounds too.
+The twelve runs pass on the clean RTL; the ``ordering`` run now takes 8,735
+cycles and the ``workload`` run's 11,295 are unchanged.
+
 Mutant 5, the drain pick
 ------------------------
 
@@ -119,7 +158,7 @@ Results
      - none of 12
    * - cycles of the ``ordering`` run
      - 7,285
-     - 8,265
+     - 8,265 with two bursts, 8,735 with three
    * - ``bench_cycles`` (the ``workload`` run)
      - 11,295
      - 11,295
@@ -132,11 +171,12 @@ four-state simulator (``make bench-sim``), and the sign-off's bench check of
 
 Not checked:
 
-- The sign-off's mutant draw was not run again, so the survivor count of the
-  bank with the new bench is not measured. The mutants were applied by hand
-  to a copy of the RTL, not through the sign-off's own mutated netlist.
-- The second burst catches mutant 28 because this design takes the lowest
-  free way, so that the spaced fill leaves the same way free in every set.
-  The check itself holds for any choice of way.
-- The bursts go to banks 2 and 0 at one seed. Bursts of combining writes,
+- The mutants were applied by hand to a copy of the RTL; the sign-off's own
+  draw with the third burst in the bench is in record "Release sign-off".
+- The second and third bursts catch the fault because this design takes the
+  lowest free way, so that the spaced fill leaves the same ways free in
+  every set. The check itself holds for any choice of way. The fault's copies
+  for ways 0, 1 and 3 alone were not applied; the sign-off's draw holds only
+  the way-2 copy.
+- The bursts go to banks 2, 0 and 3 at one seed. Bursts of combining writes,
   and bursts that meet drain reads or flushes, are not held to a rate.
