@@ -12,7 +12,7 @@ no power domains. Its ports, protocols and register map are specified in the
 Guanaco-PWC interface specification.
 
 The figures below were read from the routed layouts of the release build
-(a clean checkout of commit 6d860bb) and their B0 ECO. Each table names the report it came from, as a path in the build
+(a clean checkout of commit 611d6e0) and their B0 ECO. Each table names the report it came from, as a path in the build
 folder (``build/LEVEL`` for A0, ``build/b0/LEVEL`` for B0). Slack and static
 drop figures rest on the register files' typical-only Liberty view, derated by
 10% for timing, and are estimates.
@@ -456,7 +456,7 @@ and 10 mW that the specification models for static drop.
      - 1.22%
      - ``make check-targets-pwc``, PASS
 
-The figures are those of the release run (A0, commit 6d860bb), at 505 mW for
+The figures are those of the release run (A0, commit 611d6e0), at 505 mW for
 the whole block. The top's analysis takes each partition's power from the
 partition's own run and draws it at the middle of each of the partition's
 supply pin shapes. The partitions' abstracts therefore give each M6 strap
@@ -512,34 +512,38 @@ Outlines and keep-outs
 Hand-off views
 ==============
 
-``make handoff`` copies each level's A0 views into ``build/handoff/LEVEL``.
-``make eco`` builds the same views of B0 in ``build/b0/LEVEL``, where they
-stay, because ``make handoff`` does not gather B0 yet.
+``make handoff`` copies each level's views of both revisions: A0's into
+``build/handoff/LEVEL`` (``make handoff-a0``) and B0's into
+``build/handoff/b0/LEVEL`` with the ECO scripts that made them
+(``make handoff-b0``).
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - A0, in ``build/handoff/LEVEL``
-     - B0, in ``build/b0/LEVEL``
+     - B0, in ``build/handoff/b0/LEVEL``
    * - GDS
      - ``LEVEL.gds``
-     - ``final/final.gds``
+     - ``LEVEL.gds``
    * - LEF
      - ``LEVEL.lef``
-     - ``views/LEVEL.lef``, the same file as A0's
+     - ``LEVEL.lef``, the same file as A0's
    * - Liberty, one per corner, each written alone
      - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - ``views/LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
    * - netlist
      - ``LEVEL.v``
-     - ``final/final.v``
+     - ``LEVEL.v``
    * - SPEF
      - ``LEVEL.spef``, one for every corner
-     - ``final/final.spef``
+     - ``LEVEL.spef``, one for every corner
    * - SDC, one per mode
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - ``constraints/LEVEL_func_b0.sdc``, ``LEVEL_shift_b0.sdc``
+     - ``LEVEL_func_b0.sdc``, ``LEVEL_shift_b0.sdc``
+   * - ECO scripts
+     - 
+     - ``LEVEL.tcl`` and ``round.tcl``
 
 * The kit has one set of extraction rules, so the flow extracts each level
   once and the same SPEF serves the slow, typical and fast corners. The
@@ -608,7 +612,7 @@ repaired first and the top on their B0 views.
      -
      - 6 / 55
      -
-     - 2 / 2
+     - 2 / 11
      -
      - 84 / 0
    * - cells resized or moved
@@ -622,14 +626,14 @@ repaired first and the top on their B0 views.
      -
      - 0.15%
      -
-     - 0.02%
+     - 0.06%
      -
      - 0.18%
    * - hold buffers, share of cell area
      - 4,465, 5.0%
      - 4,520, 5.1%
      - 104, 0.3%
-     - 106, 0.3%
+     - 115, 0.3%
      - 3,505, 4.1%
      - 3,505, 4.1%
 
@@ -637,7 +641,11 @@ The worst transitions of A0 were read under the B0 constraints
 (``eco/figures.tcl`` on A0's routed database). The bank's 55 hold buffers
 mend scan shift hops into the input queue (the worst end was
 ``u_input_queue.g_slot[1].data[339]``'s scan input), which the 10 ps hold
-uncertainty of B0 brings under zero. The top meets B0 hold with 1.7 ps to
+uncertainty of B0 brings under zero. Of the epoch partition's 11 hold buffers,
+eight mend B inputs (``m_axi_bid``, ``m_axi_bresp[1]``) as shift mode times
+them, from an input delay of 0 with the top's port buffer left out, where
+A0 had its least hold margin (section Open items); two mend the inputs
+``error_clear_conn[3]`` and ``issue_conn[2]`` and one an internal net. The top meets B0 hold with 1.7 ps to
 spare without a new hold buffer, and its 84 new cells all mend slew. The
 sign-off's figures of both revisions are in the README and the run record
 Release sign-off.
