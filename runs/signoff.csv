@@ -10,19 +10,44 @@ pwc,bench_short_epoch_drain_gbps,33.96
 pwc,bench_short_epoch_ingress_gbps,33.96
 pwc,bench_window_end_ns,8152
 pwc,bench_window_start_ns,3152
-pwc,cell_area_um2,6623.26
+pwc,cell_area_um2,6887.81
 pwc,core_area_um2,114088
 pwc,die_area_um2,114088
 pwc,excepted_endpoints,312
 pwc,exceptions,18
-pwc,hold_slack_ns,0.007563
+pwc,hold_slack_ns,0.007757
 pwc,max_delays_ns,1
 pwc,period_ns,1
-pwc,power_mw,504.806
-pwc,setup_slack_ns,0.01374
+pwc,power_mw,504.693
+pwc,setup_slack_ns,0.069869
 pwc,synth_cells,19563
 pwc,timed_endpoints,42974
-pwc,wire_length_um,823373
+pwc,wire_length_um,805995
+pwc_b0,bench_cycles,11295
+pwc_b0,bench_drain_any_order_gbps,63.84
+pwc_b0,bench_drain_gbps,63.97
+pwc_b0,bench_drain_run_gbps,61.74
+pwc_b0,bench_ingress_any_order_gbps,64
+pwc_b0,bench_ingress_gbps,63.87
+pwc_b0,bench_ingress_run_gbps,61.93
+pwc_b0,bench_short_epoch_drain_gbps,33.96
+pwc_b0,bench_short_epoch_ingress_gbps,33.96
+pwc_b0,bench_window_end_ns,8152
+pwc_b0,bench_window_start_ns,3152
+pwc_b0,cell_area_um2,6894.12
+pwc_b0,core_area_um2,114088
+pwc_b0,die_area_um2,114088
+pwc_b0,eco_cells_pct,0.17732
+pwc_b0,excepted_endpoints,312
+pwc_b0,exceptions,18
+pwc_b0,hold_slack_ns,0.002758
+pwc_b0,max_delays_ns,1
+pwc_b0,period_ns,1
+pwc_b0,power_mw,504.712
+pwc_b0,setup_slack_ns,0.069926
+pwc_b0,synth_cells,47372
+pwc_b0,timed_endpoints,42974
+pwc_b0,wire_length_um,806107
 pwc_bank,bench_cycles,11295
 pwc_bank,bench_drain_any_order_gbps,63.84
 pwc_bank,bench_drain_gbps,63.97
@@ -46,6 +71,30 @@ pwc_bank,setup_slack_ns,0.059286
 pwc_bank,synth_cells,30082
 pwc_bank,timed_endpoints,46352
 pwc_bank,wire_length_um,327071
+pwc_bank_b0,bench_cycles,11295
+pwc_bank_b0,bench_drain_any_order_gbps,63.84
+pwc_bank_b0,bench_drain_gbps,63.97
+pwc_bank_b0,bench_drain_run_gbps,61.74
+pwc_bank_b0,bench_ingress_any_order_gbps,64
+pwc_bank_b0,bench_ingress_gbps,63.87
+pwc_bank_b0,bench_ingress_run_gbps,61.93
+pwc_bank_b0,bench_short_epoch_drain_gbps,33.96
+pwc_bank_b0,bench_short_epoch_ingress_gbps,33.96
+pwc_bank_b0,bench_window_end_ns,8152
+pwc_bank_b0,bench_window_start_ns,3152
+pwc_bank_b0,cell_area_um2,6915.28
+pwc_bank_b0,core_area_um2,15647.5
+pwc_bank_b0,die_area_um2,15647.5
+pwc_bank_b0,eco_cells_pct,0.149543
+pwc_bank_b0,excepted_endpoints,0
+pwc_bank_b0,exceptions,2
+pwc_bank_b0,hold_slack_ns,0.0041
+pwc_bank_b0,period_ns,1
+pwc_bank_b0,power_mw,107.195
+pwc_bank_b0,setup_slack_ns,0.059236
+pwc_bank_b0,synth_cells,40791
+pwc_bank_b0,timed_endpoints,46352
+pwc_bank_b0,wire_length_um,327231
 pwc_epoch,bench_cycles,11295
 pwc_epoch,bench_drain_any_order_gbps,63.84
 pwc_epoch,bench_drain_gbps,63.97
@@ -57,15 +106,39 @@ pwc_epoch,bench_short_epoch_drain_gbps,33.96
 pwc_epoch,bench_short_epoch_ingress_gbps,33.96
 pwc_epoch,bench_window_end_ns,8152
 pwc_epoch,bench_window_start_ns,3152
-pwc_epoch,cell_area_um2,3025.39
+pwc_epoch,cell_area_um2,3041.07
 pwc_epoch,core_area_um2,7433.7
 pwc_epoch,die_area_um2,7433.7
 pwc_epoch,excepted_endpoints,0
 pwc_epoch,exceptions,2
-pwc_epoch,hold_slack_ns,0.011852
+pwc_epoch,hold_slack_ns,0.00195
 pwc_epoch,period_ns,1
-pwc_epoch,power_mw,44.6871
-pwc_epoch,setup_slack_ns,0.033401
-pwc_epoch,synth_cells,18482
+pwc_epoch,power_mw,44.6906
+pwc_epoch,setup_slack_ns,0.038005
+pwc_epoch,synth_cells,18417
 pwc_epoch,timed_endpoints,14150
-pwc_epoch,wire_length_um,144397
+pwc_epoch,wire_length_um,146337
+pwc_epoch_b0,bench_cycles,11295
+pwc_epoch_b0,bench_drain_any_order_gbps,63.84
+pwc_epoch_b0,bench_drain_gbps,63.97
+pwc_epoch_b0,bench_drain_run_gbps,61.74
+pwc_epoch_b0,bench_ingress_any_order_gbps,64
+pwc_epoch_b0,bench_ingress_gbps,63.87
+pwc_epoch_b0,bench_ingress_run_gbps,61.93
+pwc_epoch_b0,bench_short_epoch_drain_gbps,33.96
+pwc_epoch_b0,bench_short_epoch_ingress_gbps,33.96
+pwc_epoch_b0,bench_window_end_ns,8152
+pwc_epoch_b0,bench_window_start_ns,3152
+pwc_epoch_b0,cell_area_um2,3042.06
+pwc_epoch_b0,core_area_um2,7433.7
+pwc_epoch_b0,die_area_um2,7433.7
+pwc_epoch_b0,eco_cells_pct,0.0595483
+pwc_epoch_b0,excepted_endpoints,0
+pwc_epoch_b0,exceptions,2
+pwc_epoch_b0,hold_slack_ns,0.005084
+pwc_epoch_b0,period_ns,1
+pwc_epoch_b0,power_mw,44.6927
+pwc_epoch_b0,setup_slack_ns,0.038006
+pwc_epoch_b0,synth_cells,21831
+pwc_epoch_b0,timed_endpoints,14150
+pwc_epoch_b0,wire_length_um,146366
