@@ -309,5 +309,55 @@ wires. Areas are the standard-cell and macro area that the stage reports.
      - 0
      - +7.7, +2.0, +7.6 (sign-off); +5.7 flat
      - 0
-     - cleanROW
+     - clean
      - 
+   * - `Partition supply straps as pieces in their abstracts <19_partition_strap_pieces.rst>`_
+     - a48facf
+     - ``pwc``
+     - static drop of the A0 candidate's top, then the top laid out again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `Flat timing: ports against the top's own registers <20_flat_port_reference.rst>`_
+     - e7ffd40
+     - all, flat
+     - flat timing
+     - +6.6 flat (A0 candidate), +32.3 flat (new top)
+     - 0
+     - +6.7 flat (FF)
+     - 
+     - 
+     - 
+   * - `Two surviving mutants of the bank <21_bank_survivors.rst>`_
+     - fa638d3, 611d6e0
+     - ``pwc_bank``
+     - bench, mutants applied by hand
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `Release sign-off <22_release_signoff.rst>`_
+     - 611d6e0
+     - all, A0
+     - clean make signoff: GDS, whole sign-off of every level, own checks
+     - +59.3, +38.0, +69.9 (sign-off); +32.3 flat
+     - 0
+     - +7.7, +2.0, +7.8 (sign-off); +6.7 flat
+     - 0
+     - clean
+     - 6,911, 3,041, 6,888
+   * - `Release sign-off <22_release_signoff.rst>`_
+     - 611d6e0
+     - all, B0
+     - ECO, whole sign-off of every level, own checks
+     - +59.2, +38.0, +69.9 (sign-off); +32.3 flat
+     - 0
+     - +4.1, +5.1, +2.8 (sign-off); +1.7 flat
+     - 0
+     - clean
+     - 6,915, 3,042, 6,894
