@@ -100,8 +100,10 @@ allocates way 2 in another set. The ordering run with seed 1::
 The burst keeps to the interface specification's rule (section Latency and
 throughput): each write finds a free way, and no write goes to the set of
 either of the two writes ahead of it, at the junction of the rounds too.
-The twelve runs pass on the clean RTL; the ``ordering`` run now takes 8,735
-cycles and the ``workload`` run's 11,295 are unchanged.
+The twelve runs pass on the clean RTL in Verilator and in the four-state
+simulator (``make bench-sim``); the ``ordering`` run now takes 8,735 cycles
+and the ``workload`` run's 11,295 are unchanged. In the release run the
+sign-off's draw of the bank caught mutant 28 (record "Release sign-off").
 
 Mutant 5, the drain pick
 ------------------------

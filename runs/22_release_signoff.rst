@@ -320,5 +320,4 @@ Not run or not checked
   figures above agree with its report to the last digit given.
 - The hand-off views were gathered by ``make handoff-a0`` and
   ``make handoff-b0`` but not read back by another flow.
-- The bench with the third one-bank burst was not run to its end in the four-state simulator (10 of 12 runs passed, 0 failed at the time of this commit); Verilator ran all twelve.
 - The release runs of ``pwc_bank``, ``pwc_epoch``, ``pwc``, ``pwc_bank_b0``, ``pwc_epoch_b0``, ``pwc_b0`` were not run.
