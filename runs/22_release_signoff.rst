@@ -62,13 +62,23 @@ times of the background builds' log files (UTC):
      - 14:03
 
 The top's B0 run took 62 minutes against the A0 top's 44; from 13:00 to
-13:28 a clean clone's continuous-integration checks ran beside it.
+13:22 a clean clone's continuous-integration checks (``.ci/run`` at commit
+8142e63, with an empty ``HOME``) ran beside it, and passed.
+
+Two earlier starts of the same target on this machine, at commit 8848ca2,
+were stopped within fifteen minutes: the first stood where the lock check
+found no locked limits to compare (``N/A lock``), and the second was stopped
+for the bench change of commit 611d6e0.
 
 An earlier run
 --------------
 
 The same target had run at commit 6d860bb on the machine that this one
-replaced. It gave SIGNOFF PASS on the three A0 levels and on
+replaced, in two invocations: the first, given ``--release`` and
+``--record`` together, built every level and the ECO, but each sign-off call
+stopped at once (``SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own``); the second, with ``--record``
+alone, found every stage up to date and ran the sign-off runs. It gave SIGNOFF PASS on the three A0 levels and on
 ``pwc_bank_b0`` with the same figures as below, to the last digit given,
 except the bank's mutants (below), and the own checks on A0 passed. Its
 ``pwc_epoch_b0`` run failed: hold in shift mode at FF missed by 3.05 ps on
@@ -309,7 +319,18 @@ flat, hold inside the banks is +5.10 ps and inside the epoch partition
 Release runs
 ------------
 
-No release run had ended.
+After the recorded run, ``signoff run signoff/CONFIG.toml --release --out build/signoff/release-CONFIG`` ran on the same build, one configuration at a time:
+
+.. code-block:: text
+
+   SIGNOFF PASS pwc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pwc_epoch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pwc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A release run holds the configuration to the release bars, with nothing on
+the pending list, and its ``record`` check compares the run's main figures
+with ``runs/signoff.csv`` (within 2%). In each of them ``record`` passed, so
+the figures of the release runs are those recorded above.
 
 
 Not run or not checked
@@ -320,4 +341,4 @@ Not run or not checked
   figures above agree with its report to the last digit given.
 - The hand-off views were gathered by ``make handoff-a0`` and
   ``make handoff-b0`` but not read back by another flow.
-- The release runs of ``pwc_bank``, ``pwc_epoch``, ``pwc``, ``pwc_bank_b0``, ``pwc_epoch_b0``, ``pwc_b0`` were not run.
+- The release runs of ``pwc_bank_b0``, ``pwc_epoch_b0``, ``pwc_b0`` were not run.
