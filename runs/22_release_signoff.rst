@@ -11,6 +11,11 @@ scripts from A0's routed databases, signed off B0 and ran the own checks on
 B0. ``runs/signoff.csv`` is the file that this run recorded. The release runs
 with ``--release`` followed on the same build (section Release runs).
 
+.. image:: img/pwc_a0_routed.png
+   :width: 480
+
+The routed top of A0; B0's is ``img/pwc_b0_routed.png``.
+
 Schedule
 --------
 
@@ -338,7 +343,11 @@ Not run or not checked
 
 - The layouts of this build were not compared file by file with those of
   the earlier run at 6d860bb, whose build folder went with the machine; the
-  figures above agree with its report to the last digit given.
+  figures above agree with its report to the last digit given, and the
+  picture of this build's routed top (``make routed-picture-pwc``) equals
+  ``img/pwc_a0_routed.png``, made from the earlier build, byte for byte.
+  ``img/pwc_b0_routed.png`` was made from the earlier build's B0 top and was
+  not made again.
 - The hand-off views were gathered by ``make handoff-a0`` and
   ``make handoff-b0`` but not read back by another flow.
 - The release runs of ``pwc_bank_b0``, ``pwc_epoch_b0``, ``pwc_b0`` were not run.
