@@ -324,19 +324,26 @@ flat, hold inside the banks is +5.10 ps and inside the epoch partition
 Release runs
 ------------
 
-After the recorded run, ``signoff run signoff/CONFIG.toml --release --out build/signoff/release-CONFIG`` ran on the same build, one configuration at a time:
+After the recorded run, ``signoff run signoff/CONFIG.toml --release --out
+build/signoff/release-CONFIG`` ran on the same build, one configuration at a
+time (UTC):
 
 .. code-block:: text
 
-   SIGNOFF PASS pwc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   SIGNOFF PASS pwc_epoch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   SIGNOFF PASS pwc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   14:03-14:29  SIGNOFF PASS pwc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   14:29-14:42  SIGNOFF PASS pwc_epoch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   14:42-15:25  SIGNOFF PASS pwc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   15:25-15:48  SIGNOFF PASS pwc_bank_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   15:48-15:59  SIGNOFF PASS pwc_epoch_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release run of ``pwc_b0`` was not run: at about 45 minutes it would have
+ended after the time that the session which made this build had left for
+its hand-in.
 
 A release run holds the configuration to the release bars, with nothing on
 the pending list, and its ``record`` check compares the run's main figures
 with ``runs/signoff.csv`` (within 2%). In each of them ``record`` passed, so
 the figures of the release runs are those recorded above.
-
 
 Not run or not checked
 ----------------------
@@ -350,4 +357,6 @@ Not run or not checked
   not made again.
 - The hand-off views were gathered by ``make handoff-a0`` and
   ``make handoff-b0`` but not read back by another flow.
-- The release runs of ``pwc_bank_b0``, ``pwc_epoch_b0``, ``pwc_b0`` were not run.
+- The release run of ``pwc_b0`` (``signoff run signoff/pwc_b0.toml
+  --release``) was not run. Its whole run with ``--record`` on the same
+  build gave SIGNOFF PASS.
