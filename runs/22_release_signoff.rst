@@ -336,9 +336,20 @@ time (UTC):
    15:25-15:48  SIGNOFF PASS pwc_bank_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
    15:48-15:59  SIGNOFF PASS pwc_epoch_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The release run of ``pwc_b0`` was not run: at about 45 minutes it would have
-ended after the time that the session which made this build had left for
-its hand-in.
+The release run of ``pwc_b0`` ran in a later session, on the same clone and
+build with nothing rebuilt between (the clone's ``runs/signoff.csv`` equal
+to the committed one), from 16:18 to 17:06 UTC (excerpt of its log):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 661 s
+   PASS  mutants      2 of 2 items passed, 895 s
+   PASS  ir           2 of 2 items passed, 1592 s
+   PASS  drc          3 of 3 items passed, 2896 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       27 of 27 items passed, 0 s
+   figures: ... setup_slack_ns=0.069926 hold_slack_ns=0.002758 ... eco_cells_pct=0.17732
+   SIGNOFF PASS pwc_b0: 31 passed; not applicable: antenna, rebuilt, faults
 
 A release run holds the configuration to the release bars, with nothing on
 the pending list, and its ``record`` check compares the run's main figures
@@ -353,10 +364,9 @@ Not run or not checked
   figures above agree with its report to the last digit given, and the
   picture of this build's routed top (``make routed-picture-pwc``) equals
   ``img/pwc_a0_routed.png``, made from the earlier build, byte for byte.
-  ``img/pwc_b0_routed.png`` was made from the earlier build's B0 top and was
-  not made again.
+  ``img/pwc_b0_routed.png``, also made from the earlier build, equals byte
+  for byte the picture that ``flow/picture.tcl`` made from this build's B0
+  top (``build/b0/pwc/final.def``, with B0's partition abstracts), in the
+  session of the ``pwc_b0`` release run.
 - The hand-off views were gathered by ``make handoff-a0`` and
   ``make handoff-b0`` but not read back by another flow.
-- The release run of ``pwc_b0`` (``signoff run signoff/pwc_b0.toml
-  --release``) was not run. Its whole run with ``--record`` on the same
-  build gave SIGNOFF PASS.
