@@ -57,3 +57,10 @@ if {$::stage in {route_finish routed_repair}} {
 if {$::stage eq "route_checks" && [check_wiring] > 0} {
   error "open or broken wires after detailed routing"
 }
+
+# Setup repair on failing paths alone, where a stepping asks for it: the
+# repair otherwise rebuilds every buffer tree for slack and area before
+# detailed routing, also on paths that meet.
+if {[info exists ::setup_repair_failing_only] && $::stage in {cts grt}} {
+  lappend ::setup_repair_options -few_cells
+}
