@@ -104,16 +104,28 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 estimate_parasitics -placement
-repair_timing -setup
-# Hold is repaired 10 ps beyond the uncertainty: flat timing reads a
+# A stepping may limit the setup repair's moves (setup_repair_options).
+if {![info exists setup_repair_options]} {
+  set setup_repair_options {}
+}
+repair_timing -setup {*}$setup_repair_options
+# Hold is repaired 10 ps beyond the uncertainty (a later stepping sets its
+# own placed_hold_margin): flat timing reads a
 # partition's hold 4 to 6 ps worse, and B0 adds 5 ps of uncertainty that its
 # ECO may not take from the tree. The hook limits the padding to ends under
 # that margin where the repair can: padding every end that met it narrowly
 # took about 3,000 of the top's hold buffers.
-set hold_margin 10
+set hold_margin [expr {[info exists placed_hold_margin] ? $placed_hold_margin : 10}]
 set hold_options {}
 run_hooks hold_repair
+# A stepping may let hold repair alone use the kit's delay cells (hold_cells).
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+if {[info exists hold_cells]} {
+  set_dont_use $hold_cells
+}
 detailed_placement
 check_placement -verbose -report_file_name $results/reports/cts_legal.rpt
 

@@ -8,9 +8,16 @@ LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 SDC_DIR ?= constraints
 PARTITIONS_pwc = pwc_bank pwc_epoch
 PNR_HOOKS = $(wildcard tools/pnr_hooks.tcl)
+# A stepping after A0 builds in a folder of its own with its settings file,
+# flow/STEPPING.tcl, and constraint files that end in SDC_SUFFIX (see C0 in
+# the Makefile).
+STEPPING ?= a0
+SDC_SUFFIX ?=
+STEPPING_SETTINGS = $(wildcard flow/$(STEPPING).tcl)
 
 layout_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(LAYOUT_PLATFORM) THREADS=$(LAYOUT_THREADS) \
-	PARTITIONS="$(PARTITIONS_$(1))" NETLIST=$(BUILD)/$(1)/1_synth/synth.v FUNC_SDC=$(SDC_DIR)/$(1)_func.sdc
+	PARTITIONS="$(PARTITIONS_$(1))" NETLIST=$(BUILD)/$(1)/1_synth/synth.v \
+	FUNC_SDC=$(SDC_DIR)/$(1)_func$(SDC_SUFFIX).sdc STEPPING=$(STEPPING)
 
 # Writes the stamp only when the hash of the listed files differs from the one it holds.
 # The new hash goes to a file of this shell's own, so that two make runs that
@@ -30,7 +37,7 @@ define run_stage
 endef
 
 define layout_rules
-FLOW_INPUTS_$(1) = flow/setup.tcl flow/$(1).tcl $(SDC_DIR)/$(1)_func.sdc $(PNR_HOOKS) \
+FLOW_INPUTS_$(1) = flow/setup.tcl flow/$(1).tcl $(STEPPING_SETTINGS) $(SDC_DIR)/$(1)_func$(SDC_SUFFIX).sdc $(PNR_HOOKS) \
 	$(foreach partition,$(PARTITIONS_$(1)),$(BUILD)/$(partition)/views/$(partition).lef \
 	$(BUILD)/$(partition)/views/$(partition)_slow.lib)
 
@@ -153,7 +160,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call route_rules,$(level))))
 # the partitions' views; integration takes the top's.
 define view_rules
 $(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/$(VIEW_SOURCE).odb flow/setup.tcl flow/$(1).tcl flow/views.tcl \
-		$(SDC_DIR)/$(1)_func.sdc $(PNR_HOOKS) FORCE
+		$(STEPPING_SETTINGS) $(SDC_DIR)/$(1)_func$(SDC_SUFFIX).sdc $(PNR_HOOKS) FORCE
 	$$(call stamp,$(1),$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib &: $(BUILD)/$(1)/stamps/views

@@ -14,6 +14,11 @@ set placement_options {}
 if {[info exists placement_routing_target]} {
   lappend placement_options -routability_target_rc_metric $placement_routing_target
 }
+# A stepping may set placement_keep_resize, the overflow at or under which
+# the placer's own buffering passes stay in the netlist.
+if {[info exists placement_keep_resize]} {
+  lappend placement_options -keep_resize_below_overflow $placement_keep_resize
+}
 global_placement -timing_driven {*}$placement_options -density $placement_density
 unset_dont_touch [get_nets -of_objects [get_ports scan_en]]
 
@@ -66,18 +71,16 @@ proc nearest_to_end {flops target} {
   return [concat [lreplace $flops $nearest $nearest] [list [lindex $flops $nearest]]]
 }
 
-# Of the four ways through the bands, the one that starts nearest to what
-# feeds the chain and ends nearest to its scan_out port is taken, since the
-# scan ports have budgets in functional mode too.
-proc serpentine {flops source target} {
+# The four ways through bands of the core: up or down, and the first band
+# run forward or backward along x.
+proc serpentines {flops} {
   set band [expr {$::scan_band * $::dbu}]
   set rows {}
   foreach flop $flops {
     lassign [location [$flop findITerm CLK]] x y
     dict lappend rows [expr {int($y / $band)}] [list $flop $x]
   }
-  set best {}
-  set best_distance 0
+  set ways {}
   foreach upward {1 0} {
     foreach forward {1 0} {
       set ordered {}
@@ -96,21 +99,84 @@ proc serpentine {flops source target} {
         }
         set direction [expr {!$direction}]
       }
-      if {[llength $ordered] == 0} {
-        return {}
-      }
-      set ordered [nearest_to_end $ordered $target]
-      lassign [location [[lindex $ordered 0] findITerm CLK]] x0 y0
-      lassign [location [[lindex $ordered end] findITerm CLK]] x y
-      set distance [expr {abs($x0 - [lindex $source 0]) + abs($y0 - [lindex $source 1])
-                          + abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $ordered
-        set best_distance $distance
-      }
+      lappend ways $ordered
+    }
+  }
+  return $ways
+}
+
+# Of the four ways, the one that starts nearest to what feeds the chain and
+# ends nearest to its scan_out port is taken, since the scan ports have
+# budgets in functional mode too.
+proc serpentine {flops source target} {
+  set best {}
+  set best_distance 0
+  foreach ordered [serpentines $flops] {
+    if {[llength $ordered] == 0} {
+      return {}
+    }
+    set ordered [nearest_to_end $ordered $target]
+    lassign [location [[lindex $ordered 0] findITerm CLK]] x0 y0
+    lassign [location [[lindex $ordered end] findITerm CLK]] x y
+    set distance [expr {abs($x0 - [lindex $source 0]) + abs($y0 - [lindex $source 1])
+                        + abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $ordered
+      set best_distance $distance
     }
   }
   return $best
+}
+
+# Ordered by clock gate: the flops on one clock net follow each other, so
+# that a chain crosses from one gated branch to another only between groups.
+# The next group is the one with the flop nearest to where the chain stands,
+# and each group is run through in the serpentine that starts nearest to it.
+proc by_gate {flops source} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set ordered {}
+  set point $source
+  while {[dict size $groups] > 0} {
+    set best ""
+    dict for {net members} $groups {
+      foreach flop $members {
+        lassign [location [$flop findITerm CLK]] x y
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set nearest $net
+        }
+      }
+    }
+    set group {}
+    set group_distance 0
+    foreach way [serpentines [dict get $groups $nearest]] {
+      lassign [location [[lindex $way 0] findITerm CLK]] x y
+      set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if {$group eq "" || $distance < $group_distance} {
+        set group $way
+        set group_distance $distance
+      }
+    }
+    set ordered [concat $ordered $group]
+    set point [location [[lindex $group end] findITerm CLK]]
+    dict unset groups $nearest
+  }
+  return $ordered
+}
+
+# Splits an ordered list of flops into groups of equal count.
+proc pieces {flops count} {
+  set groups {}
+  for {set i 0} {$i < $count} {incr i} {
+    set from [expr {$i * [llength $flops] / $count}]
+    set to [expr {($i + 1) * [llength $flops] / $count - 1}]
+    lappend groups [lrange $flops $from $to]
+  }
+  return $groups
 }
 
 # Splits flops into groups of equal count along x.
@@ -120,13 +186,7 @@ proc columns {flops count} {
     lappend keyed [list $flop [lindex [location [$flop findITerm CLK]] 0]]
   }
   set keyed [lsort -integer -index 1 $keyed]
-  set groups {}
-  for {set i 0} {$i < $count} {incr i} {
-    set from [expr {$i * [llength $keyed] / $count}]
-    set to [expr {($i + 1) * [llength $keyed] / $count - 1}]
-    lappend groups [lmap entry [lrange $keyed $from $to] {lindex $entry 0}]
-  }
-  return $groups
+  return [pieces [lmap entry $keyed {lindex $entry 0}] $count]
 }
 
 # Where a net meets its port, or else its driver.
@@ -202,8 +262,16 @@ foreach inst [$block getInsts] {
 # port. Where the net is left empty, the chain carries on from what drives the
 # port now, which is a partition's own chain.
 set chains {}
+if {![info exists scan_order]} {
+  set scan_order place
+}
 if {$::env(PARTITIONS) eq ""} {
-  set groups [columns [dict get $flops_by_clock $scan_clock] $scan_chains]
+  if {$scan_order eq "gate"} {
+    set groups [pieces [by_gate [dict get $flops_by_clock $scan_clock] \
+      [net_point [[$block findBTerm "scan_in\[0\]"] getNet]]] $scan_chains]
+  } else {
+    set groups [columns [dict get $flops_by_clock $scan_clock] $scan_chains]
+  }
   for {set i 0} {$i < $scan_chains} {incr i} {
     lappend chains [list [lindex $groups $i] [[$block findBTerm "scan_in\[$i\]"] getNet] "scan_out\[$i\]"]
   }
@@ -266,7 +334,13 @@ foreach chain $chains {
   } else {
     remove_dead $old
   }
-  set flops [serpentine $flops [net_point $start] [net_point $out]]
+  if {$scan_order eq "gate"} {
+    if {$::env(PARTITIONS) ne ""} {
+      set flops [by_gate $flops [net_point $start]]
+    }
+  } else {
+    set flops [serpentine $flops [net_point $start] [net_point $out]]
+  }
   set previous $start
   set clock ""
   if {[llength $flops] > 0} {

@@ -79,11 +79,20 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 read_constraints $::env(FUNC_SDC)
-repair_timing -setup
-set hold_margin 10                      ;# beyond the uncertainty, as at the clock tree
+if {![info exists setup_repair_options]} {
+  set setup_repair_options {}
+}
+repair_timing -setup {*}$setup_repair_options
+set hold_margin [expr {[info exists placed_hold_margin] ? $placed_hold_margin : 10}] ;# as at the clock tree
 set hold_options {}
 run_hooks hold_repair
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+if {[info exists hold_cells]} {
+  set_dont_use $hold_cells
+}
 detailed_placement
 global_route -end_incremental
 

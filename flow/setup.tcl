@@ -35,6 +35,13 @@ foreach partition [split $::env(PARTITIONS)] {
 
 source $flow_dir/$level.tcl
 
+# A stepping after A0 keeps its own settings in a file of its name, read
+# after the level's.
+set stepping [expr {[info exists ::env(STEPPING)] ? $::env(STEPPING) : "a0"}]
+if {$stepping ne "a0"} {
+  source $flow_dir/$stepping.tcl
+}
+
 # Every warning of the constraints stops the stage, because a constraint that
 # matches nothing leaves its paths untimed without an error.
 proc read_constraints {sdc} {
@@ -51,6 +58,9 @@ proc read_constraints {sdc} {
   source $::platform/setRC.tcl
   # The platform prices clock wires at 51 ohm/um; the tree will run on M5, which has 19.
   set_wire_rc -clock -layer M5
+  if {[info exists ::signal_wire_layers]} {
+    set_wire_rc -signal -layers $::signal_wire_layers
+  }
 }
 
 proc run_hooks {stage} {
