@@ -66,6 +66,7 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 include scripts/checks.mk
+include scripts/cells.mk
 
 # STEPPING C0
 # The same RTL laid out again at B0's figures from synthesis on, in its own
