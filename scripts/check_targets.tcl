@@ -12,7 +12,8 @@ if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
 # used as the floorplan sizes the core, must reach the specification's 56%,
 # which is set for die cost.
 set max_slvt_share 0.25
-set max_hold_share 0.10
+# A later stepping may hold its hold buffers to a tighter share.
+set max_hold_share [expr {[info exists ::env(HOLD_SHARE_LIMIT)] ? $::env(HOLD_SHARE_LIMIT) : 0.10}]
 set aspect_tolerance 0.02
 set max_channel 8.0
 set hold_prefix hold

@@ -11,6 +11,7 @@ CHECK_TOOL = taskset -c $(CHECK_CPUS) $(PNR_TOOL)
 IR_REPORT_pwc_bank ?= $(BUILD)/signoff/pwc_bank/report.json
 IR_REPORT_pwc_epoch ?= $(BUILD)/signoff/pwc_epoch/report.json
 IR_REPORT_pwc ?= $(BUILD)/signoff/pwc/report.json
+HOLD_SHARE_LIMIT ?= 0.10
 
 # At the top the static drop of both levels is added up as well; the layout
 # targets and the drop both run, so that every line shows.
@@ -18,7 +19,8 @@ IR_REPORT_pwc ?= $(BUILD)/signoff/pwc/report.json
 $(addprefix check-targets-,$(CHECK_LEVELS)): check-targets-%:
 	@mkdir -p $(CHECK_OUT)
 	@echo "targets of $*"
-	@LEVEL=$* DATABASE=$(BUILD)/$*/$(CHECK_STAGE).odb $(CHECK_TOOL) -exit scripts/check_targets.tcl \
+	@LEVEL=$* DATABASE=$(BUILD)/$*/$(CHECK_STAGE).odb HOLD_SHARE_LIMIT=$(HOLD_SHARE_LIMIT) \
+		$(CHECK_TOOL) -exit scripts/check_targets.tcl \
 		> $(CHECK_OUT)/targets_$*.log 2>&1; layout=$$?; \
 	grep -E '^(PASS|FAIL|Error)' $(CHECK_OUT)/targets_$*.log; \
 	ir=0; if [ $* = pwc ]; then \
