@@ -22,6 +22,12 @@ set placed_hold_margin 6
 # Hold repair alone may use the kit's hold buffers: HB4xp67 gives 34 ps at
 # FF, against 13 ps for BUFx2. The other repairs keep to the stronger cells.
 set hold_cells {HB*xp67_ASAP7_75t_*}
+# The functional constraints let the epoch partition's flush and B inputs
+# change no earlier than the top's port buffer (15 ps), the shift
+# constraints from 0: m_axi_bid missed hold in shift by 7.7 ps at FF.
+if {$level eq "pwc_epoch"} {
+  set shift_hold_inputs {flush_* m_axi_b*}
+}
 
 # TOP LEVEL
 # The placer's buffering passes run at overflows of 0.3 and 0.18, on places

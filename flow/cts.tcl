@@ -109,16 +109,21 @@ if {![info exists setup_repair_options]} {
   set setup_repair_options {}
 }
 repair_timing -setup {*}$setup_repair_options
-# Hold is repaired 10 ps beyond the uncertainty (a later stepping sets its
-# own placed_hold_margin): flat timing reads a
+# Hold is repaired 10 ps beyond the uncertainty: flat timing reads a
 # partition's hold 4 to 6 ps worse, and B0 adds 5 ps of uncertainty that its
 # ECO may not take from the tree. The hook limits the padding to ends under
 # that margin where the repair can: padding every end that met it narrowly
-# took about 3,000 of the top's hold buffers.
+# took about 3,000 of the top's hold buffers. A later stepping sets its own
+# placed_hold_margin, may let hold repair alone use the kit's delay cells
+# (hold_cells), and may name inputs whose hold the shift constraints time
+# from a minimum input delay of 0, below the functional one
+# (shift_hold_inputs).
 set hold_margin [expr {[info exists placed_hold_margin] ? $placed_hold_margin : 10}]
 set hold_options {}
 run_hooks hold_repair
-# A stepping may let hold repair alone use the kit's delay cells (hold_cells).
+if {[info exists shift_hold_inputs]} {
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports $shift_hold_inputs -filter "direction == input"]
+}
 if {[info exists hold_cells]} {
   unset_dont_use $hold_cells
 }

@@ -86,6 +86,9 @@ repair_timing -setup {*}$setup_repair_options
 set hold_margin [expr {[info exists placed_hold_margin] ? $placed_hold_margin : 10}] ;# as at the clock tree
 set hold_options {}
 run_hooks hold_repair
+if {[info exists shift_hold_inputs]} {
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports $shift_hold_inputs -filter "direction == input"]
+}
 if {[info exists hold_cells]} {
   unset_dont_use $hold_cells
 }
