@@ -14,11 +14,12 @@ SYNTH_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 .PHONY: $(addprefix synth-,$(SYNTH_LEVELS))
 $(addprefix synth-,$(SYNTH_LEVELS)): synth-%: $(BUILD)/%/1_synth/synth.v
 
-$(BUILD)/%/1_synth/synth.v: tools/synth.tcl constraints/%_func.sdc $(wildcard rtl/*.sv)
+# A later stepping synthesizes under its own constraints (SDC_SUFFIX).
+$(BUILD)/%/1_synth/synth.v: tools/synth.tcl constraints/%_func$(SDC_SUFFIX).sdc $(wildcard rtl/*.sv)
 	@echo "synthesis of $* into $(@D)"
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
-	@PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LIBS="$(SYNTH_LIBS)" \
+	@PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_SDC=constraints/$*_func$(SDC_SUFFIX).sdc \
 		$(SYNTH_TOOL) tools/synth.tcl $* $(@D) $(SYNTH_THREADS) $(SLVT_LIMIT) > $(@D)/synth.log 2>&1 \
 		|| { rm -f $@; grep -E '^(ERROR|Warning)' $(@D)/synth.log | tail -20; exit 1; }
 	@grep -E 'FLOW-04[0-2]' $(@D)/synth.log || true

@@ -35,7 +35,7 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Port budgets count from the mean clock arrival at the registers, not from the
 # clock pin, so the registers take the edge at 0 here instead of after an
 # estimated tree.
