@@ -69,14 +69,13 @@ include scripts/checks.mk
 include scripts/cells.mk
 
 # STEPPING C0
-# A0's synthesized netlists laid out again at B0's figures from the
-# floorplan on, in their own folder, with flow/c0.tcl and B0's constraint
-# files: make c0-TARGET runs TARGET there, such as c0-gds-pwc_bank. A0's
-# synthesis must have run first.
+# The same RTL laid out again at B0's figures from synthesis on, in its own
+# folder, with flow/c0.tcl and B0's constraint files: make c0-TARGET runs
+# TARGET there, such as c0-gds-pwc_bank.
 C0_BUILD = $(BUILD)/c0
 # Its own checks read C0's sign-off reports and hold the hold buffers to 5%
 # of cell area.
-C0_ARGS = BUILD=$(C0_BUILD) SYNTH_BUILD=$(BUILD) STEPPING=c0 SDC_SUFFIX=_b0 CI_OUT=$(CI_OUT) HOLD_SHARE_LIMIT=0.05 \
+C0_ARGS = BUILD=$(C0_BUILD) STEPPING=c0 SDC_SUFFIX=_b0 CI_OUT=$(CI_OUT) HOLD_SHARE_LIMIT=0.05 \
 	'FLAT_SDC=$(SDC_DIR)/$$(FLAT_TOP)_$$(1)_b0.sdc' \
 	$(foreach level,$(SIGNOFF_LEVELS),IR_REPORT_$(level)=$(CI_OUT)/$(level)_c0/report.json)
 

@@ -1,3 +1,16 @@
+# OUTLINE
+# The partitions keep the outlines of the RTL freeze. C0's own synthesis for
+# the 100 ps transition limit adds about 1% of cell area, which would widen
+# the bank by a column of sites.
+switch $level {
+  pwc_bank {
+    set core_outline {176.688 88.560}
+  }
+  pwc_epoch {
+    set core_outline {60.912 122.040}
+  }
+}
+
 # SCAN
 set scan_order gate
 

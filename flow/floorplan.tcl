@@ -248,9 +248,15 @@ if {$::env(PARTITIONS) eq ""} {
     }
     set cell_area [expr {$cell_area + [master_area $master]}]
   }
-  set core_area [expr {($cell_area + $macro_area) / $utilization}]
-  set width [snap [expr {sqrt($core_area / $aspect)}] [expr {8 * $site_width}]]
-  set height [snap [expr {$width * $aspect}] $row_height]
+  # A later stepping may keep the outline frozen with the RTL instead, as
+  # core_outline {WIDTH HEIGHT} in um.
+  if {[info exists core_outline]} {
+    lassign $core_outline width height
+  } else {
+    set core_area [expr {($cell_area + $macro_area) / $utilization}]
+    set width [snap [expr {sqrt($core_area / $aspect)}] [expr {8 * $site_width}]]
+    set height [snap [expr {$width * $aspect}] $row_height]
+  }
   initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
   source $platform/openRoad/make_tracks.tcl
   puts [format "outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2" $width $height $cell_area $macro_area]

@@ -9,15 +9,14 @@ SDC_DIR ?= constraints
 PARTITIONS_pwc = pwc_bank pwc_epoch
 PNR_HOOKS = $(wildcard tools/pnr_hooks.tcl)
 # A stepping after A0 builds in a folder of its own with its settings file,
-# flow/STEPPING.tcl, and constraint files that end in SDC_SUFFIX, from the
-# synthesized netlists in SYNTH_BUILD (see C0 in the Makefile).
+# flow/STEPPING.tcl, and constraint files that end in SDC_SUFFIX (see C0 in
+# the Makefile).
 STEPPING ?= a0
 SDC_SUFFIX ?=
-SYNTH_BUILD ?= $(BUILD)
 STEPPING_SETTINGS = $(wildcard flow/$(STEPPING).tcl)
 
 layout_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(LAYOUT_PLATFORM) THREADS=$(LAYOUT_THREADS) \
-	PARTITIONS="$(PARTITIONS_$(1))" NETLIST=$(SYNTH_BUILD)/$(1)/1_synth/synth.v \
+	PARTITIONS="$(PARTITIONS_$(1))" NETLIST=$(BUILD)/$(1)/1_synth/synth.v \
 	FUNC_SDC=$(SDC_DIR)/$(1)_func$(SDC_SUFFIX).sdc STEPPING=$(STEPPING)
 
 # Writes the stamp only when the hash of the listed files differs from the one it holds.
@@ -42,7 +41,7 @@ FLOW_INPUTS_$(1) = flow/setup.tcl flow/$(1).tcl $(STEPPING_SETTINGS) $(SDC_DIR)/
 	$(foreach partition,$(PARTITIONS_$(1)),$(BUILD)/$(partition)/views/$(partition).lef \
 	$(BUILD)/$(partition)/views/$(partition)_slow.lib)
 
-$(BUILD)/$(1)/stamps/floorplan: $(SYNTH_BUILD)/$(1)/1_synth/synth.v $$(FLOW_INPUTS_$(1)) flow/floorplan.tcl FORCE
+$(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/1_synth/synth.v $$(FLOW_INPUTS_$(1)) flow/floorplan.tcl FORCE
 	$$(call stamp,$(1),$$(filter-out FORCE,$$^))
 $(BUILD)/$(1)/stamps/pdn: $(BUILD)/$(1)/floorplan.odb $$(FLOW_INPUTS_$(1)) flow/pdn.tcl FORCE
 	$$(call stamp,$(1),$$(filter-out FORCE,$$^))

@@ -3,14 +3,13 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/pwc/1_synth/synth.v"
+synth = "build/c0/pwc/1_synth/synth.v"
 def = "build/c0/pwc/final/final.def"
 gds = "build/c0/pwc/final/final.gds"
 
-# C0 lays A0's synthesized netlist out again with B0's hold uncertainty of
-# 10 ps and transition limit of 100 ps from the floorplan on. They stand in
-# its constraints alone: the locked limits' clock entries bind first, and
-# their slew limit cannot be set twice.
+# C0 takes B0's hold uncertainty of 10 ps and transition limit of 100 ps
+# from synthesis on. They stand in its constraints alone: the locked limits'
+# clock entries bind first, and their slew limit cannot be set twice.
 
 [[mode]]
 name = "func"
