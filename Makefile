@@ -2,6 +2,8 @@
 
 BUILD ?= build
 THREADS ?= 8
+# Sign-off runs write here; the hand-off takes their extraction.
+CI_OUT = $(BUILD)/signoff
 
 .PHONY: all
 all: bench
@@ -20,7 +22,6 @@ include eco/eco.mk
 SIGNOFF_LEVELS = pwc_bank pwc_epoch pwc
 CI_CHECKS ?= lock,design,bench,coverage
 CI_TOP_CHECKS ?= $(CI_CHECKS),mutants
-CI_OUT = $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-layout ci-early
 ci: ci-function ci-layout ci-early

@@ -125,30 +125,6 @@ eco:
 	$(MAKE) eco-pwc_epoch eco-views-pwc_epoch check-eco-cells-pwc_epoch
 	$(MAKE) eco-pwc eco-views-pwc check-eco-cells-pwc
 
-# HAND-OFF OF B0
-# The same set as A0's for each level's B0 layout, with the B0 constraints
-# and the ECO scripts that made it.
-define eco_handoff_rules
-.PHONY: handoff-b0-$(1)
-handoff-b0-$(1): $(ECO_BUILD)/$(1)/final/final.gds $(ECO_BUILD)/$(1)/views/$(1).lef
-	@mkdir -p $(HANDOFF)/b0/$(1)
-	cp $(ECO_BUILD)/$(1)/final/final.gds $(HANDOFF)/b0/$(1)/$(1).gds
-	cp $(ECO_BUILD)/$(1)/views/$(1).lef $(foreach corner,slow typical fast,$(ECO_BUILD)/$(1)/views/$(1)_$(corner).lib) $(HANDOFF)/b0/$(1)/
-	cp $(ECO_BUILD)/$(1)/final/final.v $(HANDOFF)/b0/$(1)/$(1).v
-	cp $(ECO_BUILD)/$(1)/final/final.spef $(HANDOFF)/b0/$(1)/$(1).spef
-	cp $(SDC_DIR)/$(1)_func_b0.sdc $(SDC_DIR)/$(1)_shift_b0.sdc $(HANDOFF)/b0/$(1)/
-	cp eco/$(1).tcl eco/round.tcl $(HANDOFF)/b0/$(1)/
-endef
-
-$(foreach level,$(ECO_LEVELS),$(eval $(call eco_handoff_rules,$(level))))
-
-.PHONY: handoff-b0
-handoff-b0: $(addprefix handoff-b0-,$(ECO_LEVELS))
-
-# Both revisions of every level
-.PHONY: handoff
-handoff: handoff-a0 handoff-b0
-
 # SIGN-OFF OF B0
 # The whole sign-off of each level's B0 configuration, the partitions first,
 # then the project's own scan and reset simulations, target checks and flat

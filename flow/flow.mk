@@ -179,26 +179,9 @@ endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level))))
 
 # HAND-OFF
-# What integration takes of each level, copied from the routed level: GDS,
-# abstract, a Liberty view for each corner, netlist, parasitics and the
-# constraints of both modes.
-HANDOFF = $(BUILD)/handoff
-
-define handoff_rules
-.PHONY: handoff-$(1)
-handoff-$(1): $(BUILD)/$(1)/final/final.gds $(BUILD)/$(1)/views/$(1).lef
-	@mkdir -p $(HANDOFF)/$(1)
-	cp $(BUILD)/$(1)/final/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-	cp $(BUILD)/$(1)/final/final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(BUILD)/$(1)/final/final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp $(SDC_DIR)/$(1)_func.sdc $(SDC_DIR)/$(1)_shift.sdc $(HANDOFF)/$(1)/
-endef
-
-$(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_rules,$(level))))
-
-.PHONY: handoff-a0
-handoff-a0: $(addprefix handoff-,$(LAYOUT_LEVELS))
+# Every stepping's hand-off views and standalone constraints, and their read
+# back against the sign-off
+include flow/handoff.mk
 
 # FLOORPLAN CHECK ON A BAD INPUT
 # The case spoils a placed bank; the check must name each fault it brings.
