@@ -40,13 +40,15 @@ ci-early: gpl-pwc_bank synth-pwc_epoch synth-pwc
 	signoff run signoff/pwc.toml --early $(BUILD)/pwc/1_synth/synth.v --out $(CI_OUT)/early-pwc
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the partitions first, then the
-# whole sign-off of each level, one at a time, and the project's own checks:
-# the scan shift and reset simulations of each level's final netlist, flat
-# timing across the hierarchy and the targets that the sign-off does not
-# measure. Then the B0 ECO of every level from A0's routed databases and its
-# sign-off. scripts/signoff.sh says which builds run beside which sign-off
-# runs. Every step runs; the target fails if any of them failed.
+# Every level of A0 and C0 from a clean checkout to GDS, the partitions
+# first, and the B0 ECO of every level from A0's routed databases; the whole
+# sign-off of each level of the three steppings, in two lanes side by side;
+# each stepping's hand-off and the read back of its timing; and the project's
+# own checks: the scan shift and reset simulations of each level's final
+# netlist, flat timing across the hierarchy and the targets that the
+# sign-off does not measure. scripts/signoff.sh says which builds run beside
+# which sign-off runs. Every step runs; the target fails if any of them
+# failed.
 # SIGNOFF_ARGS=--record writes the figures of every whole run to
 # runs/signoff.csv.
 SIGNOFF_ARGS ?=

@@ -1,102 +1,126 @@
 #!/bin/bash
-# Every level of A0 and then B0 from a clean checkout: run by 'make signoff',
+# Every level of A0, B0 and C0 from a clean checkout: run by 'make signoff',
 # which passes MAKE, BUILD, CI_OUT, SIGNOFF_ARGS and SIDE_CPUS.
 #
-# The whole sign-off runs go one at a time, in this order: A0 bank, epoch and
-# top, then B0 bank, epoch and top. The builds run beside them:
-#   1. the two partitions side by side (the epoch's routing stages pinned to
-#      SIDE_CPUS, the bank's to the flow's own LAYOUT_CPUS);
-#   2. the top's layout and A0's hand-off views, and the partitions' B0 ECO
-#      (pinned to SIDE_CPUS), while the partitions are signed off;
-#   3. the top's B0 ECO and B0's hand-off views, while the top is signed off
-#      and the project's own checks of A0 run.
-# Each build writes its log to $BUILD/logs. The thread count of every stage
-# is the flow's own, so the layouts equal those of a serial build.
-# Every step runs that can; the script fails if any of them failed.
+# Whole sign-off runs go in two lanes side by side, each one run at a time:
+#   lane 1: A0 bank, epoch and top, then B0 top;
+#   lane 2: C0 bank and epoch, B0 bank and epoch, then C0 top.
+# A top waits for its partitions' runs, whose reports it reads. The builds
+# run beside them, each pinned to its own cores:
+#   1. A0's and C0's partitions, side by side;
+#   2. A0's and C0's tops, and the partitions' B0 ECO;
+#   3. the top's B0 ECO.
+# Each stepping's hand-off, which takes the sign-off's extraction, and the
+# read back of its timing follow its top's sign-off run, and then its own
+# checks. Each build and
+# run writes its log to $BUILD/logs. The thread count of every stage is the
+# flow's own, so the layouts equal those of a serial build. Every step runs
+# that can; the script fails if any of them failed.
 set -u
 : "${MAKE:=make}" "${BUILD:=build}" "${CI_OUT:=$BUILD/signoff}" "${SIGNOFF_ARGS:=}" "${SIDE_CPUS:=0-3}"
+C0_CPUS=4-7
+C0_SIDE_CPUS=12-14
 logs=$BUILD/logs
+rm -rf "$logs"
 mkdir -p "$logs"
-failed=""
 
+# A step in the background: its log, then its exit status in $logs/NAME.rc
+start() {
+  local name=$1
+  shift
+  echo "== $name started ($(date -u +%H:%M)), log $logs/$name.log"
+  ( "$@" > "$logs/$name.log" 2>&1; echo $? > "$logs/$name.rc"; \
+    echo "== $name ended ($(date -u +%H:%M)): exit $(cat "$logs/$name.rc")" ) &
+}
+# Waits for a step that another lane or a build started; fails if it failed
+await() {
+  while [ ! -f "$logs/$1.rc" ]; do
+    sleep 20
+  done
+  [ "$(cat "$logs/$1.rc")" = 0 ]
+}
+# A step of a lane, run only if every step that it needs passed
 step() {
-  local name=$1
-  shift
+  local name=$1 needs=$2
+  shift 2
+  local need
+  for need in $needs; do
+    if ! await "$need"; then
+      echo "== $name skipped ($(date -u +%H:%M)): $need failed"
+      echo skipped > "$logs/$name.rc"
+      return
+    fi
+  done
   echo "== $name ($(date -u +%H:%M))"
-  "$@" || failed="$failed $name"
-}
-# A build in the background: its log, then its exit status in $logs/NAME.rc
-background() {
-  local name=$1
-  shift
-  echo "== $name started in the background ($(date -u +%H:%M)), log $logs/$name.log"
-  ( "$@" > "$logs/$name.log" 2>&1; echo $? > "$logs/$name.rc" ) &
-}
-# Waits for a background build; fails it and shows its log's end if it failed
-settle() {
-  local name=$1
-  wait "$2"
-  local rc
-  rc=$(cat "$logs/$name.rc" 2>/dev/null || echo missing)
-  echo "== $name ended ($(date -u +%H:%M)): exit $rc"
-  if [ "$rc" != 0 ]; then
-    tail -20 "$logs/$name.log"
-    failed="$failed $name"
-    return 1
-  fi
-}
-sign() {
-  step "$1" signoff run "signoff/$1.toml" --out "$CI_OUT/$1" $SIGNOFF_ARGS
+  "$@" > "$logs/$name.log" 2>&1
+  echo $? > "$logs/$name.rc"
+  echo "== $name ended ($(date -u +%H:%M)): exit $(cat "$logs/$name.rc")"
 }
 m() {
   $MAKE --no-print-directory "$@"
 }
+sign() {
+  signoff run "signoff/$1.toml" --out "$CI_OUT/$1" $SIGNOFF_ARGS
+}
+# A stepping's hand-off and its timing read back, then its own checks; each
+# runs whether or not the other passed.
+checks() {
+  local make=$1 stepping=$2 own=$3 status=0
+  $make --no-print-directory handoff-$stepping handoff-timing-$stepping || status=1
+  $make --no-print-directory $own || status=1
+  return $status
+}
 
-step b0-constraints m b0-constraints
+m b0-constraints > "$logs/b0-constraints.log" 2>&1 || { cat "$logs/b0-constraints.log"; exit 1; }
 
-# 1. The partitions, side by side
-background build-pwc_epoch m gds-pwc_epoch views-pwc_epoch LAYOUT_CPUS="$SIDE_CPUS"
-epoch=$!
-step build-pwc_bank m gds-pwc_bank views-pwc_bank
-settle build-pwc_epoch $epoch
-if [ -n "$failed" ]; then
-  echo "failed:$failed"
-  exit 1
-fi
+# 1. The partitions of A0 and C0
+start build-pwc_epoch m gds-pwc_epoch views-pwc_epoch LAYOUT_CPUS="$SIDE_CPUS"
+start build-pwc_bank m gds-pwc_bank views-pwc_bank
+start build-pwc_bank_c0 m c0-gds-pwc_bank c0-views-pwc_bank LAYOUT_CPUS="$C0_CPUS"
+start build-pwc_epoch_c0 m c0-gds-pwc_epoch c0-views-pwc_epoch LAYOUT_CPUS="$C0_SIDE_CPUS"
 
-# 2. The top and the partitions' B0 ECO, while the partitions are signed off
-background build-pwc m gds-pwc views-pwc handoff-a0
-top=$!
-background eco-partitions bash -c "set -e
-  for level in pwc_bank pwc_epoch; do
-    $MAKE --no-print-directory eco-\$level eco-views-\$level check-eco-cells-\$level ECO_CPUS=$SIDE_CPUS
+# 2. The tops and the partitions' B0 ECO, behind their partitions
+start build-pwc bash -c "$(declare -f await); logs=$logs; await build-pwc_bank && await build-pwc_epoch \
+  && $MAKE --no-print-directory gds-pwc views-pwc"
+start build-pwc_c0 bash -c "$(declare -f await); logs=$logs; await build-pwc_bank_c0 && await build-pwc_epoch_c0 \
+  && $MAKE --no-print-directory c0-gds-pwc c0-views-pwc LAYOUT_CPUS=$C0_CPUS"
+start eco-partitions bash -c "$(declare -f await); logs=$logs; await build-pwc_bank && await build-pwc_epoch \
+  && for level in pwc_bank pwc_epoch; do
+    $MAKE --no-print-directory eco-\$level eco-views-\$level check-eco-cells-\$level ECO_CPUS=$SIDE_CPUS || exit 1
   done"
-eco_partitions=$!
-sign pwc_bank
-sign pwc_epoch
-top_built=1
-settle build-pwc $top || top_built=0
-eco_partitions_built=1
-settle eco-partitions $eco_partitions || eco_partitions_built=0
 
-# 3. The top's B0 ECO, while A0's top is signed off and A0's own checks run
-eco_top_built=0
-if [ $top_built = 1 ] && [ $eco_partitions_built = 1 ]; then
-  background eco-pwc m eco-pwc eco-views-pwc check-eco-cells-pwc handoff-b0
-  eco_top=$!
-fi
-[ $top_built = 1 ] && sign pwc
-step own-checks m own-checks
-if [ $eco_partitions_built = 1 ]; then
-  sign pwc_bank_b0
-  sign pwc_epoch_b0
-fi
-if [ $top_built = 1 ] && [ $eco_partitions_built = 1 ]; then
-  settle eco-pwc $eco_top && eco_top_built=1
-fi
-[ $eco_top_built = 1 ] && sign pwc_b0
-[ $eco_top_built = 1 ] && step own-checks-b0 m own-checks-b0
+# 3. The top's B0 ECO
+start eco-pwc bash -c "$(declare -f await); logs=$logs; await build-pwc && await eco-partitions \
+  && $MAKE --no-print-directory eco-pwc eco-views-pwc check-eco-cells-pwc"
 
+# The two lanes of sign-off runs, and the own checks of each stepping
+(
+  step pwc_bank build-pwc_bank sign pwc_bank
+  step pwc_epoch build-pwc_epoch sign pwc_epoch
+  step pwc "build-pwc pwc_bank pwc_epoch" sign pwc
+  start own-checks bash -c "$(declare -f checks); checks '$MAKE' a0 own-checks"
+  step pwc_b0 "eco-pwc pwc_bank_b0 pwc_epoch_b0" sign pwc_b0
+  step own-checks-b0 "pwc_b0 own-checks" bash -c "$(declare -f checks); checks '$MAKE' b0 own-checks-b0"
+) &
+lane1=$!
+(
+  step pwc_bank_c0 build-pwc_bank_c0 sign pwc_bank_c0
+  step pwc_epoch_c0 build-pwc_epoch_c0 sign pwc_epoch_c0
+  step pwc_bank_b0 eco-partitions sign pwc_bank_b0
+  step pwc_epoch_b0 eco-partitions sign pwc_epoch_b0
+  step pwc_c0 "build-pwc_c0 pwc_bank_c0 pwc_epoch_c0" sign pwc_c0
+  step own-checks-c0 "pwc_c0 own-checks-b0" bash -c "$(declare -f checks); checks '$MAKE' c0 c0-own-checks"
+) &
+lane2=$!
+wait $lane1 $lane2
+wait
+
+failed=""
+for rc in "$logs"/*.rc; do
+  if [ "$(cat "$rc")" != 0 ]; then
+    failed="$failed $(basename "$rc" .rc)"
+  fi
+done
 if [ -n "$failed" ]; then
   echo "failed:$failed"
   exit 1
