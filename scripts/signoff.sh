@@ -3,19 +3,21 @@
 # which passes MAKE, BUILD, CI_OUT, SIGNOFF_ARGS and SIDE_CPUS.
 #
 # Whole sign-off runs go in two lanes side by side, each one run at a time:
-#   lane 1: A0 bank, epoch and top, then B0 top;
-#   lane 2: C0 bank and epoch, B0 bank and epoch, then C0 top.
-# A top waits for its partitions' runs, whose reports it reads. The builds
-# run beside them, each pinned to its own cores:
+#   lane 1: A0 bank and epoch, then the tops of A0, C0 and B0;
+#   lane 2: C0 bank and epoch, B0 bank and epoch, then each stepping's
+#   hand-off, the read back of its timing and its own checks, as its top's
+#   run ends.
+# The tops go one at a time because two top runs beside the other work do
+# not fit in the machine's memory: with a second top run started by hand
+# beside two partition runs and two top builds, the bank's run was killed
+# for memory. A top waits for its partitions' runs, whose reports it reads.
+# The builds run beside the sign-off runs, each pinned to its own cores:
 #   1. A0's and C0's partitions, side by side;
 #   2. A0's and C0's tops, and the partitions' B0 ECO;
 #   3. the top's B0 ECO.
-# Each stepping's hand-off, which takes the sign-off's extraction, and the
-# read back of its timing follow its top's sign-off run, and then its own
-# checks. Each build and
-# run writes its log to $BUILD/logs. The thread count of every stage is the
-# flow's own, so the layouts equal those of a serial build. Every step runs
-# that can; the script fails if any of them failed.
+# Each build and run writes its log to $BUILD/logs. The thread count of
+# every stage is the flow's own, so the layouts equal those of a serial
+# build. Every step runs that can; the script fails if any of them failed.
 set -u
 : "${MAKE:=make}" "${BUILD:=build}" "${CI_OUT:=$BUILD/signoff}" "${SIGNOFF_ARGS:=}" "${SIDE_CPUS:=0-3}"
 C0_CPUS=4-7
@@ -93,14 +95,13 @@ start eco-partitions bash -c "$(declare -f await); logs=$logs; await build-pwc_b
 start eco-pwc bash -c "$(declare -f await); logs=$logs; await build-pwc && await eco-partitions \
   && $MAKE --no-print-directory eco-pwc eco-views-pwc check-eco-cells-pwc"
 
-# The two lanes of sign-off runs, and the own checks of each stepping
+# The two lanes of sign-off runs
 (
   step pwc_bank build-pwc_bank sign pwc_bank
   step pwc_epoch build-pwc_epoch sign pwc_epoch
   step pwc "build-pwc pwc_bank pwc_epoch" sign pwc
-  start own-checks bash -c "$(declare -f checks); checks '$MAKE' a0 own-checks"
+  step pwc_c0 "build-pwc_c0 pwc_bank_c0 pwc_epoch_c0" sign pwc_c0
   step pwc_b0 "eco-pwc pwc_bank_b0 pwc_epoch_b0" sign pwc_b0
-  step own-checks-b0 "pwc_b0 own-checks" bash -c "$(declare -f checks); checks '$MAKE' b0 own-checks-b0"
 ) &
 lane1=$!
 (
@@ -108,8 +109,9 @@ lane1=$!
   step pwc_epoch_c0 build-pwc_epoch_c0 sign pwc_epoch_c0
   step pwc_bank_b0 eco-partitions sign pwc_bank_b0
   step pwc_epoch_b0 eco-partitions sign pwc_epoch_b0
-  step pwc_c0 "build-pwc_c0 pwc_bank_c0 pwc_epoch_c0" sign pwc_c0
-  step own-checks-c0 "pwc_c0 own-checks-b0" bash -c "$(declare -f checks); checks '$MAKE' c0 c0-own-checks"
+  step own-checks pwc checks "$MAKE" a0 own-checks
+  step own-checks-c0 pwc_c0 checks "$MAKE" c0 c0-own-checks
+  step own-checks-b0 pwc_b0 checks "$MAKE" b0 own-checks-b0
 ) &
 lane2=$!
 wait $lane1 $lane2
