@@ -365,3 +365,142 @@ lengths and on room within the outline goal.
      - ``make check-floorplan-pwc`` (outline and channels), the sign-off's
        ``die_area_um2`` goal and record "Port buffers on the flush and B
        ports"
+
+Review of stepping C0
+=====================
+
+Stepping C0 lays the released design out again at B0's figures from the
+first stage, to remove the cells that the layout adds. One reviewer who had
+no part in the plan read the requirements, the plan and the release's
+records and figures, and worked the cases through. The findings were checked
+against the release build's netlists and the plan was fixed before any C0
+layout was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - With C0's settings in the shared flow scripts, a clean checkout's
+       ``make signoff`` would build only C0, while the ECO rule keeps the
+       frozen design's scripts so that make rebuilds its database.
+     - high
+     - A0's RTL, constraints and flow stay as they are. C0's differences are
+       its own settings file (``flow/c0.tcl``), read only when
+       ``STEPPING=c0``, with their own build folder (``build/c0``). Every
+       setting defaults to A0's behaviour. ``make signoff`` signs off A0, B0
+       and C0.
+     - the bank rebuilt with the new scripts equals the release build's DEF
+       at every stage through global route; the record check of
+       ``make signoff`` on A0's and B0's figures against release 1.0's
+       ``runs/signoff.csv``
+   * - C2
+     - Rebuilding release 1.0 from its commit in a worktree fails its own
+       record check: that commit's ``runs/signoff.csv`` predates the release
+       run, and a worktree under ``build/`` finds no locked limits.
+     - high
+     - Dropped: main itself rebuilds A0 and B0 (C1).
+     - as C1
+   * - C3
+     - Goals at A0's exact figures fail at B0's tighter figures: the epoch
+       partition's 21,831 cells and 44.69 mW are A0's, and B0's figures
+       alone cost 13 cells.
+     - medium
+     - Epoch cells at most 22,000; power is recorded by group as a goal
+       without bounds and compared with B0's in the run record.
+     - C0's goals in ``signoff/pwc_epoch_c0.toml``; record "Stepping C0"
+   * - C4
+     - The scan stitching gain was quoted from a trial that predates padding
+       to the margin only (4,718 to 247 hop buffers).
+     - medium
+     - Targets set from the release netlists' own counts: 894 of the top's
+       and 2,843 of a bank's hold buffers sit on scan hops; top and bank at
+       most 38,000 cells each.
+     - ``make cell-kinds-LEVEL`` on A0 and C0; record "Stepping C0"
+   * - C5
+     - A central clock entry does not help the paths it was aimed at: the
+       216 ps trunk lies on the common part of every path between the top's
+       registers and the partitions', which the timer credits back.
+     - medium
+     - The clock pin stays where it is.
+     - none needed
+   * - C6
+     - "Long buses on the upper layers" names layers the top can't use: M6
+       is the top's highest horizontal signal layer, M7 the highest of all,
+       and the spine's wires already run on M4 and M6.
+     - low
+     - The repeater work reads the wire model that the repair prices (the
+       platform's mean signal value) against the layers that global routing
+       assigns, within the present spine and outline.
+     - record "Stepping C0" (repair trees before and after, congestion at
+       global route)
+
+Release review
+==============
+
+After release 1.0, one reviewer who had no part in the hand-off or the
+layouts read the requirements, the hand-off folder and the release's
+records, and worked the cases below through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - H1
+     - Each hand-off SDC sources the sign-off command's SDC procedures from
+       the machine's installation (``source /opt/signoff/sdc.tcl``), so an
+       integrator's timer can't read it.
+     - high
+     - The hand-off SDC of every level, mode and stepping is written from
+       the routed level with the sign-off's extraction: every port budget is
+       resolved against the register nearest the mean clock arrival at all
+       three corners, and the file sources nothing
+       (``flow/handoff_sdc.tcl``). The committed constraints of A0 and B0
+       stay as they are.
+     - ``make handoff-timing-STEPPING``: a fresh OpenSTA session reads only
+       the hand-off folder and the kit's Liberty, times every level and
+       mode at SS, TT and FF, and compares worst setup and hold with the
+       sign-off's within 2% or 1 ps; ``make handoff-timing-bad`` fails a
+       sourced SDC, ideal clocks, missing parasitics and a slack 5 ps off;
+       record "Stepping C0"
+   * - H2
+     - The hand-off views were never read back by another flow.
+     - medium
+     - The same read back times the top through the partitions' hand-off
+       LEF and Liberty, with the top's hand-off netlist, SPEF and SDC, and
+       first checks that each partition's LEF pins equal its Liberty pins.
+       The hand-off's SPEF is the sign-off's own extraction, since the
+       router's read a bank's setup 8.9 ps low.
+     - ``make handoff-timing-STEPPING`` on ``pwc``, in every
+       ``make signoff``; record "Stepping C0"
+   * - H3
+     - The scan chains are stitched by place alone, so a hop often crosses
+       from one gated clock branch to another and needs hold buffers: 2,843
+       of a bank's 4,465 hold buffers and 894 of the top's 3,505 sit on
+       scan hops.
+     - medium
+     - C0 orders every chain by clock gate, at every level, with the
+       partitions' chains still of equal length. A0 and B0 keep their
+       chains, since their scan order is part of the frozen design.
+     - ``make cell-kinds-LEVEL`` on A0 and C0, and the scan shift
+       simulation of every C0 chain; record "Stepping C0"
+   * - H4
+     - The top's repairs build chains of INVx1 about 18 um apart: 17,305
+       setup repair cells in A0, 6,933 of them INVx1.
+     - medium
+     - The chains were the placer's buffering passes, kept from places far
+       from final, and then the setup repair's pass over every buffer
+       tree. C0's top keeps none of the placer's buffers, prices its long
+       wires by M4 and M5 in the placement repairs, and repairs setup on
+       failing paths alone.
+     - ``make cell-kinds-pwc`` on A0 and C0; record "Stepping C0"

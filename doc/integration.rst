@@ -7,7 +7,9 @@ The PWC is delivered as one hard block, ``pwc``, closed in ASAP7 at 1.0 GHz
 ``pwc_bank`` and one epoch partition ``pwc_epoch``, each hardened and signed
 off on its own. Two revisions are delivered from the same floorplan, pins,
 macros and clock tree. A0 meets the base hold and transition targets, and B0
-is an ECO of A0 for the tighter ones. The block has one supply (VDD, VSS) and
+is an ECO of A0 for the tighter ones. A third stepping, C0, lays the same
+RTL out again at B0's figures with fewer cells (section What differs in
+C0). The block has one supply (VDD, VSS) and
 no power domains. Its ports, protocols and register map are specified in the
 Guanaco-PWC interface specification.
 
@@ -512,10 +514,11 @@ Outlines and keep-outs
 Hand-off views
 ==============
 
-``make handoff`` copies each level's views of both revisions: A0's into
-``build/handoff/LEVEL`` (``make handoff-a0``) and B0's into
-``build/handoff/b0/LEVEL`` with the ECO scripts that made them
-(``make handoff-b0``).
+``make handoff`` copies each level's views of the three steppings, after
+their sign-off runs: A0's into ``build/handoff/LEVEL`` (``make
+handoff-a0``), B0's into ``build/handoff/b0/LEVEL`` with the ECO scripts
+that made them (``make handoff-b0``), and C0's into ``build/handoff/c0/LEVEL``
+(``make handoff-c0``).
 
 .. list-table::
    :header-rows: 1
@@ -523,42 +526,63 @@ Hand-off views
    * - view
      - A0, in ``build/handoff/LEVEL``
      - B0, in ``build/handoff/b0/LEVEL``
+     - C0, in ``build/handoff/c0/LEVEL``
    * - GDS
+     - ``LEVEL.gds``
      - ``LEVEL.gds``
      - ``LEVEL.gds``
    * - LEF
      - ``LEVEL.lef``
      - ``LEVEL.lef``, the same file as A0's
+     - ``LEVEL.lef``, A0's outline and pin edges
    * - Liberty, one per corner, each written alone
+     - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
    * - netlist
      - ``LEVEL.v``
      - ``LEVEL.v``
-   * - SPEF
-     - ``LEVEL.spef``, one for every corner
-     - ``LEVEL.spef``, one for every corner
-   * - SDC, one per mode
+     - ``LEVEL.v``
+   * - SPEF, the sign-off's extraction, one for every corner
+     - ``LEVEL.spef``
+     - ``LEVEL.spef``
+     - ``LEVEL.spef``
+   * - SDC, one per mode, standing alone
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - ``LEVEL_func_b0.sdc``, ``LEVEL_shift_b0.sdc``
+     - ``LEVEL_func_c0.sdc``, ``LEVEL_shift_c0.sdc``
    * - ECO scripts
-     - 
+     -
      - ``LEVEL.tcl`` and ``round.tcl``
+     -
 
-* The kit has one set of extraction rules, so the flow extracts each level
-  once and the same SPEF serves the slow, typical and fast corners. The
-  sign-off's own extraction writes a file per corner
-  (``build/signoff/LEVEL/parasitics``), which is not part of the hand-off.
+* The kit has one set of extraction rules, so one SPEF serves the slow,
+  typical and fast corners. It is the sign-off run's own extraction
+  (``build/signoff/CONFIGURATION/parasitics/SS.spef``): the router's, which
+  the flow writes as ``final/final.spef``, carries 6 to 8% more wire load,
+  and timed with it a bank's setup read 8.9 ps below the sign-off's.
 * The Liberty views are written from the functional SDC without its driving
   cells, one corner to a session, so that the top sees each corner's own
-  clock-to-output. B0's are written from the B0 SDC.
-* B0's SDCs are A0's with the two tighter figures, written by
-  ``make b0-constraints``.
-* The SDCs take their port budgets from the mean clock arrival through the
-  sign-off command's SDC procedures (``source /opt/signoff/sdc.tcl``), so a
-  timer that reads them needs that file.
+  clock-to-output. B0's and C0's are written from B0's SDC.
+* The SDCs are written from each routed level with the sign-off's
+  extraction and source nothing. Each port budget counts from its clock's
+  arrival at one named register (``-reference_pin``), the one nearest the
+  mean clock arrival of the level's own registers at all three corners. The
+  files give their units (ps, fF) and set every clock propagated. The
+  committed constraint files under ``constraints/``, from which they are
+  written, source the sign-off command's SDC procedures and are not part of
+  the hand-off.
+* ``make handoff-timing-STEPPING`` times every level, mode and corner in
+  OpenSTA from the hand-off folder and the kit's Liberty alone, the top
+  through its partitions' hand-off LEF and Liberty, and compares the worst
+  setup and hold slack with the sign-off's figures, within 2% or 1 ps,
+  whichever is larger.
+* OpenSTA disables a clock gate's clock arc when case analysis holds its
+  test enable at 1, as the shift constraints do through ``scan_en``, and
+  then leaves the registers behind the gate unclocked. A timer of that kind
+  must hold the gates' ``SE`` pins at 0 in shift mode, as the read back does.
 * The B0 layouts sit beside A0's in the same build and need A0's routed
-  databases first.
+  databases first. C0 is built on its own in ``build/c0``.
 
 B0
 ==
@@ -649,6 +673,34 @@ A0 had its least hold margin (section Open items); two mend the inputs
 spare without a new hold buffer, and its 84 new cells all mend slew. The
 sign-off's figures of both revisions are in the README and the run record
 Release sign-off.
+
+What differs in C0
+==================
+
+C0 is a new layout of the same RTL, floorplan, partitions, macros and
+locked limits, closed with B0's figures (10 ps hold uncertainty, 100 ps
+maximum transition) from synthesis on, with no ECO. It places 217,821
+cells against A0's 232,367 (record "Stepping C0"). For integration:
+
+* The top's outline, 427.248 x 267.030 um, and every port's edge, layer
+  group and order of groups are A0's. The place of a port along its edge is
+  not: C0 is synthesized under B0's constraints, and the pin placer follows
+  the netlist. ``core_clk`` stands at x = 410.2 um (A0 412.1 um). Take
+  every pin from C0's own LEF.
+* The clock latency is shorter. The mean ``core_clk`` arrival at the top's
+  own registers is 352.1 ps at SS and 218.3 ps at FF (A0 468.2 and 288.0
+  ps), and a bank's insertion delay is 197.6 and 122.7 ps (A0 279.9 and
+  153.7 ps); the epoch partition's is A0's to 0.5 ps
+  (``build/c0/LEVEL/reports/final_clock.rpt``). The top's Liberty views
+  carry these arcs.
+* The scan chains have the same ports and the same count, 2 per partition
+  and 11 at the top, with each partition's chains of equal length, but
+  their order differs: every chain runs through one clock gate's flops at
+  a time. Test patterns are therefore C0's own.
+* Hold repair uses the kit's hold buffers (``HB1xp67`` to ``HB4xp67``)
+  besides buffers; no other repair does.
+* The hand-off views lie in ``build/handoff/c0/LEVEL`` with constraint
+  files ending in ``_c0``, written from B0's committed constraints.
 
 Open items
 ==========
