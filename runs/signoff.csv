@@ -95,6 +95,61 @@ pwc_bank_b0,setup_slack_ns,0.059236
 pwc_bank_b0,synth_cells,40791
 pwc_bank_b0,timed_endpoints,46352
 pwc_bank_b0,wire_length_um,327231
+pwc_bank_c0,bench_cycles,11295
+pwc_bank_c0,bench_drain_any_order_gbps,63.84
+pwc_bank_c0,bench_drain_gbps,63.97
+pwc_bank_c0,bench_drain_run_gbps,61.74
+pwc_bank_c0,bench_ingress_any_order_gbps,64
+pwc_bank_c0,bench_ingress_gbps,63.87
+pwc_bank_c0,bench_ingress_run_gbps,61.93
+pwc_bank_c0,bench_short_epoch_drain_gbps,33.96
+pwc_bank_c0,bench_short_epoch_ingress_gbps,33.96
+pwc_bank_c0,bench_window_end_ns,8152
+pwc_bank_c0,bench_window_start_ns,3152
+pwc_bank_c0,c0_clock_power_mw,3.1282
+pwc_bank_c0,c0_combinational_power_mw,4.09322
+pwc_bank_c0,c0_register_file_power_mw,93.0584
+pwc_bank_c0,c0_sequential_power_mw,6.27411
+pwc_bank_c0,cell_area_um2,6829.04
+pwc_bank_c0,core_area_um2,15647.5
+pwc_bank_c0,die_area_um2,15647.5
+pwc_bank_c0,excepted_endpoints,0
+pwc_bank_c0,exceptions,2
+pwc_bank_c0,hold_slack_ns,0.006768
+pwc_bank_c0,period_ns,1
+pwc_bank_c0,power_mw,106.554
+pwc_bank_c0,setup_slack_ns,0.063229
+pwc_bank_c0,synth_cells,30325
+pwc_bank_c0,timed_endpoints,46352
+pwc_bank_c0,wire_length_um,336234
+pwc_c0,bench_cycles,11295
+pwc_c0,bench_drain_any_order_gbps,63.84
+pwc_c0,bench_drain_gbps,63.97
+pwc_c0,bench_drain_run_gbps,61.74
+pwc_c0,bench_ingress_any_order_gbps,64
+pwc_c0,bench_ingress_gbps,63.87
+pwc_c0,bench_ingress_run_gbps,61.93
+pwc_c0,bench_short_epoch_drain_gbps,33.96
+pwc_c0,bench_short_epoch_ingress_gbps,33.96
+pwc_c0,bench_window_end_ns,8152
+pwc_c0,bench_window_start_ns,3152
+pwc_c0,c0_clock_power_mw,3.61322
+pwc_c0,c0_combinational_power_mw,19.0625
+pwc_c0,c0_register_file_power_mw,470.976
+pwc_c0,c0_sequential_power_mw,9.04557
+pwc_c0,cell_area_um2,6290.61
+pwc_c0,core_area_um2,114088
+pwc_c0,die_area_um2,114088
+pwc_c0,excepted_endpoints,312
+pwc_c0,exceptions,18
+pwc_c0,hold_slack_ns,0.004102
+pwc_c0,max_delays_ns,1
+pwc_c0,period_ns,1
+pwc_c0,power_mw,502.698
+pwc_c0,setup_slack_ns,0.11174
+pwc_c0,synth_cells,19672
+pwc_c0,timed_endpoints,42974
+pwc_c0,wire_length_um,859073
 pwc_epoch,bench_cycles,11295
 pwc_epoch,bench_drain_any_order_gbps,63.84
 pwc_epoch,bench_drain_gbps,63.97
@@ -142,3 +197,30 @@ pwc_epoch_b0,setup_slack_ns,0.038006
 pwc_epoch_b0,synth_cells,21831
 pwc_epoch_b0,timed_endpoints,14150
 pwc_epoch_b0,wire_length_um,146366
+pwc_epoch_c0,bench_cycles,11295
+pwc_epoch_c0,bench_drain_any_order_gbps,63.84
+pwc_epoch_c0,bench_drain_gbps,63.97
+pwc_epoch_c0,bench_drain_run_gbps,61.74
+pwc_epoch_c0,bench_ingress_any_order_gbps,64
+pwc_epoch_c0,bench_ingress_gbps,63.87
+pwc_epoch_c0,bench_ingress_run_gbps,61.93
+pwc_epoch_c0,bench_short_epoch_drain_gbps,33.96
+pwc_epoch_c0,bench_short_epoch_ingress_gbps,33.96
+pwc_epoch_c0,bench_window_end_ns,8152
+pwc_epoch_c0,bench_window_start_ns,3152
+pwc_epoch_c0,c0_clock_power_mw,1.99679
+pwc_epoch_c0,c0_combinational_power_mw,0.998457
+pwc_epoch_c0,c0_register_file_power_mw,37.6245
+pwc_epoch_c0,c0_sequential_power_mw,4.14085
+pwc_epoch_c0,cell_area_um2,3160.03
+pwc_epoch_c0,core_area_um2,7433.7
+pwc_epoch_c0,die_area_um2,7433.7
+pwc_epoch_c0,excepted_endpoints,0
+pwc_epoch_c0,exceptions,2
+pwc_epoch_c0,hold_slack_ns,0.004572
+pwc_epoch_c0,period_ns,1
+pwc_epoch_c0,power_mw,44.7606
+pwc_epoch_c0,setup_slack_ns,0.046235
+pwc_epoch_c0,synth_cells,18690
+pwc_epoch_c0,timed_endpoints,14150
+pwc_epoch_c0,wire_length_um,148374
