@@ -361,3 +361,103 @@ wires. Areas are the standard-cell and macro area that the stage reports.
      - 0
      - clean
      - 6,915, 3,042, 6,894
+   * - `Stepping C0 <23_stepping_c0.rst>`_
+     - 45545a9 and trial settings
+     - ``pwc``, A0's partition views
+     - global route: chains by gate, placer's buffers off, wires by M4 and M5; 49,308 cells
+     - +35.6
+     - 0
+     - +0.2
+     - 0
+     - not run
+     - 
+   * - `Stepping C0 <23_stepping_c0.rst>`_
+     - 45545a9 and trial settings
+     - ``pwc``, A0's partition views
+     - global route: and the kit's hold buffers; 44,935 cells
+     - +65.9
+     - 0
+     - +0.8
+     - 0
+     - not run
+     - 
+   * - `Stepping C0 <23_stepping_c0.rst>`_
+     - 45545a9 and trial settings
+     - ``pwc``, A0's partition views
+     - routed: and setup repair on failing paths alone, 25 ps in hand; 40,743 cells
+     - +27.8
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 
+   * - `Stepping C0 <23_stepping_c0.rst>`_
+     - 45545a9 and trial settings
+     - ``pwc_bank``
+     - global route: chains by gate; 39,810 cells
+     - +35.7
+     - 0
+     - +5.1
+     - 0
+     - not run
+     - 
+   * - `Stepping C0 <23_stepping_c0.rst>`_
+     - 45545a9 and trial settings
+     - ``pwc_bank``
+     - global route: and the placer's buffers off; 42,346 cells at the clock tree
+     - 
+     - 
+     - 
+     - 1 track
+     - not run
+     - 
+   * - `Stepping C0 <23_stepping_c0.rst>`_
+     - 2ef0b3c
+     - ``pwc_bank``, ``pwc_epoch``
+     - GDS, whole sign-off: chains by gate, the kit's hold buffers; 38,989 and 22,970 cells
+     - +63.2, +46.2 (sign-off)
+     - 0
+     - +6.8, +4.6 (sign-off)
+     - 0
+     - clean
+     - 6,829, 3,160
+   * - `Stepping C0 <23_stepping_c0.rst>`_
+     - 7574fac
+     - ``pwc_bank``, ``pwc_epoch``
+     - from A0's netlists: bank to global route, epoch routed with 23,719 cells
+     - +18.2 (epoch)
+     - 0
+     - 
+     - 1 track (bank)
+     - not run
+     - 
+   * - `Release 1.1 <25_release_1_1.rst>`_
+     - 44725b9
+     - all, A0 and B0 partitions
+     - clean make signoff: GDS, whole sign-off, own checks (B0 top running when recorded)
+     - +59.3, +38.0, +69.9 (sign-off); +32.3 flat
+     - 0
+     - +7.7, +2.0, +7.8 (sign-off)
+     - 0
+     - clean
+     - 6,911, 3,041, 6,888
+   * - `Release 1.1 <25_release_1_1.rst>`_
+     - 44725b9
+     - all, C0
+     - clean make signoff: GDS, whole sign-off, own checks; 38,989, 22,970 and 38,895 cells
+     - +63.2, +46.2, +111.7 (sign-off); +48.0 flat
+     - 0
+     - +6.8, +4.6, +4.1 (sign-off); +5.2 flat
+     - 0
+     - clean
+     - 6,829, 3,160, 6,291
+   * - `Standalone hand-off constraints and their read back <24_handoff_read_back.rst>`_
+     - 44725b9
+     - all, A0 and C0
+     - hand-off read back in OpenSTA: A0 36 of 36, C0 33 of 36 figures within tolerance
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

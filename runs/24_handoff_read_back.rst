@@ -1,0 +1,97 @@
+Standalone hand-off constraints and their read back
+===================================================
+
+Review findings H1 and H2: every hand-off SDC sourced the sign-off command's
+SDC procedures from the machine's installation (``source
+/opt/signoff/sdc.tcl`` and ``at_mean_arrival``), so an integrator's timer
+could not read it, and no hand-off view had ever been read back.
+
+Constraints
+-----------
+
+``flow/handoff_sdc.tcl`` reads each level's committed constraints on its
+routed database with every corner loaded, sets the clocks propagated and
+writes the constraints back with every port budget resolved: each input and
+output delay counts from its clock's arrival at one named register
+(``-reference_pin``), the one nearest the mean clock arrival of the level's
+own registers at all three corners. The script then mends what the writer
+leaves unreadable elsewhere (a driving cell tied to the SS library, and no
+units beside the register files' ns and pF), checks that every command of
+the source, every clock's uncertainty and propagation, and every port's
+budget, drive and load came through, and refuses any ``source`` or
+variable.
+
+Read back
+---------
+
+``scripts/handoff_timing.tcl`` runs in OpenSTA's ``sta``, which reads only
+Liberty, Verilog, SPEF and SDC, as an integrator's timer does. For each
+level, mode and corner it reads the hand-off folder alone and the kit's
+cell and register-file Liberty; the top takes its partitions' hand-off LEF
+and Liberty, whose signal pins it first compares. It runs the SDC in a Tcl
+interpreter that knows only SDC commands and object queries, checks that
+every clock is propagated, every loaded net annotated and every endpoint
+constrained, and compares worst setup and hold with the sign-off's
+``report.json`` within 2% of the figure or 1 ps, whichever is larger.
+
+The first read back, on the release build with the router's extraction as
+the hand-off SPEF, missed ten of 72 figures, for example::
+
+    bank func slow    setup 50.43 ps read back, 59.29 at sign-off (-8.86)
+    epoch func slow   setup 34.16 ps read back, 38.01 at sign-off (-3.84)
+    top func fast     hold   6.66 ps read back,  7.76 at sign-off (-1.10)
+
+The constraints were not the cause. The router's extraction carries 8.2%
+more net capacitance than the sign-off's own in the partitions (bank
+58.27 pF against 53.83 pF) and 6.5% more at the top. With the sign-off's
+SPEF every partition figure came within 0.9 ps, and the top's hold matched
+exactly. The hand-off now takes the sign-off run's extraction
+(``build/signoff/CONFIGURATION/parasitics/SS.spef``, which serves every
+corner) and writes its constraints on it; the release build's A0 epoch
+partition then matched within 0.1 ps at SS and FF, the top's func setup
+at SS within 0.74 ps (1.40 ps allowed).
+
+In shift mode OpenSTA disables a clock gate's clock arc when case analysis
+holds its test enable at 1 through ``scan_en``, and leaves the registers
+behind the gate unclocked: in the bank 6,939 registers and 9,019
+endpoints. The read back holds the gates' ``SE`` pins at 0 and says so in a
+``note:`` line; the integration notes tell a timer of that kind to do the
+same.
+
+``make handoff-timing-bad`` fails a committed SDC that sources the
+procedures (``FAIL standalone``), constraints without propagated clocks
+(``FAIL clocks``, slacks 9.7 to 11.6 ps off), a folder without its SPEF
+(``missing input``) and a sign-off report whose hold figure lies 5 ps from
+the one read back (``FAIL hold func fast pwc_epoch``).
+
+Release 1.1
+-----------
+
+In the clean ``make signoff`` of release 1.1 (record "Release 1.1") each
+stepping's hand-off was gathered after its top's sign-off run and read back
+at every level, mode and corner, 36 figures a stepping:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stepping
+     - figures within tolerance
+     - largest difference
+   * - A0
+     - 36 of 36
+     - +3.58 ps of 132.60 ps allowed (epoch setup, shift, SS); the largest
+       against 1 ps allowed is the bank's hold at TT, -0.74 ps
+   * - C0
+     - 33 of 36
+     - the top's func setup at SS, 108.92 ps read back against 111.74 ps
+       (-2.82 ps, 2.23 ps allowed), and the bank's hold at TT in both
+       modes, 12.14 ps against 13.17 ps (-1.03 ps, 1.00 ps allowed)
+   * - B0
+     - running when this record was written
+     -
+
+C0's three misses are listed in ``signoff/pending`` as
+``handoff-timing-c0``. Their cause was not traced. The top's reference
+register lies 0.13 ps from the mean clock arrival at SS, so the reference
+alone does not explain the 2.8 ps; the bank's hold at TT sits 0.03 ps
+beyond the tolerance, as A0's sits 0.26 ps inside it.
