@@ -36,7 +36,7 @@ Verdicts
     23:37-00:32  SIGNOFF OPEN pwc_c0 (not signed off): 27 passed; open: levels, goals; ...
                    fail pwc_bank: build/signoff/pwc_bank_c0/report.json says OPEN [open: listed at the block's level]
                    fail placed_cells: 38895 (at most 38000) [open: ...]
-    00:32-       pwc_b0 running when this record was written
+    00:32-01:22  SIGNOFF PASS pwc_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 .. list-table:: Sign-off figures (setup at SS and hold at FF, func mode; placed cells without macros; workload power by group in mW)
    :header-rows: 1
@@ -166,5 +166,7 @@ four-state reset run left no control output unknown at any level.
 ``signoff run --release`` on ``pwc_bank_c0`` and ``pwc_epoch_c0`` failed on
 their cell goals alone, which the release bars take as failures though the
 pending list holds them; every other check passed, their record checks
-included. The release run of ``pwc_c0`` was not run when this record was
-written. B0's top run and B0's own checks were still running.
+included. The release run of ``pwc_c0`` started at 01:32, and B0's own
+checks at 01:22; both were running when this record was written. B0's top
+passed with the figures of release 1.0 (setup +69.9 ps, hold +2.8 ps,
+47,456 cells), and its row of ``runs/signoff.csv`` is unchanged.
