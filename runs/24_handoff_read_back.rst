@@ -87,8 +87,9 @@ at every level, mode and corner, 36 figures a stepping:
        (-2.82 ps, 2.23 ps allowed), and the bank's hold at TT in both
        modes, 12.14 ps against 13.17 ps (-1.03 ps, 1.00 ps allowed)
    * - B0
-     - running when this record was written
-     -
+     - 36 of 36
+     - the top's func setup at SS, +0.69 ps of 1.40 ps allowed; the bank's
+       hold at TT -0.40 ps of 1.00 ps
 
 C0's three misses are listed in ``signoff/pending`` as
 ``handoff-timing-c0``. Their cause was not traced. The top's reference
