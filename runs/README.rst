@@ -433,14 +433,24 @@ wires. Areas are the standard-cell and macro area that the stage reports.
      - 
    * - `Release 1.1 <25_release_1_1.rst>`_
      - 44725b9
-     - all, A0 and B0 partitions
-     - clean make signoff: GDS, whole sign-off, own checks (B0 top running when recorded)
+     - all, A0
+     - clean make signoff: GDS, whole sign-off of every level, own checks
      - +59.3, +38.0, +69.9 (sign-off); +32.3 flat
      - 0
-     - +7.7, +2.0, +7.8 (sign-off)
+     - +7.7, +2.0, +7.8 (sign-off); +6.7 flat
      - 0
      - clean
      - 6,911, 3,041, 6,888
+   * - `Release 1.1 <25_release_1_1.rst>`_
+     - 44725b9
+     - all, B0
+     - ECO, whole sign-off of every level, own checks
+     - +59.2, +38.0, +69.9 (sign-off); +32.3 flat
+     - 0
+     - +4.1, +5.1, +2.8 (sign-off); +1.7 flat
+     - 0
+     - clean
+     - 6,915, 3,042, 6,894
    * - `Release 1.1 <25_release_1_1.rst>`_
      - 44725b9
      - all, C0
