@@ -166,10 +166,13 @@ four-state reset run left no control output unknown at any level.
 ``signoff run --release`` on ``pwc_bank_c0`` and ``pwc_epoch_c0`` failed on
 their cell goals alone, which the release bars take as failures though the
 pending list holds them; every other check passed, their record checks
-included. The release run of ``pwc_c0`` started at 01:32 and was running
-when this record was written. B0's own checks passed (01:22 to 01:45),
-their hand-off read back with all 36 figures within tolerance (the largest
-the top's func setup at SS, +0.69 ps of 1.40 ps allowed), and the run
-ended with ``failed: own-checks-c0``. B0's top
-passed with the figures of release 1.0 (setup +69.9 ps, hold +2.8 ps,
-47,456 cells), and its row of ``runs/signoff.csv`` is unchanged.
+included. The release run of ``pwc_c0`` (01:32 to 02:12) failed on its
+cell goal and on its partitions' open verdicts (``levels``) alone, and its
+record check passed, 30 of 30 items.
+
+B0's top passed with the figures of release 1.0 (setup +69.9 ps, hold
++2.8 ps, 47,456 cells), and its row of ``runs/signoff.csv`` is unchanged.
+B0's own checks passed (01:22 to 01:45), their hand-off read back with all
+36 figures within tolerance (the largest the top's func setup at SS,
++0.69 ps of 1.40 ps allowed), and the run ended with
+``failed: own-checks-c0``.
