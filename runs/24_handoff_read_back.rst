@@ -92,7 +92,15 @@ at every level, mode and corner, 36 figures a stepping:
        hold at TT -0.40 ps of 1.00 ps
 
 C0's three misses are listed in ``signoff/pending`` as
-``handoff-timing-c0``. Their cause was not traced. The top's reference
-register lies 0.13 ps from the mean clock arrival at SS, so the reference
-alone does not explain the 2.8 ps; the bank's hold at TT sits 0.03 ps
-beyond the tolerance, as A0's sits 0.26 ps inside it.
+``handoff-timing-c0``. The worst path of the top's read back runs from
+``m_axi_wready`` into ``u_drain.u_send_queue.u_w_buffer.read_pointer[13]``,
+an input budget. Each hand-off SDC serves all three corners with one
+reference register per clock, the one nearest the mean arrival at all of
+them (``u_drain.u_tokens.g_entry[3].data[0]`` at C0's top), while the
+sign-off resolves its budgets for each corner on its own: its SS run takes
+``u_drain.candidate_q[0][109]``, its FF run a register of
+``u_drain.u_send_queue.u_fifo``, and in the bank's TT run ``in_data[128]``
+where the hand-off has ``u_inflight.g_entry[30]``. On C0's top the two
+references differ by 2.8 ps at SS on this path. The fix is a hand-off SDC
+for each mode and corner, each with the reference that its corner gives;
+it is not made yet.
