@@ -4,8 +4,9 @@
 # A0 is built in $(BUILD)/LEVEL and a later stepping in $(BUILD)/STEPPING/LEVEL,
 # and each is handed off to a folder of the same pattern under $(HANDOFF). The
 # hand-off constraints are written from the routed and extracted level with
-# every port budget resolved, so that they source nothing; their files end in
-# _STEPPING after A0.
+# every port budget resolved, so that they source nothing, one file for each
+# mode and corner (LEVEL_MODE_CORNER.sdc), since the sign-off resolves the
+# budgets at each corner on its own; their files end in _STEPPING after A0.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_STEPPINGS ?= a0 b0 c0
 HANDOFF_LEVELS = pwc_bank pwc_epoch pwc
@@ -30,28 +31,29 @@ step_spef = $(CI_OUT)/$(2)$(call step_suffix,$(1))/parasitics/SS.spef
 # B0 also hands off the ECO scripts that made it
 handoff_extras_b0 = eco/$(1).tcl eco/round.tcl
 
-# Arguments: stepping, level, mode
+# Arguments: stepping, level, mode, corner
 define handoff_sdc_rules
-$(call step_folder,$(1))/$(2)/$(2)_$(3)$(call step_suffix,$(1)).sdc: $(call step_build,$(1))/$(2)/final.odb \
+$(call step_folder,$(1))/$(2)/$(2)_$(3)_$(4)$(call step_suffix,$(1)).sdc: $(call step_build,$(1))/$(2)/final.odb \
 		$(call step_spef,$(1),$(2)) $(call step_source,$(1),$(2),$(3)) \
 		flow/handoff_sdc.tcl flow/setup.tcl flow/corners.tcl flow/$(2).tcl $(wildcard flow/$(1).tcl) $(PNR_HOOKS) \
 		$(foreach partition,$(PARTITIONS_$(2)),$(foreach corner,$(HANDOFF_CORNERS),\
 		$(call step_build,$(1))/$(partition)/views/$(partition)_$(corner).lib))
 	@mkdir -p $$(@D) $(call step_build,$(1))/$(2)/logs
-	@echo "$(1) hand-off constraints of $(2), $(3) mode"
+	@echo "$(1) hand-off constraints of $(2), $(3) mode at $(4)"
 	@$(call layout_env,$(2)) RESULTS=$(call step_build,$(1))/$(2) STEPPING=$(call step_settings,$(1)) \
-		HANDOFF_MODE=$(3) HANDOFF_SOURCE=$(call step_source,$(1),$(2),$(3)) HANDOFF_SDC=$$@ \
+		HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_SOURCE=$(call step_source,$(1),$(2),$(3)) HANDOFF_SDC=$$@ \
 		HANDOFF_SPEF=$(call step_spef,$(1),$(2)) \
 		HANDOFF_WORK=$(call step_build,$(1))/$(2)/reports $(HANDOFF_PNR) -exit flow/handoff_sdc.tcl \
-		> $(call step_build,$(1))/$(2)/logs/handoff_sdc_$(3).log 2>&1 \
-		|| { grep -E 'ERROR|Error' -A 5 $(call step_build,$(1))/$(2)/logs/handoff_sdc_$(3).log | tail -20; rm -f $$@; exit 1; }
+		> $(call step_build,$(1))/$(2)/logs/handoff_sdc_$(3)_$(4).log 2>&1 \
+		|| { grep -E 'ERROR|Error' -A 5 $(call step_build,$(1))/$(2)/logs/handoff_sdc_$(3)_$(4).log | tail -20; rm -f $$@; exit 1; }
 endef
 
 # Arguments: stepping, level
 define handoff_rules
 .PHONY: handoff-$(1)-$(2)
 handoff-$(1)-$(2): $(call step_build,$(1))/$(2)/final/final.gds $(call step_build,$(1))/$(2)/views/$(2).lef \
-		$(foreach mode,$(HANDOFF_MODES),$(call step_folder,$(1))/$(2)/$(2)_$(mode)$(call step_suffix,$(1)).sdc)
+		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+		$(call step_folder,$(1))/$(2)/$(2)_$(mode)_$(corner)$(call step_suffix,$(1)).sdc))
 	@mkdir -p $(call step_folder,$(1))/$(2)
 	cp $(call step_build,$(1))/$(2)/final/final.gds $(call step_folder,$(1))/$(2)/$(2).gds
 	cp $(call step_build,$(1))/$(2)/views/$(2).lef \
@@ -64,7 +66,8 @@ endef
 
 $(foreach stepping,$(HANDOFF_STEPPINGS),$(foreach level,$(HANDOFF_LEVELS),\
 	$(eval $(call handoff_rules,$(stepping),$(level)))\
-	$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(stepping),$(level),$(mode))))))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_sdc_rules,$(stepping),$(level),$(mode),$(corner)))))))
 
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_STEPPINGS) $(HANDOFF_LEVELS))
 handoff: $(addprefix handoff-,$(HANDOFF_STEPPINGS))
@@ -88,7 +91,7 @@ HANDOFF_FLOOR_PS ?= 1
 handoff_timing_env = PLATFORM_DIR=$(LAYOUT_PLATFORM) HANDOFF_LEVEL=$(2) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) \
 	HANDOFF_DIR=$(or $(5),$(call step_folder,$(1))/$(2)) \
 	HANDOFF_PARTITIONS="$(foreach partition,$(PARTITIONS_$(2)),$(call step_folder,$(1))/$(partition))" \
-	HANDOFF_SDC=$(or $(7),$(2)_$(3)$(call step_suffix,$(1)).sdc) \
+	HANDOFF_SDC=$(or $(7),$(2)_$(3)_$(4)$(call step_suffix,$(1)).sdc) \
 	HANDOFF_SIGNOFF=$(or $(6),$(CI_OUT)/$(2)$(call step_suffix,$(1))/report.json) \
 	HANDOFF_REPORT=$(or $(8),$(HANDOFF_CHECKS)/$(1)/$(2)_$(3)_$(4).rpt) \
 	HANDOFF_TOLERANCE_PCT=$(HANDOFF_TOLERANCE_PCT) HANDOFF_FLOOR_PS=$(HANDOFF_FLOOR_PS)
@@ -137,10 +140,10 @@ handoff-timing-bad:
 		mkdir -p $(HANDOFF_BAD)/$$case/pwc_epoch; \
 		for file in $(HANDOFF_BAD_LEVEL)/*; do ln -s $$(realpath $$file) $(HANDOFF_BAD)/$$case/pwc_epoch/; done; \
 	done
-	@rm $(HANDOFF_BAD)/sourced/pwc_epoch/pwc_epoch_func.sdc
-	@cp $(SDC_DIR)/pwc_epoch_func.sdc $(HANDOFF_BAD)/sourced/pwc_epoch/
-	@rm $(HANDOFF_BAD)/ideal/pwc_epoch/pwc_epoch_func.sdc
-	@grep -v '^set_propagated_clock' $(HANDOFF_BAD_LEVEL)/pwc_epoch_func.sdc > $(HANDOFF_BAD)/ideal/pwc_epoch/pwc_epoch_func.sdc
+	@rm $(HANDOFF_BAD)/sourced/pwc_epoch/pwc_epoch_func_fast.sdc
+	@cp $(SDC_DIR)/pwc_epoch_func.sdc $(HANDOFF_BAD)/sourced/pwc_epoch/pwc_epoch_func_fast.sdc
+	@rm $(HANDOFF_BAD)/ideal/pwc_epoch/pwc_epoch_func_fast.sdc
+	@grep -v '^set_propagated_clock' $(HANDOFF_BAD_LEVEL)/pwc_epoch_func_fast.sdc > $(HANDOFF_BAD)/ideal/pwc_epoch/pwc_epoch_func_fast.sdc
 	@rm $(HANDOFF_BAD)/unextracted/pwc_epoch/pwc_epoch.spef
 	@awk '/"hold_slack_func_FF_ns"/ {sub(/-?[0-9.]+(e-?[0-9]+)?/, sprintf("%.6f", $$2 + 0.005))} {print}' \
 		$(CI_OUT)/pwc_epoch/report.json > $(HANDOFF_BAD)/slack/report.json

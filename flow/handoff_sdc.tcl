@@ -1,5 +1,11 @@
 source [file dirname [info script]]/setup.tcl
-set timing_corners {slow typical fast}
+# One corner a session, as the sign-off times them: each port budget then
+# counts from the register that the sign-off takes at that corner.
+set handoff_corner $::env(HANDOFF_CORNER)
+if {$handoff_corner ni {slow typical fast}} {
+  error "unknown corner $handoff_corner"
+}
+set timing_corners [list $handoff_corner]
 source $flow_dir/corners.tcl
 
 set source_sdc $::env(HANDOFF_SOURCE)
@@ -17,9 +23,9 @@ proc file_text {path} {
 }
 
 # ROUTED LEVEL
-# The constraints are read on the extracted layout with every corner loaded,
-# so that each port budget counts from the register nearest the mean clock
-# arrival at all three corners.
+# The constraints are read on the extracted layout with this corner alone
+# loaded, so that each port budget counts from the register nearest the mean
+# clock arrival at this corner.
 read_db $results/final.odb
 report_worst_slack -max
 read_spef $::env(HANDOFF_SPEF)
@@ -47,9 +53,9 @@ set written $work/${name}_written.sdc
 write_sdc $written
 set text [string map [list "\\\n" " "] [file_text $written]]
 
-# The driving cell is written with the library of the corner that was read
-# first (SS), which a session of another corner lacks. The cell alone is
-# found in whichever corner is loaded.
+# The driving cell is written with the library that was read first (SS),
+# which a reader of another corner lacks. The cell alone is found in whichever
+# corner is loaded.
 set lines {}
 foreach line [split [string trimright $text \n] \n] {
   if {[regexp {^\s*set_driving_cell\s} $line]} {
@@ -77,9 +83,10 @@ dict for {quantity scale} $units {
 
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 set header [list \
-  "# $level, $mode mode: the constraints as signed off, written from the routed and extracted level" \
-  "# Port budgets count from each clock's arrival at its -reference_pin, the register nearest" \
-  "# the mean clock arrival of the level's own registers at the slow, typical and fast corners." \
+  "# $level, $mode mode, $handoff_corner corner: the constraints as signed off, written from the" \
+  "# routed and extracted level. Port budgets count from each clock's arrival at its" \
+  "# -reference_pin, the register nearest the mean clock arrival of the level's own registers" \
+  "# at this corner; each corner has a file of its own." \
   "set_units $unit_args"]
 set text "[join [concat $header $lines] \n]\n"
 

@@ -205,8 +205,8 @@ verdict "clocks $mode $corner $level" [expr {[llength [all_clocks]] > 0 && [llen
 
 # Each port budget counts from its clock's arrival at the reference pin that
 # the constraints name. The sign-off takes, in each corner's session, the
-# register nearest the mean clock arrival of the level's own registers; the
-# hand-off names one register for every corner, so its distance from this
+# register nearest the mean clock arrival of the level's own registers, and
+# the hand-off has a file for each corner; the reference's distance from this
 # corner's mean is printed.
 set references {}
 foreach {line pin} [regexp -all -inline -- {-reference_pin \[get_pins \{([^\}]+)\}\]} [file_text $sdc_path]] {
