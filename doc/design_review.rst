@@ -461,18 +461,20 @@ records, and worked the cases below through.
        the machine's installation (``source /opt/signoff/sdc.tcl``), so an
        integrator's timer can't read it.
      - high
-     - The hand-off SDC of every level, mode and stepping is written from
-       the routed level with the sign-off's extraction: every port budget is
-       resolved against the register nearest the mean clock arrival at all
-       three corners, and the file sources nothing
-       (``flow/handoff_sdc.tcl``). The committed constraints of A0 and B0
+     - The hand-off SDC of every level, mode, corner and stepping is
+       written from the routed level with the sign-off's extraction, with
+       that corner alone loaded: every port budget is resolved against the
+       register nearest that corner's mean clock arrival, and the file
+       sources nothing (``flow/handoff_sdc.tcl``). One file served all
+       corners up to commit a17c5fc, and C0's read back then missed 3 of
+       36 figures. The committed constraints of A0 and B0
        stay as they are.
      - ``make handoff-timing-STEPPING``: a fresh OpenSTA session reads only
        the hand-off folder and the kit's Liberty, times every level and
        mode at SS, TT and FF, and compares worst setup and hold with the
        sign-off's within 2% or 1 ps; ``make handoff-timing-bad`` fails a
        sourced SDC, ideal clocks, missing parasitics and a slack 5 ps off;
-       record "Stepping C0"
+       record "Standalone hand-off constraints and their read back"
    * - H2
      - The hand-off views were never read back by another flow.
      - medium
@@ -482,7 +484,8 @@ records, and worked the cases below through.
        The hand-off's SPEF is the sign-off's own extraction, since the
        router's read a bank's setup 8.9 ps low.
      - ``make handoff-timing-STEPPING`` on ``pwc``, in every
-       ``make signoff``; record "Stepping C0"
+       ``make signoff``; record "Standalone hand-off constraints and their
+       read back"
    * - H3
      - The scan chains are stitched by place alone, so a hop often crosses
        from one gated clock branch to another and needs hold buffers: 2,843

@@ -547,10 +547,11 @@ that made them (``make handoff-b0``), and C0's into ``build/handoff/c0/LEVEL``
      - ``LEVEL.spef``
      - ``LEVEL.spef``
      - ``LEVEL.spef``
-   * - SDC, one per mode, standing alone
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - ``LEVEL_func_b0.sdc``, ``LEVEL_shift_b0.sdc``
-     - ``LEVEL_func_c0.sdc``, ``LEVEL_shift_c0.sdc``
+   * - SDC, one per mode and corner, standing alone (MODE is ``func`` or
+       ``shift``, CORNER ``slow``, ``typical`` or ``fast``)
+     - ``LEVEL_MODE_CORNER.sdc``
+     - ``LEVEL_MODE_CORNER_b0.sdc``
+     - ``LEVEL_MODE_CORNER_c0.sdc``
    * - ECO scripts
      -
      - ``LEVEL.tcl`` and ``round.tcl``
@@ -567,8 +568,10 @@ that made them (``make handoff-b0``), and C0's into ``build/handoff/c0/LEVEL``
 * The SDCs are written from each routed level with the sign-off's
   extraction and source nothing. Each port budget counts from its clock's
   arrival at one named register (``-reference_pin``), the one nearest the
-  mean clock arrival of the level's own registers at all three corners. The
-  files give their units (ps, fF) and set every clock propagated. The
+  mean clock arrival of the level's own registers at the file's corner, as
+  the sign-off resolves its budgets one corner at a time: time each corner
+  with its own file. The files give their units (ps, fF) and set every
+  clock propagated. The
   committed constraint files under ``constraints/``, from which they are
   written, source the sign-off command's SDC procedures and are not part of
   the hand-off.

@@ -10,11 +10,14 @@ Constraints
 -----------
 
 ``flow/handoff_sdc.tcl`` reads each level's committed constraints on its
-routed database with every corner loaded, sets the clocks propagated and
-writes the constraints back with every port budget resolved: each input and
-output delay counts from its clock's arrival at one named register
-(``-reference_pin``), the one nearest the mean clock arrival of the level's
-own registers at all three corners. The script then mends what the writer
+routed database, sets the clocks propagated and writes the constraints back
+with every port budget resolved: each input and output delay counts from
+its clock's arrival at one named register (``-reference_pin``). Up to
+commit a17c5fc it did so once a mode, with every corner loaded, taking the
+register nearest the mean clock arrival at all three corners; since commit
+118e038 it writes one file for each mode and corner, with that corner alone
+loaded, so that the register is the one nearest that corner's mean
+(section "One file for each corner" below). The script then mends what the writer
 leaves unreadable elsewhere (a driving cell tied to the SS library, and no
 units beside the register files' ns and pF), checks that every command of
 the source, every clock's uncertainty and propagation, and every port's
@@ -102,5 +105,57 @@ sign-off resolves its budgets for each corner on its own: its SS run takes
 ``u_drain.u_send_queue.u_fifo``, and in the bank's TT run ``in_data[128]``
 where the hand-off has ``u_inflight.g_entry[30]``. On C0's top the two
 references differ by 2.8 ps at SS on this path. The fix is a hand-off SDC
-for each mode and corner, each with the reference that its corner gives;
-it is not made yet.
+for each mode and corner, each with the reference that its corner gives.
+
+One file for each corner
+------------------------
+
+Since commit 118e038, ``make handoff-STEPPING`` writes
+``LEVEL_MODE_CORNER.sdc`` (``_b0`` or ``_c0`` after it), 18 files a
+stepping, each in a session with only that corner loaded, and the read back
+of a corner reads that corner's file. The three steppings' hand-offs were
+written again and read back on the release-1.1 build of commit 44725b9
+(the layouts, the views and the sign-off reports of the run above; only
+the SDCs are new), with ``make handoff-a0``, ``handoff-b0``, ``handoff-c0``,
+then ``make handoff-timing-a0``, ``-b0``, ``-c0`` from commit 118e038:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stepping
+     - figures within tolerance
+     - largest difference against what is allowed
+   * - A0
+     - 36 of 36
+     - epoch hold, shift, SS: 20.95 ps read back against 21.31 ps
+       (-0.36 ps, 1.00 ps allowed)
+   * - B0
+     - 36 of 36
+     - bank hold at TT in both modes: 10.77 ps against 11.39 ps (-0.61 ps,
+       1.00 ps allowed)
+   * - C0
+     - 36 of 36
+     - bank hold at FF in both modes: 5.94 ps against 6.77 ps (-0.83 ps,
+       1.00 ps allowed); the top's func setup at SS now reads 112.01 ps
+       against 111.74 ps (+0.27 ps, 2.23 ps allowed), where the single
+       file read 108.92 ps
+
+The read back prints each reference's distance from its corner's mean
+arrival in its own session: the core clock's lie within 0.17 ps of it, the
+ring clock's within 0.65 ps (A0's and B0's top, 245 registers on that
+clock). The registers are not always the sign-off's own: of the 24 files
+of C0's top and bank, A0's top and B0's bank compared by hand with the
+sign-off's resolved constraints (``timing/MODE/CORNER/effective.sdc`` of
+each sign-off run), 4 name the same registers and 20 others. The
+sign-off's sessions reach a slightly different mean; its
+timing folder reads its own copy of the kit's sequential Liberty, whose
+clock-gate arcs carry no ``when`` condition, while the hand-off sessions
+and an integrator's timer read the kit's. That copy is a likely cause of
+the remaining differences, up to 0.83 ps, but it was not tested. The
+C0 bank's hold at FF, 0.83 ps off with 1.00 ps allowed, is the figure
+nearest its tolerance and is listed as a weakness in the README.
+
+``make handoff-timing-bad`` was run again with the new file names on the
+same build: each of its four cases failed as it should (``FAIL
+standalone``, ``FAIL clocks``, ``missing input``, ``FAIL hold func fast
+pwc_epoch``).
