@@ -176,3 +176,7 @@ B0's own checks passed (01:22 to 01:45), their hand-off read back with all
 36 figures within tolerance (the largest the top's func setup at SS,
 +0.69 ps of 1.40 ps allowed), and the run ended with
 ``failed: own-checks-c0``.
+
+A second clean run, on commit 118e038 with one hand-off constraints file
+for each mode and corner, repeated every layout and figure of this one and
+passed C0's own checks (record "Release 1.1, second clean run").

@@ -471,3 +471,23 @@ wires. Areas are the standard-cell and macro area that the stage reports.
      - 
      - 
      - 
+   * - `Release 1.1, second clean run <26_release_1_1_second_run.rst>`_
+     - 118e038
+     - all, A0, B0 and C0
+     - clean make signoff: GDS, whole sign-off of every level, own checks of each stepping; DEFs and runs/signoff.csv equal the first run's
+     - as in Release 1.1
+     - 0
+     - as in Release 1.1
+     - 0
+     - clean
+     - as in Release 1.1
+   * - `Standalone hand-off constraints and their read back <24_handoff_read_back.rst>`_
+     - 118e038
+     - all, A0, B0 and C0
+     - one constraints file for each mode and corner: A0, B0 and C0 36 of 36 figures within tolerance
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
