@@ -13,6 +13,7 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/flow.mk
 include eco/eco.mk
+include eco/b1.mk
 
 # CONTINUOUS INTEGRATION
 # The function checks of every level, the bank through global placement with

@@ -1,0 +1,25 @@
+# REVISION B1
+# B0's top with the epoch protocol error registers. The RTL and the bench
+# change only by the patches in eco/b1, which make applies to copies under
+# $(B1_SRC); rtl/ and tb/ stay as A0, B0 and C0 build them.
+B1_BUILD = $(BUILD)/b1
+B1_SRC = $(B1_BUILD)/src
+B1_PATCHES = eco/b1/rtl.patch eco/b1/tb.patch
+
+$(B1_SRC)/design.json: design.json $(B1_PATCHES) eco/b1/design.py $(wildcard rtl/*.sv rtl/macros/*.sv tb/*)
+	rm -rf $(B1_SRC)
+	mkdir -p $(B1_SRC)
+	cp -r rtl tb $(B1_SRC)/
+	patch -s -d $(B1_SRC) -p1 < eco/b1/rtl.patch
+	patch -s -d $(B1_SRC) -p1 < eco/b1/tb.patch
+	python3 eco/b1/design.py design.json $(B1_SRC) > $@.tmp
+	mv $@.tmp $@
+
+.PHONY: b1-sources b1-bench
+b1-sources: $(B1_SRC)/design.json
+
+# The twelve bench runs on B1's RTL
+b1-bench: $(B1_SRC)/design.json
+	$(MAKE) --no-print-directory bench TB_BUILD=$(B1_BUILD)/tb \
+		'TB_RTL=$(B1_SRC)/rtl/pwc_pkg.sv $$(sort $$(wildcard $(B1_SRC)/rtl/macros/*.sv)) $$(filter-out $(B1_SRC)/rtl/pwc_pkg.sv,$$(sort $$(wildcard $(B1_SRC)/rtl/*.sv)))' \
+		'TB_FILES=$(addprefix $(B1_SRC)/tb/,pwc_ref_model.sv pwc_tb_axi.sv pwc_tb_ring.sv pwc_tb.sv)'

@@ -1,0 +1,185 @@
+Revision B1: report receive writes settled as an epoch protocol error.
+
+A write whose rx_epoch is neither the newest epoch nor newest + 1 is settled
+as a write of the newest epoch. The ingress now flags each such write as it
+leaves the ingress head, with its connection, its rx_epoch and the newest
+epoch, and the registers count it in EPOCH_ERRORS (0x20) and keep the latest
+in EPOCH_ERROR_LAST (0x24). Applied by make to a copy of rtl/ under build/.
+
+--- a/rtl/pwc.sv
++++ b/rtl/pwc.sv
+@@ -121,6 +121,10 @@
+ 
+   // REGISTER REQUESTS
+   logic                                write_accepted;
++  logic                                epoch_error_valid;
++  logic [CONN_W-1:0]                   epoch_error_conn;
++  logic [EPOCH_W-1:0]                  epoch_error_rx_epoch;
++  logic [EPOCH_W-1:0]                  epoch_error_epoch;
+   logic                                line_issued;
+   logic                                reg_request;
+   logic                                reg_write;
+@@ -169,7 +173,11 @@
+     .inc_epoch      (inc_epoch),
+     .held_valid     (held_valid),
+     .held_conn      (held_conn),
+-    .write_accepted (write_accepted)
++    .write_accepted (write_accepted),
++    .epoch_error_valid    (epoch_error_valid),
++    .epoch_error_conn     (epoch_error_conn),
++    .epoch_error_rx_epoch (epoch_error_rx_epoch),
++    .epoch_error_epoch    (epoch_error_epoch)
+   );
+ 
+   // BANKS
+@@ -424,6 +432,10 @@
+     .newest_epoch      (newest_epoch),
+     .drain_epoch       (drain_epoch),
+     .init_busy         (init_busy),
++    .epoch_error_valid    (epoch_error_valid),
++    .epoch_error_conn     (epoch_error_conn),
++    .epoch_error_rx_epoch (epoch_error_rx_epoch),
++    .epoch_error_epoch    (epoch_error_epoch),
+     .error_clear_valid (error_clear_valid),
+     .error_clear_conn  (error_clear_conn)
+   );
+
+--- a/rtl/pwc_ingress.sv
++++ b/rtl/pwc_ingress.sv
+@@ -36,7 +36,11 @@
+   output logic [2*CONN_W-1:0]    held_conn,
+ 
+   // STATUS
+-  output logic                   write_accepted
++  output logic                   write_accepted,
++  output logic                   epoch_error_valid,
++  output logic [CONN_W-1:0]      epoch_error_conn,
++  output logic [EPOCH_W-1:0]     epoch_error_rx_epoch,
++  output logic [EPOCH_W-1:0]     epoch_error_epoch
+ );
+ 
+   localparam int CREDIT_W = $clog2(WR_CREDITS + 1);
+@@ -78,6 +82,7 @@
+   logic [CREDIT_W-1:0]    credits_q [BANKS];
+   logic [BANKS-1:0]       has_credit;
+   logic                   send;
++  logic                   epoch_error;
+ 
+   // SPINE INPUTS
+   always_ff @(posedge core_clk) begin
+@@ -126,6 +131,7 @@
+   assign opens_next = head.epoch == newest_plus_one;
+   assign four_open = newest_plus_one == drain_epoch_q;
+   assign write_epoch = opens_next ? newest_plus_one : newest_q;
++  assign epoch_error = head.epoch != newest_q && !opens_next;
+ 
+   // BANK AND CREDIT
+   assign bank = fold(head.line);
+@@ -165,6 +171,7 @@
+       inc_valid <= 1'b0;
+       held_valid <= '0;
+       write_accepted <= 1'b0;
++      epoch_error_valid <= 1'b0;
+     end else begin
+       for (int k = 0; k < BANKS; k++) begin
+         wr_valid[k] <= send && bank == k[1:0];
+@@ -172,11 +179,12 @@
+       inc_valid <= send;
+       held_valid <= send ? {1'b0, next_valid} : {next_valid, head_valid};
+       write_accepted <= rx_valid && rx_ready;
++      epoch_error_valid <= send && epoch_error;
+     end
+   end
+ 
+-  // The data registers load on every cycle, and wr_valid and inc_valid
+-  // qualify them.
++  // The data registers load on every cycle, and wr_valid, inc_valid and
++  // epoch_error_valid qualify them.
+   always_ff @(posedge core_clk) begin
+     wr_line <= head.line[LINE_ADDR_W-1:2];
+     wr_conn <= head.conn;
+@@ -186,6 +194,9 @@
+     inc_conn <= head.conn;
+     inc_epoch <= write_epoch;
+     held_conn <= send ? {next.conn, next.conn} : {next.conn, head.conn};
++    epoch_error_conn <= head.conn;
++    epoch_error_rx_epoch <= head.epoch;
++    epoch_error_epoch <= newest_q;
+   end
+ 
+ endmodule
+
+--- a/rtl/pwc_regs.sv
++++ b/rtl/pwc_regs.sv
+@@ -23,6 +23,10 @@
+   input  logic [EPOCH_W-1:0] newest_epoch,
+   input  logic [EPOCH_W-1:0] drain_epoch,
+   input  logic               init_busy,
++  input  logic               epoch_error_valid,
++  input  logic [CONN_W-1:0]  epoch_error_conn,
++  input  logic [EPOCH_W-1:0] epoch_error_rx_epoch,
++  input  logic [EPOCH_W-1:0] epoch_error_epoch,
+ 
+   // ERROR CLEAR
+   output logic               error_clear_valid,
+@@ -39,6 +43,8 @@
+   localparam logic [5:0] REG_ERRORS = 6'h05;
+   localparam logic [5:0] REG_ERROR_CLEAR = 6'h06;
+   localparam logic [5:0] REG_SCRATCH = 6'h07;
++  localparam logic [5:0] REG_EPOCH_ERRORS = 6'h08;
++  localparam logic [5:0] REG_EPOCH_ERROR_LAST = 6'h09;
+ 
+   localparam logic [1:0] STATUS_OK = 2'd0;
+   localparam logic [1:0] STATUS_RESET = 2'd1;
+@@ -55,6 +61,11 @@
+   logic [31:0]        flushes;
+   logic [31:0]        errors;
+   logic [31:0]        scratch_q;
++  logic [31:0]        epoch_errors;
++  logic               epoch_error_seen_q;
++  logic [CONN_W-1:0]  epoch_error_conn_q;
++  logic [EPOCH_W-1:0] epoch_error_rx_epoch_q;
++  logic [EPOCH_W-1:0] epoch_error_epoch_q;
+ 
+   logic               request_sync;
+   logic [1:0]         settle_q;
+@@ -118,6 +129,28 @@
+     .value     (errors)
+   );
+ 
++  // EPOCH PROTOCOL ERRORS
++  pwc_counter u_epoch_errors (
++    .clk       (core_clk),
++    .rst_n     (core_rst_n),
++    .increment (epoch_error_valid),
++    .value     (epoch_errors)
++  );
++
++  always_ff @(posedge core_clk) begin
++    if (!core_rst_n) begin
++      epoch_error_seen_q <= 1'b0;
++      epoch_error_conn_q <= '0;
++      epoch_error_rx_epoch_q <= '0;
++      epoch_error_epoch_q <= '0;
++    end else if (epoch_error_valid) begin
++      epoch_error_seen_q <= 1'b1;
++      epoch_error_conn_q <= epoch_error_conn;
++      epoch_error_rx_epoch_q <= epoch_error_rx_epoch;
++      epoch_error_epoch_q <= epoch_error_epoch;
++    end
++  end
++
+   // REQUEST CAPTURE
+   // The synchronizer shows 0 for two cycles after reset whatever the ring
+   // holds, so settle_q waits that out before a low request clears fresh_q.
+@@ -178,6 +211,10 @@
+       REG_ERRORS:      read_value = errors;
+       REG_ERROR_CLEAR: read_value = '0;
+       REG_SCRATCH:     read_value = scratch_q;
++      REG_EPOCH_ERRORS: read_value = epoch_errors;
++      REG_EPOCH_ERROR_LAST: begin
++        read_value = {epoch_error_seen_q, 19'd0, epoch_error_epoch_q, epoch_error_rx_epoch_q, epoch_error_conn_q};
++      end
+       default:     known = 1'b0;
+     endcase
+   end
