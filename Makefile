@@ -4,6 +4,9 @@ BUILD ?= build
 THREADS ?= 8
 # Sign-off runs write here; the hand-off takes their extraction.
 CI_OUT = $(BUILD)/signoff
+# Revision B1 builds from patched copies of the RTL and bench.
+B1_BUILD = $(BUILD)/b1
+B1_SRC = $(B1_BUILD)/src
 
 .PHONY: all
 all: bench

@@ -2,8 +2,6 @@
 # B0's top with the epoch protocol error registers. The RTL and the bench
 # change only by the patches in eco/b1, which make applies to copies under
 # $(B1_SRC); rtl/ and tb/ stay as A0, B0 and C0 build them.
-B1_BUILD = $(BUILD)/b1
-B1_SRC = $(B1_BUILD)/src
 B1_PATCHES = eco/b1/rtl.patch eco/b1/tb.patch
 
 $(B1_SRC)/design.json: design.json $(B1_PATCHES) eco/b1/design.py $(wildcard rtl/*.sv rtl/macros/*.sv tb/*)
@@ -15,8 +13,9 @@ $(B1_SRC)/design.json: design.json $(B1_PATCHES) eco/b1/design.py $(wildcard rtl
 	python3 eco/b1/design.py design.json $(B1_SRC) > $@.tmp
 	mv $@.tmp $@
 
-.PHONY: b1-sources b1-bench
+.PHONY: b1-sources b1-bench b1-synth
 b1-sources: $(B1_SRC)/design.json
+b1-synth: $(B1_BUILD)/pwc/synth/synth.v
 
 # The twelve bench runs on B1's RTL
 b1-bench: $(B1_SRC)/design.json

@@ -4,7 +4,9 @@ A write whose rx_epoch is neither the newest epoch nor newest + 1 is settled
 as a write of the newest epoch. The ingress now flags each such write as it
 leaves the ingress head, with its connection, its rx_epoch and the newest
 epoch, and the registers count it in EPOCH_ERRORS (0x20) and keep the latest
-in EPOCH_ERROR_LAST (0x24). Applied by make to a copy of rtl/ under build/.
+in EPOCH_ERROR_LAST (0x24). The report is registered at both ends of the
+spine, so it reaches the registers two cycles after the write leaves the
+head. Applied by make to a copy of rtl/ under build/.
 
 --- a/rtl/pwc.sv
 +++ b/rtl/pwc.sv
@@ -25,10 +27,10 @@ in EPOCH_ERROR_LAST (0x24). Applied by make to a copy of rtl/ under build/.
      .held_conn      (held_conn),
 -    .write_accepted (write_accepted)
 +    .write_accepted (write_accepted),
-+    .epoch_error_valid    (epoch_error_valid),
-+    .epoch_error_conn     (epoch_error_conn),
++    .epoch_error_valid (epoch_error_valid),
++    .epoch_error_conn (epoch_error_conn),
 +    .epoch_error_rx_epoch (epoch_error_rx_epoch),
-+    .epoch_error_epoch    (epoch_error_epoch)
++    .epoch_error_epoch (epoch_error_epoch)
    );
  
    // BANKS
@@ -36,10 +38,10 @@ in EPOCH_ERROR_LAST (0x24). Applied by make to a copy of rtl/ under build/.
      .newest_epoch      (newest_epoch),
      .drain_epoch       (drain_epoch),
      .init_busy         (init_busy),
-+    .epoch_error_valid    (epoch_error_valid),
-+    .epoch_error_conn     (epoch_error_conn),
++    .epoch_error_valid (epoch_error_valid),
++    .epoch_error_conn  (epoch_error_conn),
 +    .epoch_error_rx_epoch (epoch_error_rx_epoch),
-+    .epoch_error_epoch    (epoch_error_epoch),
++    .epoch_error_epoch (epoch_error_epoch),
      .error_clear_valid (error_clear_valid),
      .error_clear_conn  (error_clear_conn)
    );
@@ -75,38 +77,27 @@ in EPOCH_ERROR_LAST (0x24). Applied by make to a copy of rtl/ under build/.
  
    // BANK AND CREDIT
    assign bank = fold(head.line);
-@@ -165,6 +171,7 @@
-       inc_valid <= 1'b0;
-       held_valid <= '0;
-       write_accepted <= 1'b0;
-+      epoch_error_valid <= 1'b0;
-     end else begin
-       for (int k = 0; k < BANKS; k++) begin
-         wr_valid[k] <= send && bank == k[1:0];
-@@ -172,11 +179,12 @@
-       inc_valid <= send;
-       held_valid <= send ? {1'b0, next_valid} : {next_valid, head_valid};
-       write_accepted <= rx_valid && rx_ready;
-+      epoch_error_valid <= send && epoch_error;
-     end
+@@ -188,4 +194,21 @@
+     held_conn <= send ? {next.conn, next.conn} : {next.conn, head.conn};
    end
  
--  // The data registers load on every cycle, and wr_valid and inc_valid
--  // qualify them.
-+  // The data registers load on every cycle, and wr_valid, inc_valid and
-+  // epoch_error_valid qualify them.
-   always_ff @(posedge core_clk) begin
-     wr_line <= head.line[LINE_ADDR_W-1:2];
-     wr_conn <= head.conn;
-@@ -186,6 +194,9 @@
-     inc_conn <= head.conn;
-     inc_epoch <= write_epoch;
-     held_conn <= send ? {next.conn, next.conn} : {next.conn, head.conn};
++  // EPOCH PROTOCOL ERRORS
++  // The report has its own copies of the connection and epoch, so that the
++  // long way to the registers loads none of the spine's nets.
++  always_ff @(posedge core_clk) begin
++    if (!core_rst_n) begin
++      epoch_error_valid <= 1'b0;
++    end else begin
++      epoch_error_valid <= send && epoch_error;
++    end
++  end
++
++  always_ff @(posedge core_clk) begin
 +    epoch_error_conn <= head.conn;
 +    epoch_error_rx_epoch <= head.epoch;
 +    epoch_error_epoch <= newest_q;
-   end
- 
++  end
++
  endmodule
 
 --- a/rtl/pwc_regs.sv
@@ -131,19 +122,54 @@ in EPOCH_ERROR_LAST (0x24). Applied by make to a copy of rtl/ under build/.
  
    localparam logic [1:0] STATUS_OK = 2'd0;
    localparam logic [1:0] STATUS_RESET = 2'd1;
-@@ -55,6 +61,11 @@
-   logic [31:0]        flushes;
-   logic [31:0]        errors;
-   logic [31:0]        scratch_q;
-+  logic [31:0]        epoch_errors;
-+  logic               epoch_error_seen_q;
+@@ -49,12 +55,22 @@
+   logic [EPOCH_W-1:0] newest_epoch_q;
+   logic [EPOCH_W-1:0] drain_epoch_q;
+   logic               init_busy_q;
++  logic               epoch_error_valid_q;
 +  logic [CONN_W-1:0]  epoch_error_conn_q;
 +  logic [EPOCH_W-1:0] epoch_error_rx_epoch_q;
 +  logic [EPOCH_W-1:0] epoch_error_epoch_q;
  
+   logic [31:0]        writes;
+   logic [31:0]        lines;
+   logic [31:0]        flushes;
+   logic [31:0]        errors;
+   logic [31:0]        scratch_q;
++  logic [31:0]        epoch_errors;
++  logic [31:0]        epoch_error_last;
++  logic               last_seen_q;
++  logic [CONN_W-1:0]  last_conn_q;
++  logic [EPOCH_W-1:0] last_rx_epoch_q;
++  logic [EPOCH_W-1:0] last_epoch_q;
+ 
    logic               request_sync;
    logic [1:0]         settle_q;
-@@ -118,6 +129,28 @@
+@@ -80,15 +96,23 @@
+       newest_epoch_q <= '0;
+       drain_epoch_q <= '0;
+       init_busy_q <= 1'b1;
++      epoch_error_valid_q <= 1'b0;
+     end else begin
+       stat_flush_q <= stat_flush;
+       stat_error_q <= stat_error;
+       newest_epoch_q <= newest_epoch;
+       drain_epoch_q <= drain_epoch;
+       init_busy_q <= init_busy;
++      epoch_error_valid_q <= epoch_error_valid;
+     end
+   end
+ 
++  always_ff @(posedge core_clk) begin
++    epoch_error_conn_q <= epoch_error_conn;
++    epoch_error_rx_epoch_q <= epoch_error_rx_epoch;
++    epoch_error_epoch_q <= epoch_error_epoch;
++  end
++
+   // EVENT COUNTERS
+   pwc_counter u_writes (
+     .clk       (core_clk),
+@@ -118,6 +142,31 @@
      .value     (errors)
    );
  
@@ -151,35 +177,54 @@ in EPOCH_ERROR_LAST (0x24). Applied by make to a copy of rtl/ under build/.
 +  pwc_counter u_epoch_errors (
 +    .clk       (core_clk),
 +    .rst_n     (core_rst_n),
-+    .increment (epoch_error_valid),
++    .increment (epoch_error_valid_q),
 +    .value     (epoch_errors)
 +  );
 +
++  // LATEST ERROR
 +  always_ff @(posedge core_clk) begin
 +    if (!core_rst_n) begin
-+      epoch_error_seen_q <= 1'b0;
-+      epoch_error_conn_q <= '0;
-+      epoch_error_rx_epoch_q <= '0;
-+      epoch_error_epoch_q <= '0;
-+    end else if (epoch_error_valid) begin
-+      epoch_error_seen_q <= 1'b1;
-+      epoch_error_conn_q <= epoch_error_conn;
-+      epoch_error_rx_epoch_q <= epoch_error_rx_epoch;
-+      epoch_error_epoch_q <= epoch_error_epoch;
++      last_seen_q <= 1'b0;
++      last_conn_q <= '0;
++      last_rx_epoch_q <= '0;
++      last_epoch_q <= '0;
++    end else if (epoch_error_valid_q) begin
++      last_seen_q <= 1'b1;
++      last_conn_q <= epoch_error_conn_q;
++      last_rx_epoch_q <= epoch_error_rx_epoch_q;
++      last_epoch_q <= epoch_error_epoch_q;
 +    end
 +  end
++
++  assign epoch_error_last = {last_seen_q, 19'd0, last_epoch_q, last_rx_epoch_q, last_conn_q};
 +
    // REQUEST CAPTURE
    // The synchronizer shows 0 for two cycles after reset whatever the ring
    // holds, so settle_q waits that out before a low request clears fresh_q.
-@@ -178,6 +211,10 @@
-       REG_ERRORS:      read_value = errors;
-       REG_ERROR_CLEAR: read_value = '0;
-       REG_SCRATCH:     read_value = scratch_q;
-+      REG_EPOCH_ERRORS: read_value = epoch_errors;
-+      REG_EPOCH_ERROR_LAST: begin
-+        read_value = {epoch_error_seen_q, 19'd0, epoch_error_epoch_q, epoch_error_rx_epoch_q, epoch_error_conn_q};
-+      end
-       default:     known = 1'b0;
+@@ -170,15 +219,17 @@
+     known = 1'b1;
+     read_value = '0;
+     case (request_index_q)
+-      REG_ID:          read_value = ID_VALUE;
+-      REG_EPOCH:       read_value = {15'd0, init_busy_q, 6'd0, drain_epoch_q, 6'd0, newest_epoch_q};
+-      REG_WRITES:      read_value = writes;
+-      REG_LINES:       read_value = lines;
+-      REG_FLUSHES:     read_value = flushes;
+-      REG_ERRORS:      read_value = errors;
+-      REG_ERROR_CLEAR: read_value = '0;
+-      REG_SCRATCH:     read_value = scratch_q;
+-      default:     known = 1'b0;
++      REG_ID:               read_value = ID_VALUE;
++      REG_EPOCH:            read_value = {15'd0, init_busy_q, 6'd0, drain_epoch_q, 6'd0, newest_epoch_q};
++      REG_WRITES:           read_value = writes;
++      REG_LINES:            read_value = lines;
++      REG_FLUSHES:          read_value = flushes;
++      REG_ERRORS:           read_value = errors;
++      REG_ERROR_CLEAR:      read_value = '0;
++      REG_SCRATCH:          read_value = scratch_q;
++      REG_EPOCH_ERRORS:     read_value = epoch_errors;
++      REG_EPOCH_ERROR_LAST: read_value = epoch_error_last;
++      default:              known = 1'b0;
      endcase
    end
+ 
