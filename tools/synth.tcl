@@ -26,7 +26,9 @@ if {$level ni $partitions} {
     lappend boxes -blackbox $partition
   }
 }
-read_rtl -top $level -library_dir rtl -ignore_assertions {*}$boxes rtl/pwc_pkg.sv rtl/$level.sv
+# A revision's patched copy of the RTL stands in another folder.
+set rtl [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+read_rtl -top $level -library_dir $rtl -ignore_assertions {*}$boxes $rtl/pwc_pkg.sv $rtl/$level.sv
 
 # REGISTERS
 # Registers keep their names and polarity so that the equivalence check and sign-off pair them with the RTL.
