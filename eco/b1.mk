@@ -22,3 +22,30 @@ b1-bench: $(B1_SRC)/design.json
 	$(MAKE) --no-print-directory bench TB_BUILD=$(B1_BUILD)/tb \
 		'TB_RTL=$(B1_SRC)/rtl/pwc_pkg.sv $$(sort $$(wildcard $(B1_SRC)/rtl/macros/*.sv)) $$(filter-out $(B1_SRC)/rtl/pwc_pkg.sv,$$(sort $$(wildcard $(B1_SRC)/rtl/*.sv)))' \
 		'TB_FILES=$(addprefix $(B1_SRC)/tb/,pwc_ref_model.sv pwc_tb_axi.sv pwc_tb_ring.sv pwc_tb.sv)'
+
+# ECO OF B0'S TOP
+# The round of B0's top, from B0's routed top, with the patch of
+# eco/b1/patch.tcl. The cones come from B1's synthesized top against A0's,
+# whose netlist B0's top was laid out from. The partitions are B0's, linked
+# beside B1's top.
+REVISION_BUILD_b1 = $(B1_BUILD)
+REVISION_START_b1 = b0
+REVISION_FROM_b1 = $(ECO_BUILD)
+REVISION_TARGET_b1 = b1-eco
+REVISION_ENV_b1 = ECO_CONES=$(B1_BUILD)/pwc/cones.tcl
+REVISION_INPUTS_b1 = eco/pwc.tcl eco/b1/patch.tcl $(B1_BUILD)/pwc/cones.tcl
+# Registers of the read path, whose cones the patch changes
+B1_CHANGED = 'u_regs.reg_rdata[' 'u_regs.reg_status['
+
+$(B1_BUILD)/pwc/cones.tcl: $(BUILD)/pwc/1_synth/synth.v $(B1_BUILD)/pwc/synth/synth.v eco/b1/cones.py
+	@mkdir -p $(@D)/reports
+	python3 eco/b1/cones.py $(BUILD)/pwc/1_synth/synth.v $(B1_BUILD)/pwc/synth/synth.v $@ \
+		$(@D)/reports/eco_cones.rpt $(B1_CHANGED)
+	@head -3 $(@D)/reports/eco_cones.rpt
+
+$(foreach partition,$(PARTITIONS_pwc),$(B1_BUILD)/$(partition)):
+	@mkdir -p $(@D)
+	ln -sfn ../b0/$(notdir $@) $@
+
+$(eval $(call eco_rules,pwc,b1,eco/b1/pwc.tcl))
+$(B1_BUILD)/pwc/stamps/eco: | $(foreach partition,$(PARTITIONS_pwc),$(B1_BUILD)/$(partition))

@@ -3,7 +3,8 @@
 # extraction in $(ECO_BUILD)/LEVEL and writes drt.odb there; the flow's own
 # fill, final, GDS and view stages then run on that folder with the B0
 # constraints. The top's round reads the partitions' B0 views, which lie
-# beside it. The A0 files are only read.
+# beside it. The A0 files are only read. Revision B1 runs the same stages on
+# its top from B0's routed top (eco/b1.mk).
 ECO_BUILD = $(BUILD)/b0
 ECO_LEVELS = pwc_bank pwc_epoch pwc
 ECO_CPUS ?= $(LAYOUT_CPUS)
@@ -12,16 +13,25 @@ ECO_THREADS ?= $(LAYOUT_THREADS)
 ECO_CELL_LIMIT ?= 3.0
 ECO_TOOL = taskset -c $(ECO_CPUS) $(PNR_TOOL)
 
-eco_env = $(call layout_env,$(1)) RESULTS=$(ECO_BUILD)/$(1) THREADS=$(ECO_THREADS) \
-	FUNC_SDC=$(SDC_DIR)/$(1)_func_b0.sdc
+# Each revision's folder, the stepping that its rounds start from, the
+# folder of that stepping's routed levels and the prefix of its targets
+REVISION_BUILD_b0 = $(ECO_BUILD)
+REVISION_START_b0 = a0
+REVISION_FROM_b0 = $(BUILD)
+REVISION_TARGET_b0 = eco
 
-# Arguments: level, step, script, database written
+# Arguments: level, revision
+eco_env = $(call layout_env,$(1)) RESULTS=$(REVISION_BUILD_$(or $(2),b0))/$(1) THREADS=$(ECO_THREADS) \
+	FUNC_SDC=$(SDC_DIR)/$(1)_func_b0.sdc $(REVISION_ENV_$(or $(2),b0))
+
+# Arguments: level, step, script, database written, revision
 define eco_stage
-	@mkdir -p $(ECO_BUILD)/$(1)/logs
-	@echo "B0 $(2) of $(1)"
-	@$(call eco_env,$(1)) $(ECO_TOOL) -exit $(3) > $(ECO_BUILD)/$(1)/logs/$(2).log 2>&1 \
-		|| { grep -E 'ERROR|Error' $(ECO_BUILD)/$(1)/logs/$(2).log | tail -20; rm -f $(ECO_BUILD)/$(1)/$(4).odb; exit 1; }
+	@mkdir -p $(REVISION_BUILD_$(5))/$(1)/logs
+	@echo "$(call upper,$(5)) $(2) of $(1)"
+	@$(call eco_env,$(1),$(5)) $(ECO_TOOL) -exit $(3) > $(REVISION_BUILD_$(5))/$(1)/logs/$(2).log 2>&1 \
+		|| { grep -E 'ERROR|Error' $(REVISION_BUILD_$(5))/$(1)/logs/$(2).log | tail -20; rm -f $(REVISION_BUILD_$(5))/$(1)/$(4).odb; exit 1; }
 endef
+upper = $(subst a,A,$(subst b,B,$(subst c,C,$(1))))
 
 # B0's constraints are A0's with the two tighter figures, written by a script
 # so that the revisions' budgets cannot drift apart. The files are committed,
@@ -42,81 +52,83 @@ check-b0-sdc-bad:
 	grep -q "expected one hold uncertainty and one maximum transition" $(ECO_BUILD)/bad/no_transition.log \
 		&& echo "b0_sdc: failed as it should (no maximum transition)"
 
+# Arguments: level, revision, the round's script
 define eco_rules
-ECO_INPUTS_$(1) = flow/setup.tcl flow/$(1).tcl flow/corners.tcl $(SDC_DIR)/$(1)_func_b0.sdc $(PNR_HOOKS) \
+ECO_INPUTS_$(2)_$(1) = flow/setup.tcl flow/$(1).tcl flow/corners.tcl $(SDC_DIR)/$(1)_func_b0.sdc $(PNR_HOOKS) \
 	$(foreach partition,$(PARTITIONS_$(1)),$(ECO_BUILD)/$(partition)/views/$(partition).lef \
 	$(foreach corner,slow typical fast,$(ECO_BUILD)/$(partition)/views/$(partition)_$(corner).lib))
 
-$(ECO_BUILD)/$(1)/a0.odb: $(BUILD)/$(1)/final.odb
+$(REVISION_BUILD_$(2))/$(1)/$(REVISION_START_$(2)).odb: $(REVISION_FROM_$(2))/$(1)/final.odb
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/final.odb $$@
-	cp $(BUILD)/$(1)/final/final.spef $(ECO_BUILD)/$(1)/a0.spef
+	cp $(REVISION_FROM_$(2))/$(1)/final.odb $$@
+	cp $(REVISION_FROM_$(2))/$(1)/final/final.spef $(REVISION_BUILD_$(2))/$(1)/$(REVISION_START_$(2)).spef
 
-$(ECO_BUILD)/$(1)/stamps/eco: $(ECO_BUILD)/$(1)/a0.odb eco/$(1).tcl eco/round.tcl $$(ECO_INPUTS_$(1)) FORCE
+$(REVISION_BUILD_$(2))/$(1)/stamps/eco: $(REVISION_BUILD_$(2))/$(1)/$(REVISION_START_$(2)).odb $(3) eco/round.tcl \
+		$$(ECO_INPUTS_$(2)_$(1)) $(REVISION_INPUTS_$(2)) FORCE
 	$$(call stamp,$(1),$$(filter-out FORCE,$$^))
-$(ECO_BUILD)/$(1)/stamps/fill: $(ECO_BUILD)/$(1)/drt.odb $$(ECO_INPUTS_$(1)) flow/fill.tcl FORCE
+$(REVISION_BUILD_$(2))/$(1)/stamps/fill: $(REVISION_BUILD_$(2))/$(1)/drt.odb $$(ECO_INPUTS_$(2)_$(1)) flow/fill.tcl FORCE
 	$$(call stamp,$(1),$$(filter-out FORCE,$$^))
-$(ECO_BUILD)/$(1)/stamps/final: $(ECO_BUILD)/$(1)/fill.odb $$(ECO_INPUTS_$(1)) flow/final.tcl FORCE
+$(REVISION_BUILD_$(2))/$(1)/stamps/final: $(REVISION_BUILD_$(2))/$(1)/fill.odb $$(ECO_INPUTS_$(2)_$(1)) flow/final.tcl FORCE
 	$$(call stamp,$(1),$$(filter-out FORCE,$$^))
-$(ECO_BUILD)/$(1)/stamps/gds: $(ECO_BUILD)/$(1)/final.odb flow/gds.py \
+$(REVISION_BUILD_$(2))/$(1)/stamps/gds: $(REVISION_BUILD_$(2))/$(1)/final.odb flow/gds.py \
 		$(foreach partition,$(PARTITIONS_$(1)),$(ECO_BUILD)/$(partition)/final/final.gds) FORCE
 	$$(call stamp,$(1),$$(filter-out FORCE,$$^))
-$(ECO_BUILD)/$(1)/stamps/views: $(ECO_BUILD)/$(1)/final.odb flow/views.tcl $$(ECO_INPUTS_$(1)) FORCE
+$(REVISION_BUILD_$(2))/$(1)/stamps/views: $(REVISION_BUILD_$(2))/$(1)/final.odb flow/views.tcl $$(ECO_INPUTS_$(2)_$(1)) FORCE
 	$$(call stamp,$(1),$$(filter-out FORCE,$$^))
 
-$(ECO_BUILD)/$(1)/drt.odb: $(ECO_BUILD)/$(1)/stamps/eco
-	$$(call eco_stage,$(1),eco,eco/$(1).tcl,drt)
-	@grep -E '^(added|resized|moved|removed|touched):' $(ECO_BUILD)/$(1)/reports/eco_cells.rpt
-$(ECO_BUILD)/$(1)/fill.odb: $(ECO_BUILD)/$(1)/stamps/fill
-	$$(call eco_stage,$(1),fill,flow/fill.tcl,fill)
-$(ECO_BUILD)/$(1)/final.odb: $(ECO_BUILD)/$(1)/stamps/final
-	$$(call eco_stage,$(1),final,flow/final.tcl,final)
-	@head -7 $(ECO_BUILD)/$(1)/reports/final_timing.rpt | grep -v '^$$$$'
+$(REVISION_BUILD_$(2))/$(1)/drt.odb: $(REVISION_BUILD_$(2))/$(1)/stamps/eco
+	$$(call eco_stage,$(1),eco,$(3),drt,$(2))
+	@grep -E '^(added|resized|moved|removed|touched):' $(REVISION_BUILD_$(2))/$(1)/reports/eco_cells.rpt
+$(REVISION_BUILD_$(2))/$(1)/fill.odb: $(REVISION_BUILD_$(2))/$(1)/stamps/fill
+	$$(call eco_stage,$(1),fill,flow/fill.tcl,fill,$(2))
+$(REVISION_BUILD_$(2))/$(1)/final.odb: $(REVISION_BUILD_$(2))/$(1)/stamps/final
+	$$(call eco_stage,$(1),final,flow/final.tcl,final,$(2))
+	@head -7 $(REVISION_BUILD_$(2))/$(1)/reports/final_timing.rpt | grep -v '^$$$$'
 
-$(ECO_BUILD)/$(1)/final/final.gds: $(ECO_BUILD)/$(1)/stamps/gds
-	@echo "B0 GDS of $(1)"
-	@$(call eco_env,$(1)) klayout -zz -r flow/gds.py > $(ECO_BUILD)/$(1)/logs/gds.log 2>&1 \
-		|| { tail -5 $(ECO_BUILD)/$(1)/logs/gds.log; rm -f $$@; exit 1; }
+$(REVISION_BUILD_$(2))/$(1)/final/final.gds: $(REVISION_BUILD_$(2))/$(1)/stamps/gds
+	@echo "$(call upper,$(2)) GDS of $(1)"
+	@$(call eco_env,$(1),$(2)) klayout -zz -r flow/gds.py > $(REVISION_BUILD_$(2))/$(1)/logs/gds.log 2>&1 \
+		|| { tail -5 $(REVISION_BUILD_$(2))/$(1)/logs/gds.log; rm -f $$@; exit 1; }
 
 # One session a corner, as for A0's views
-$(ECO_BUILD)/$(1)/views/$(1).lef $(foreach corner,slow typical fast,$(ECO_BUILD)/$(1)/views/$(1)_$(corner).lib) &: \
-		$(ECO_BUILD)/$(1)/stamps/views
-	@mkdir -p $(ECO_BUILD)/$(1)/views
+$(REVISION_BUILD_$(2))/$(1)/views/$(1).lef $(foreach corner,slow typical fast,$(REVISION_BUILD_$(2))/$(1)/views/$(1)_$(corner).lib) &: \
+		$(REVISION_BUILD_$(2))/$(1)/stamps/views
+	@mkdir -p $(REVISION_BUILD_$(2))/$(1)/views
 	@for corner in slow typical fast; do \
-		echo "B0 $$$$corner view of $(1)"; \
-		$(call eco_env,$(1)) VIEW_CORNER=$$$$corner VIEW_SOURCE=final $(ECO_TOOL) -exit flow/views.tcl \
-			> $(ECO_BUILD)/$(1)/logs/views_$$$$corner.log 2>&1 \
-			|| { grep -E 'ERROR|Error' $(ECO_BUILD)/$(1)/logs/views_$$$$corner.log | tail; exit 1; }; \
+		echo "$(call upper,$(2)) $$$$corner view of $(1)"; \
+		$(call eco_env,$(1),$(2)) VIEW_CORNER=$$$$corner VIEW_SOURCE=final $(ECO_TOOL) -exit flow/views.tcl \
+			> $(REVISION_BUILD_$(2))/$(1)/logs/views_$$$$corner.log 2>&1 \
+			|| { grep -E 'ERROR|Error' $(REVISION_BUILD_$(2))/$(1)/logs/views_$$$$corner.log | tail; exit 1; }; \
 	done
 
-# Timing, slew and hold buffers of the A0 start and of the B0 result, both
-# under the B0 constraints
-$(ECO_BUILD)/$(1)/reports/eco_figures.rpt: $(ECO_BUILD)/$(1)/final.odb eco/figures.tcl
-	@echo "B0 figures of $(1)"
-	@$(call eco_env,$(1)) FIGURES_STAGE=a0 FIGURES_SPEF=$(ECO_BUILD)/$(1)/a0.spef \
-		FIGURES_REPORT=$(ECO_BUILD)/$(1)/reports/eco_figures_a0.rpt $(ECO_TOOL) -exit eco/figures.tcl \
-		> $(ECO_BUILD)/$(1)/logs/figures_a0.log 2>&1 || { tail -5 $(ECO_BUILD)/$(1)/logs/figures_a0.log; exit 1; }
-	@$(call eco_env,$(1)) FIGURES_STAGE=final FIGURES_SPEF=$(ECO_BUILD)/$(1)/final/final.spef \
-		FIGURES_REPORT=$(ECO_BUILD)/$(1)/reports/eco_figures_b0.rpt $(ECO_TOOL) -exit eco/figures.tcl \
-		> $(ECO_BUILD)/$(1)/logs/figures_b0.log 2>&1 || { tail -5 $(ECO_BUILD)/$(1)/logs/figures_b0.log; exit 1; }
-	@paste $(ECO_BUILD)/$(1)/reports/eco_figures_a0.rpt $(ECO_BUILD)/$(1)/reports/eco_figures_b0.rpt \
-		| awk -F'\t' 'BEGIN {print "figure\tA0\tB0"} $$$$1 ~ /^[a-z]/ {split($$$$1, a, ": "); split($$$$2, b, ": "); print a[1] "\t" a[2] "\t" b[2]}' > $$@
+# Timing, slew and hold buffers of the start and of the result, both under
+# the B0 constraints
+$(REVISION_BUILD_$(2))/$(1)/reports/eco_figures.rpt: $(REVISION_BUILD_$(2))/$(1)/final.odb eco/figures.tcl
+	@echo "$(call upper,$(2)) figures of $(1)"
+	@$(call eco_env,$(1),$(2)) FIGURES_STAGE=$(REVISION_START_$(2)) FIGURES_SPEF=$(REVISION_BUILD_$(2))/$(1)/$(REVISION_START_$(2)).spef \
+		FIGURES_REPORT=$(REVISION_BUILD_$(2))/$(1)/reports/eco_figures_$(REVISION_START_$(2)).rpt $(ECO_TOOL) -exit eco/figures.tcl \
+		> $(REVISION_BUILD_$(2))/$(1)/logs/figures_$(REVISION_START_$(2)).log 2>&1 || { tail -5 $(REVISION_BUILD_$(2))/$(1)/logs/figures_$(REVISION_START_$(2)).log; exit 1; }
+	@$(call eco_env,$(1),$(2)) FIGURES_STAGE=final FIGURES_SPEF=$(REVISION_BUILD_$(2))/$(1)/final/final.spef \
+		FIGURES_REPORT=$(REVISION_BUILD_$(2))/$(1)/reports/eco_figures_$(2).rpt $(ECO_TOOL) -exit eco/figures.tcl \
+		> $(REVISION_BUILD_$(2))/$(1)/logs/figures_$(2).log 2>&1 || { tail -5 $(REVISION_BUILD_$(2))/$(1)/logs/figures_$(2).log; exit 1; }
+	@paste $(REVISION_BUILD_$(2))/$(1)/reports/eco_figures_$(REVISION_START_$(2)).rpt $(REVISION_BUILD_$(2))/$(1)/reports/eco_figures_$(2).rpt \
+		| awk -F'\t' 'BEGIN {print "figure\t$(call upper,$(REVISION_START_$(2)))\t$(call upper,$(2))"} $$$$1 ~ /^[a-z]/ {split($$$$1, a, ": "); split($$$$2, b, ": "); print a[1] "\t" a[2] "\t" b[2]}' > $$@
 	@cat $$@
 
-.PHONY: eco-$(1) eco-views-$(1) eco-figures-$(1) check-eco-cells-$(1)
-eco-$(1): $(ECO_BUILD)/$(1)/final/final.gds
-eco-views-$(1): $(ECO_BUILD)/$(1)/views/$(1).lef
-eco-figures-$(1): $(ECO_BUILD)/$(1)/reports/eco_figures.rpt
+.PHONY: $(REVISION_TARGET_$(2))-$(1) $(REVISION_TARGET_$(2))-views-$(1) $(REVISION_TARGET_$(2))-figures-$(1) check-$(REVISION_TARGET_$(2))-cells-$(1)
+$(REVISION_TARGET_$(2))-$(1): $(REVISION_BUILD_$(2))/$(1)/final/final.gds
+$(REVISION_TARGET_$(2))-views-$(1): $(REVISION_BUILD_$(2))/$(1)/views/$(1).lef
+$(REVISION_TARGET_$(2))-figures-$(1): $(REVISION_BUILD_$(2))/$(1)/reports/eco_figures.rpt
 
 # The share of cells that the round added, resized or moved
-check-eco-cells-$(1): $(ECO_BUILD)/$(1)/drt.odb
+check-$(REVISION_TARGET_$(2))-cells-$(1): $(REVISION_BUILD_$(2))/$(1)/drt.odb
 	@awk -v limit=$(ECO_CELL_LIMIT) '/^touched:/ {found = 1; share = $$$$3 + 0; \
 		printf "%s cells of $(1) touched by the ECO: %s of the start, limit %s%%\n", (share <= limit ? "PASS" : "FAIL"), $$$$3, limit; \
 		exit (share <= limit ? 0 : 1)} END {if (!found) {print "FAIL no cell count in the ECO report"; exit 1}}' \
-		$(ECO_BUILD)/$(1)/reports/eco_cells.rpt
+		$(REVISION_BUILD_$(2))/$(1)/reports/eco_cells.rpt
 endef
 
-$(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level),b0,eco/$(level).tcl)))
 
 # Every level's B0 layout and views, the partitions first, and the cell counts
 .PHONY: eco

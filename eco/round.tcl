@@ -1,14 +1,18 @@
 set timing_corners {slow fast}
 source $flow_dir/corners.tcl
-load_timed_stage eco a0 1
+# A0's routed database, or B0's for a later revision
+if {![info exists start_stage]} {
+  set start_stage a0
+}
+load_timed_stage eco $start_stage 1
 
 set block [ord::get_db_block]
 set_routing_layers -signal $routing_layers
 
 # EXTRACTED PARASITICS
-# The routed A0 database comes with its own extraction, read for each corner.
+# The routed start database comes with its own extraction, read for each corner.
 foreach corner $timing_corners {
-  read_spef -corner $corner $results/a0.spef
+  read_spef -corner $corner $results/$start_stage.spef
 }
 
 # START STATE
@@ -88,6 +92,15 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+
+# A functional change is made here, on the locked start cells: it adds its
+# cells, sweeps the gates that it leaves dead, and names in eco_lost_nets the
+# nets that lost a pin.
+set eco_lost_nets {}
+if {[info exists eco_patch]} {
+  source $eco_patch
+}
+
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 read_constraints $::env(FUNC_SDC)
@@ -99,7 +112,14 @@ if {[info exists shift_hold_inputs]} {
 }
 set hold_options {}
 run_hooks hold_repair
+# New scan hops are repaired with the scan enable free, as in the flow.
+if {[info exists eco_shift_hold] && $eco_shift_hold} {
+  unset_case_analysis [get_ports scan_en]
+}
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+if {[info exists eco_shift_hold] && $eco_shift_hold} {
+  read_constraints $::env(FUNC_SDC)
+}
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
   repair_timing -setup
 }
@@ -116,7 +136,10 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 dict for {name status} $statuses {
-  [$block findInst $name] setPlacementStatus $status
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus $status
+  }
 }
 check_placement -verbose -report_file_name $results/reports/eco_legal.rpt
 
@@ -175,6 +198,12 @@ close $channel
 # Every net with a pin on a new, resized or moved cell loses its wires and is
 # routed again; the router keeps every other wire.
 set changed_nets {}
+foreach name $eco_lost_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set changed_nets $name $net
+  }
+}
 foreach inst [concat $added $resized $moved] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -130,36 +130,28 @@ def main():
     for name in new_registers:
         inner.add(new.cells[name][1]["QN"])
 
+    def connection(net):
+        if net in inner:
+            return tcl("b1_" + net)
+        return tcl(" ".join(new.boundary(net)))
+
     with open(script_path, "w") as script:
         script.write("# Written by eco/b1/cones.py from the old and new synthesized netlists\n")
         script.write(f"set eco_new_registers {{{' '.join(tcl(n) for n in new_registers)}}}\n")
         script.write("set eco_changed {\n")
         for name, pin in changed:
-            script.write(f"  {tcl(name)} {pin} {tcl('b1_' + new_points[(name, pin)])}\n")
+            script.write(f"  {tcl(name)} {pin} {connection(new_points[(name, pin)])}\n")
         script.write("}\n")
         script.write("set eco_cells {\n")
         for name in sorted(cells):
             master, pins = new.cells[name]
-            connections = []
-            for pin, net in sorted(pins.items()):
-                if net in inner:
-                    connections.append(f"{pin} {tcl('b1_' + net)}")
-                else:
-                    edge = new.boundary(net)
-                    connections.append(f"{pin} {tcl(' '.join(edge))}")
+            connections = [f"{pin} {connection(net)}" for pin, net in sorted(pins.items())]
             script.write(f"  {tcl('b1_' + name)} {master} {{{' '.join(connections)}}}\n")
         script.write("}\n")
         script.write("set eco_register_masters {\n")
         for name in new_registers:
             master, pins = new.cells[name]
-            connections = []
-            for pin, net in sorted(pins.items()):
-                if pin == "CLK":
-                    continue
-                if net in inner:
-                    connections.append(f"{pin} {tcl('b1_' + net)}")
-                else:
-                    connections.append(f"{pin} {tcl(' '.join(new.boundary(net)))}")
+            connections = [f"{pin} {connection(net)}" for pin, net in sorted(pins.items()) if pin != "CLK"]
             script.write(f"  {tcl(name)} {master} {{{' '.join(connections)}}}\n")
         script.write("}\n")
 
