@@ -32,7 +32,7 @@ REVISION_BUILD_b1 = $(B1_BUILD)
 REVISION_START_b1 = b0
 REVISION_FROM_b1 = $(ECO_BUILD)
 REVISION_TARGET_b1 = b1-eco
-REVISION_ENV_b1 = ECO_CONES=$(B1_BUILD)/pwc/cones.tcl
+REVISION_ENV_b1 = ECO_CONES=$(B1_BUILD)/pwc/cones.tcl FIGURES_CLOCK_SINKS=$(B1_BUILD)/pwc/reports/eco_clock_sinks.txt
 REVISION_INPUTS_b1 = eco/pwc.tcl eco/b1/patch.tcl $(B1_BUILD)/pwc/cones.tcl
 # Registers of the read path, whose cones the patch changes
 B1_CHANGED = 'u_regs.reg_rdata[' 'u_regs.reg_status['

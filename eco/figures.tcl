@@ -58,6 +58,35 @@ puts $channel "hold buffers: $hold_count"
 puts $channel [format "hold-buffer share of cell area (%%): %.1f" [expr {100.0 * $hold_area / $cell_area}]]
 close $channel
 
+# OLD SINKS OF THE CLOCK NETS THAT A ROUND JOINED
+# Clock-pin slew, the larger over the corners, and hold slack at the data
+# pins, by net
+if {[info exists ::env(FIGURES_CLOCK_SINKS)]} {
+  set channel [open $::env(FIGURES_CLOCK_SINKS)]
+  set sinks {}
+  foreach line [split [string trim [read $channel]] \n] {
+    dict lappend sinks [lindex $line 0] [lindex $line 1]
+  }
+  close $channel
+  set channel [open $report.clock w]
+  dict for {net flops} $sinks {
+    set slew 0.0
+    set hold ""
+    foreach name $flops {
+      set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+      set slew [expr {max($slew, [get_property [get_pins -of_objects $cell -filter "name == CLK"] slew_max_rise])}]
+      foreach pin [get_pins -of_objects $cell -filter "direction == input && name != CLK"] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && [string is double $slack] && ($hold eq "" || $slack < $hold)} {
+          set hold $slack
+        }
+      }
+    }
+    puts $channel [format "%s: %d old flops, clock slew %.1f ps, worst hold slack %.1f ps" $net [llength $flops] $slew $hold]
+  }
+  close $channel
+}
+
 # WORST ENDS
 set channel [open $report.paths w]
 foreach command [list "report_checks -scenes fast -path_delay min -group_path_count 10 -format end" \

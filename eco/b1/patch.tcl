@@ -390,6 +390,24 @@ set groups {}
 foreach flop $new_flops {
   dict lappend groups [lindex [split [$flop getName] .] 0] $flop
 }
+# The flops already on a net that gains a sink, or under the leaves beside
+# an added one, are listed for their clock slew and hold before and after.
+proc flops_under {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops [$inst getName]
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend flops {*}[flops_under [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $flops
+}
+set sink_report [open $results/reports/eco_clock_sinks.txt w]
 set clock_report [open $results/reports/eco_clock.rpt w]
 set eco_gained_leaves {}
 set eco_added_leaves {}
@@ -408,11 +426,17 @@ dict for {group flops} $groups {
     }
   }
   if {$chosen ne ""} {
+    foreach name [flops_under $chosen] {
+      puts $sink_report "[$chosen getName] $name"
+    }
     puts $clock_report "$group: [llength $flops] flops on leaf [$chosen getName], [sinks_of $chosen] sinks before, [dict get $most $master] at most"
     lappend eco_gained_leaves [$chosen getName]
   } else {
     set nearest [leaf_driver [lindex $ranked 0 0]]
     set parent [[$nearest findITerm A] getNet]
+    foreach name [flops_under $parent] {
+      puts $sink_report "[$parent getName] $name"
+    }
     set strongest [lindex [lsort -integer -decreasing -index 1 [lmap master [dict keys $most] {
       list $master [drive_of $master]
     }]] 0 0]
@@ -432,6 +456,7 @@ dict for {group flops} $groups {
   }
 }
 close $clock_report
+close $sink_report
 connect_supplies
 detailed_placement
 
