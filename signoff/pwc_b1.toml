@@ -102,10 +102,40 @@ reason = "one 64-byte beat per write at a line address, with fixed attributes, a
 
 # The ECO starts from B0's routed top. Its logic changes by the patch, so
 # logic and netlist are not kept; ports, pins, outline, clock tree and every
-# placed cell stay, with the exceptions below.
+# placed cell stay, but for these exceptions:
+# - clock_tree: the 72 new flops, each a new sink, and clkbuf_leaf_b1_u_regs,
+#   a leaf buffer added on the parent net of the nearest leaf, because no
+#   leaf of core_clk's own tree by the registers has room for their 59 flops
+#   within the most that a leaf of its kind drives today;
+# - placement: the 134 gates of the register read path's old cone, left
+#   driving nothing once the new cones feed the read registers, and removed
+#   (the names that the round's report eco_cells.rpt lists as removed).
 [frozen]
 start = "build/b0/pwc/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "revision B1's new flops and their leaf buffer join the clock tree, and the dead gates of the old read path are removed"
+except = [
+  "clkbuf_leaf_b1_u_regs",
+  "u_ingress.epoch_error_*", "u_regs.epoch_error_*", "u_regs.last_*", "u_regs.u_epoch_errors.*",
+  "rebuffer13161", "rebuffer15115", "rebuffer15116", "rebuffer15117", "rebuffer15118",
+  "rebuffer15136", "rebuffer15153", "rebuffer15154", "rebuffer7088", "rebuffer7089", "_29134_",
+  "_29137_", "_29139_", "_29140_", "_29141_", "_29142_", "_29143_", "_29144_", "_29145_",
+  "_29146_", "_29147_", "_29148_", "_29149_", "_29150_", "_29151_", "_29152_", "_29153_",
+  "_29154_", "_29155_", "_29156_", "_29157_", "_29159_", "_29161_", "_29162_", "_29163_",
+  "_29164_", "_29165_", "_29166_", "_29167_", "_29168_", "_29169_", "_29170_", "_29171_",
+  "_29172_", "_29175_", "_29176_", "_29177_", "_29178_", "_29179_", "_29180_", "_29181_",
+  "_29182_", "_29183_", "_29184_", "_29187_", "_29188_", "_29189_", "_29192_", "_29193_",
+  "_29194_", "_29195_", "_29196_", "_29197_", "_29198_", "_29199_", "_29200_", "_29201_",
+  "_29202_", "_29205_", "_29206_", "_29207_", "_29210_", "_29211_", "_29212_", "_29215_",
+  "_29216_", "_29217_", "_29220_", "_29221_", "_29222_", "_29223_", "_29224_", "_29225_",
+  "_29226_", "_29227_", "_29228_", "_29229_", "_29230_", "_29231_", "_29232_", "_29233_",
+  "_29234_", "_29235_", "_29236_", "_29237_", "_29238_", "_29239_", "_29242_", "_29243_",
+  "_29244_", "_29245_", "_29246_", "_29247_", "_29250_", "_29251_", "_29252_", "_29253_",
+  "_29254_", "_29255_", "_29258_", "_29259_", "_29260_", "_29263_", "_29264_", "_29265_",
+  "_29268_", "_29269_", "_29270_", "_29273_", "_29274_", "_29275_", "_29278_", "_29279_",
+  "_29280_", "_29281_", "_29282_", "_29283_", "_29286_", "_29287_", "_29288_", "_29289_",
+  "_29292_", "_29293_", "_29294_"
+]
 
 # At most 3% of B0's top cells added, resized or moved
 [[goal]]
