@@ -12,3 +12,6 @@ include tools/sim.mk
 
 # SYNTHESIS AND EQUIVALENCE
 include tools/synth.mk
+
+# EQUIVALENCE OF A REVISION
+include tools/equiv_revision.mk
