@@ -15,30 +15,73 @@ equiv_revision = SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) SYNTH_LIBS="$
 	EQUIV_WALL=$(EQUIV_REVISION_WALL) EQUIV_CPUS=$(EQUIV_REVISION_CPUS) EQUIV_THREADS=$(EQUIV_REVISION_THREADS) \
 	tools/equiv_revision.sh
 
-.PHONY: equiv-b1-b0 check-equiv-b1-b0-bad
+.PHONY: equiv-b1-b0 equiv-b1-b0-netlists check-equiv-b1-b0-bad
 equiv-b1-b0: b1-sources
 	@echo "equivalence of B1 ($(EQUIV_B1)) with B0 ($(EQUIV_B0))"
 	@start=$$(date +%s); status=0; \
 	$(equiv_revision) $(EQUIV_B0) $(EQUIV_B1) $(EQUIV_B1_CUTS) $(EQUIV_B1_OUT) || status=$$?; \
 	echo "exit $$status after $$(( $$(date +%s) - start )) s, in $(EQUIV_B1_OUT)"; exit $$status
 
-# BAD INPUT
-# B1's patch and a change of write_accepted beside it. The target passes only
-# if the check finds that one register to differ.
+# SYNTHESIZED TOPS
+# Each revision's top from its own RTL, under B0's constraints, for the
+# netlist path of the check before the routed netlists are there. The
+# synthesis script reads rtl/ from the folder it runs in.
+EQUIV_SYNTH = $(BUILD)/equiv/synth
+EQUIV_SOURCES_b0 = .
+EQUIV_SOURCES_b1 = $(B1_SRC)
+EQUIV_SOURCES_b1-write_accepted = $(EQUIV_B1_BAD)/write_accepted/src
+
+$(EQUIV_SYNTH)/%/synth.v: tools/synth.tcl constraints/pwc_func_b0.sdc
+	@echo "synthesis of $*'s top into $(@D)"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@out=$$(cd $(@D) && pwd); root=$$(pwd); cd $(EQUIV_SOURCES_$*) && \
+		PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_SDC=$$root/constraints/pwc_func_b0.sdc \
+		taskset -c $(EQUIV_REVISION_CPUS) $(SYNTH_TOOL) $$root/tools/synth.tcl pwc $$out $(SYNTH_THREADS) $(SLVT_LIMIT) \
+		> $$out/synth.log 2>&1 || { rm -f $$out/synth.v; grep -E '^(ERROR|Warning)' $$out/synth.log | tail -20; exit 1; }
+
+equiv-b1-b0-netlists: b1-sources
+	@rm -rf $(EQUIV_SYNTH)/b0 $(EQUIV_SYNTH)/b1
+	@$(MAKE) --no-print-directory $(EQUIV_SYNTH)/b0/synth.v $(EQUIV_SYNTH)/b1/synth.v
+	@$(MAKE) --no-print-directory equiv-b1-b0 EQUIV_B0=$(EQUIV_SYNTH)/b0/synth.v EQUIV_B1=$(EQUIV_SYNTH)/b1/synth.v \
+		EQUIV_B1_OUT=$(BUILD)/equiv/b1-b0-netlists
+
+# BAD INPUTS
+# B1's patch with a slip beside it, each case of tests/cases applied after it.
+# The target passes only if the check finds a difference at that one point:
+# write_accepted on the RTL and on the synthesized netlists, and the output
+# flush_ack_error on the RTL.
 EQUIV_B1_BAD = $(BUILD)/equiv/b1-b0-bad
 
-check-equiv-b1-b0-bad: eco/b1/rtl.patch tests/cases/b1_write_accepted.patch
-	@rm -rf $(EQUIV_B1_BAD)
-	@mkdir -p $(EQUIV_B1_BAD)/src
-	@cp -r rtl $(EQUIV_B1_BAD)/src/
-	@patch -s -d $(EQUIV_B1_BAD)/src -p1 < eco/b1/rtl.patch
-	@patch -s -d $(EQUIV_B1_BAD)/src -p1 < tests/cases/b1_write_accepted.patch
-	@status=0; $(equiv_revision) rtl $(EQUIV_B1_BAD)/src/rtl $(EQUIV_B1_CUTS) $(EQUIV_B1_BAD)/check \
-		> $(EQUIV_B1_BAD)/check.log 2>&1 || status=$$?; \
+# Arguments: case, golden, revised, the point that has to differ
+define equiv_bad_case
+	@echo "bad case $(1), with $(3)"
+	@status=0; $(equiv_revision) $(2) $(3) $(EQUIV_B1_CUTS) $(EQUIV_B1_BAD)/$(1)/check \
+		> $(EQUIV_B1_BAD)/$(1)/check.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then \
-		echo "the check ended with exit $$status on the bad revision, not with a difference"; \
-		tail -n 5 $(EQUIV_B1_BAD)/check.log; exit 1; fi
-	@grep -E 'Verdict: NOT-EQUIVALENT \(exit 1\)' $(EQUIV_B1_BAD)/check.log
-	@grep -E 'points that differ, .* \(1\): u_ingress\.write_accepted_reg\[0\]:data$$' $(EQUIV_B1_BAD)/check.log \
-		|| { echo "the check failed elsewhere than at write_accepted alone"; exit 1; }
-	@echo "the check failed the bad revision at write_accepted, as it should"
+		echo "the check ended with exit $$status on the bad revision $(1), not with a difference"; \
+		tail -n 5 $(EQUIV_B1_BAD)/$(1)/check.log; exit 1; fi
+	@grep -E 'Verdict: NOT-EQUIVALENT \(exit 1\)' $(EQUIV_B1_BAD)/$(1)/check.log
+	@grep -E 'points that differ, .* \(1\): $(4)$$' $(EQUIV_B1_BAD)/$(1)/check.log \
+		|| { echo "$(1): the check failed elsewhere than at that point alone"; exit 1; }
+endef
+
+# Arguments: case
+define equiv_bad_sources
+	@rm -rf $(EQUIV_B1_BAD)/$(1)
+	@mkdir -p $(EQUIV_B1_BAD)/$(1)/src
+	@cp -r rtl $(EQUIV_B1_BAD)/$(1)/src/
+	@patch -s -d $(EQUIV_B1_BAD)/$(1)/src -p1 < eco/b1/rtl.patch
+	@patch -s -d $(EQUIV_B1_BAD)/$(1)/src -p1 < tests/cases/b1_$(1).patch
+endef
+
+check-equiv-b1-b0-bad: eco/b1/rtl.patch tests/cases/b1_write_accepted.patch tests/cases/b1_flush_ack_error.patch
+	$(call equiv_bad_sources,write_accepted)
+	$(call equiv_bad_sources,flush_ack_error)
+	$(call equiv_bad_case,write_accepted,rtl,$(EQUIV_B1_BAD)/write_accepted/src/rtl,u_ingress\.write_accepted_reg\[0\]:data)
+	$(call equiv_bad_case,flush_ack_error,rtl,$(EQUIV_B1_BAD)/flush_ack_error/src/rtl,flush_ack_error)
+	@rm -rf $(EQUIV_SYNTH)/b0 $(EQUIV_SYNTH)/b1-write_accepted
+	@$(MAKE) --no-print-directory $(EQUIV_SYNTH)/b0/synth.v $(EQUIV_SYNTH)/b1-write_accepted/synth.v
+	@mkdir -p $(EQUIV_B1_BAD)/write_accepted-netlist
+	$(call equiv_bad_case,write_accepted-netlist,$(EQUIV_SYNTH)/b0/synth.v,$(EQUIV_SYNTH)/b1-write_accepted/synth.v,u_ingress\.write_accepted\$$_[A-Z0-9_]+:data)
+	@echo "the check failed the three bad revisions at their slips, as it should"
