@@ -1,25 +1,7 @@
-"""Prepares two designs of one top for a register by register equivalence
-check that leaves out the registers of a list.
-
-A listed register is cut out where it stands, and what it holds comes from
-new inputs of the same names in both designs, so every register and output
-that it feeds is still compared. A listed register with a select is kept,
-and only its next value is taken from those inputs while the select
-register holds one of the given values. Every other register that both
-designs hold drives a new output, so that a register whose only reader was
-cut is compared all the same.
-
-Reads either two references written from the RTL (word cells, a register
-cell a vector) or two netlists (a flip-flop a bit, named after its RTL
-register). A line of the list is a register, where it must be found (both,
-golden or revised), and optionally a select register and its values.
-
-usage: equiv_cut.py reference|netlist LIST GOLDEN_IN GOLDEN_OUT REVISED_IN REVISED_OUT
-"""
 import re
 import sys
 
-# Netlist cells for the added logic
+# NETLIST CELLS
 INVERTER = "INVx1_ASAP7_75t_R"
 BUFFER = "BUFx2_ASAP7_75t_R"
 AND = "AND2x2_ASAP7_75t_R"
@@ -48,6 +30,9 @@ def plain(name):
     return name[1:] if name.startswith("\\") else name
 
 
+# CUT LIST
+# A line: the register, where it stands (both, golden or revised), and
+# optionally the select register and its values.
 class Entry:
     def __init__(self, line, path):
         fields = line.split()
@@ -280,6 +265,7 @@ def write(design, inputs, outputs, path):
 
 
 def main():
+    # reference or netlist, the cut list, and each design's input and output
     kind, list_path, golden_in, golden_out, revised_in, revised_out = sys.argv[1:]
     entries = read_list(list_path)
     reader = Reference if kind == "reference" else Netlist
@@ -305,6 +291,9 @@ def main():
         sys.exit(1)
 
     # CUT
+    # A cut register's value comes from inputs that both designs get, so that
+    # what it feeds is still compared; with a select, only while the select
+    # holds one of the values.
     inputs = set()
     for name, entry in entries.items():
         for side in SIDES:
@@ -321,6 +310,8 @@ def main():
         print(f"cut {name}, {count} bit{'s' if count > 1 else ''} in {entry.side}, {where}")
 
     # OBSERVE
+    # The checker leaves out a register that no compared point reads, so every
+    # register that both designs hold drives an output.
     cut = {name for name, entry in entries.items() if not entry.select}
     common = {(name, bit) for name, bit in designs["golden"].held() & designs["revised"].held() if name not in cut}
     outputs = {}
