@@ -11,15 +11,20 @@ u_regs.reg_rdata                    both      u_regs.request_index_q 8 9
 u_regs.reg_status                   both      u_regs.request_index_q 8 9
 
 # NEW IN B1
-# Read only by the read mux at indices 8 and 9.
+# The report at both ends of the spine, the counter and the latest error,
+# read only by the read mux at indices 8 and 9.
 u_ingress.epoch_error_valid         revised
 u_ingress.epoch_error_conn          revised
 u_ingress.epoch_error_rx_epoch      revised
 u_ingress.epoch_error_epoch         revised
-u_regs.u_epoch_errors.low_q         revised
-u_regs.u_epoch_errors.high_q        revised
-u_regs.u_epoch_errors.low_full_q    revised
-u_regs.epoch_error_seen_q           revised
+u_regs.epoch_error_valid_q          revised
 u_regs.epoch_error_conn_q           revised
 u_regs.epoch_error_rx_epoch_q       revised
 u_regs.epoch_error_epoch_q          revised
+u_regs.u_epoch_errors.low_q         revised
+u_regs.u_epoch_errors.high_q        revised
+u_regs.u_epoch_errors.low_full_q    revised
+u_regs.last_seen_q                  revised
+u_regs.last_conn_q                  revised
+u_regs.last_rx_epoch_q              revised
+u_regs.last_epoch_q                 revised
