@@ -23,28 +23,11 @@ equiv-b1-b0: b1-sources
 	echo "exit $$status after $$(( $$(date +%s) - start )) s, in $(EQUIV_B1_OUT)"; exit $$status
 
 # SYNTHESIZED TOPS
-# Each revision's top from its own RTL, under B0's constraints, for the
-# netlist path of the check before the routed netlists are there. The
-# synthesis script reads rtl/ from the folder it runs in.
-EQUIV_SYNTH = $(BUILD)/equiv/synth
-EQUIV_SOURCES_b0 = .
-EQUIV_SOURCES_b1 = $(B1_SRC)
-EQUIV_SOURCES_b1-write_accepted = $(EQUIV_B1_BAD)/write_accepted/src
-
-$(EQUIV_SYNTH)/%/synth.v: tools/synth.tcl constraints/pwc_func_b0.sdc
-	@echo "synthesis of $*'s top into $(@D)"
-	@rm -rf $(@D)
-	@mkdir -p $(@D)
-	@out=$$(cd $(@D) && pwd); root=$$(pwd); cd $(EQUIV_SOURCES_$*) && \
-		PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_SDC=$$root/constraints/pwc_func_b0.sdc \
-		taskset -c $(EQUIV_REVISION_CPUS) $(SYNTH_TOOL) $$root/tools/synth.tcl pwc $$out $(SYNTH_THREADS) $(SLVT_LIMIT) \
-		> $$out/synth.log 2>&1 || { rm -f $$out/synth.v; grep -E '^(ERROR|Warning)' $$out/synth.log | tail -20; exit 1; }
-
-equiv-b1-b0-netlists: b1-sources
-	@rm -rf $(EQUIV_SYNTH)/b0 $(EQUIV_SYNTH)/b1
-	@$(MAKE) --no-print-directory $(EQUIV_SYNTH)/b0/synth.v $(EQUIV_SYNTH)/b1/synth.v
-	@$(MAKE) --no-print-directory equiv-b1-b0 EQUIV_B0=$(EQUIV_SYNTH)/b0/synth.v EQUIV_B1=$(EQUIV_SYNTH)/b1/synth.v \
-		EQUIV_B1_OUT=$(BUILD)/equiv/b1-b0-netlists
+# The netlist path of the check on both tops as synthesis leaves them, before
+# the routed netlists are there.
+equiv-b1-b0-netlists: $(BUILD)/pwc/1_synth/synth.v $(B1_BUILD)/pwc/synth/synth.v
+	@$(MAKE) --no-print-directory equiv-b1-b0 EQUIV_B0=$(BUILD)/pwc/1_synth/synth.v \
+		EQUIV_B1=$(B1_BUILD)/pwc/synth/synth.v EQUIV_B1_OUT=$(BUILD)/equiv/b1-b0-netlists
 
 # BAD INPUTS
 # B1's patch with a slip beside it, each case of tests/cases applied after it.
@@ -75,13 +58,18 @@ define equiv_bad_sources
 	@patch -s -d $(EQUIV_B1_BAD)/$(1)/src -p1 < tests/cases/b1_$(1).patch
 endef
 
-check-equiv-b1-b0-bad: eco/b1/rtl.patch tests/cases/b1_write_accepted.patch tests/cases/b1_flush_ack_error.patch
+check-equiv-b1-b0-bad: eco/b1/rtl.patch tests/cases/b1_write_accepted.patch tests/cases/b1_flush_ack_error.patch \
+		$(BUILD)/pwc/1_synth/synth.v
 	$(call equiv_bad_sources,write_accepted)
 	$(call equiv_bad_sources,flush_ack_error)
 	$(call equiv_bad_case,write_accepted,rtl,$(EQUIV_B1_BAD)/write_accepted/src/rtl,u_ingress\.write_accepted_reg\[0\]:data)
 	$(call equiv_bad_case,flush_ack_error,rtl,$(EQUIV_B1_BAD)/flush_ack_error/src/rtl,flush_ack_error)
-	@rm -rf $(EQUIV_SYNTH)/b0 $(EQUIV_SYNTH)/b1-write_accepted
-	@$(MAKE) --no-print-directory $(EQUIV_SYNTH)/b0/synth.v $(EQUIV_SYNTH)/b1-write_accepted/synth.v
 	@mkdir -p $(EQUIV_B1_BAD)/write_accepted-netlist
-	$(call equiv_bad_case,write_accepted-netlist,$(EQUIV_SYNTH)/b0/synth.v,$(EQUIV_SYNTH)/b1-write_accepted/synth.v,u_ingress\.write_accepted\$$_[A-Z0-9_]+:data)
+	@echo "synthesis of the bad revision write_accepted"
+	@PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_SDC=constraints/pwc_func.sdc \
+		RTL_DIR=$(EQUIV_B1_BAD)/write_accepted/src/rtl taskset -c $(EQUIV_REVISION_CPUS) \
+		$(SYNTH_TOOL) tools/synth.tcl pwc $(EQUIV_B1_BAD)/write_accepted/synth $(SYNTH_THREADS) $(SLVT_LIMIT) \
+		> $(EQUIV_B1_BAD)/write_accepted/synth.log 2>&1 \
+		|| { grep -E '^(ERROR|Warning)' $(EQUIV_B1_BAD)/write_accepted/synth.log | tail -20; exit 1; }
+	$(call equiv_bad_case,write_accepted-netlist,$(BUILD)/pwc/1_synth/synth.v,$(EQUIV_B1_BAD)/write_accepted/synth/synth.v,u_ingress\.write_accepted\$$_[A-Z0-9_]+:data)
 	@echo "the check failed the three bad revisions at their slips, as it should"
