@@ -26,6 +26,13 @@ def net(name):
     return "\\" + name + " "
 
 
+def connection(text):
+    """A pin's connection without the spaces around it, an escaped name at its
+    end still closed by one."""
+    text = text.strip()
+    return text + " " if re.search(r"\\\S+$", text) else text
+
+
 def plain(name):
     return name[1:] if name.startswith("\\") else name
 
@@ -88,7 +95,7 @@ class Reference:
             stem, bracket, rest = name.partition("[")
             cell_name = net(stem + "_reg" + bracket + rest)
             text = re.sub(r"^  \) \S+ \($", lambda match: f"  ) {cell_name} (", cell.group(0), count=1, flags=re.M)
-            self.registers[name] = {"span": cell.span(), "cell": text, "d": pins["D"].strip()}
+            self.registers[name] = {"span": cell.span(), "cell": text, "d": connection(pins["D"])}
             self.edits[cell.span()] = text
     def bits(self, name):
         width = self.widths[name]
@@ -159,7 +166,7 @@ class Netlist:
             match = REGISTER_NAME.fullmatch(plain(cell.group(2)))
             if not match:
                 continue
-            pins = {pin: value.strip() for pin, value in re.findall(r"\.(\w+)\((.*?)\)", cell.group(3), re.S)}
+            pins = {pin: connection(value) for pin, value in re.findall(r"\.(\w+)\((.*?)\)", cell.group(3), re.S)}
             outputs = [pin for pin in ("Q", "QN") if pin in pins]
             if len(outputs) != 1 or "D" not in pins:
                 sys.exit(f"{cell.group(2)} ({cell.group(1)}): expected a pin D and one of Q and QN")
