@@ -19,9 +19,10 @@ include eco/eco.mk
 include eco/b1.mk
 
 # CONTINUOUS INTEGRATION
-# The function checks of every level, the bank through global placement with
-# its floorplan check and the proof of its placed netlist, and the early
-# constraint checks of every level. Mutants are drawn at the top, whose RTL
+# The function checks of every level and of B1's top, B1's equivalence with
+# B0 on the RTL and on its bad revisions, the bank through global placement
+# with its floorplan check and the proof of its placed netlist, and the early
+# constraint checks of every level. Mutants are drawn at the tops, whose RTL
 # holds every module; the partitions' own draws run with make signoff.
 SIGNOFF_LEVELS = pwc_bank pwc_epoch pwc
 CI_CHECKS ?= lock,design,bench,coverage
@@ -34,6 +35,9 @@ ci-function:
 	signoff run signoff/pwc_bank.toml --only $(CI_CHECKS) --out $(CI_OUT)/ci-pwc_bank
 	signoff run signoff/pwc_epoch.toml --only $(CI_CHECKS) --out $(CI_OUT)/ci-pwc_epoch
 	signoff run signoff/pwc.toml --only $(CI_TOP_CHECKS) --out $(CI_OUT)/ci-pwc
+	$(MAKE) --no-print-directory b1-sources
+	signoff run signoff/pwc_b1.toml --only $(CI_TOP_CHECKS) --out $(CI_OUT)/ci-pwc_b1
+	$(MAKE) --no-print-directory equiv-b1-b0 check-equiv-b1-b0-bad
 
 ci-layout: gpl-pwc_bank check-floorplan-pwc_bank check-floorplan-bad
 	$(MAKE) equiv-pwc_bank EQUIV_NETLIST=$(BUILD)/pwc_bank/3_1_gpl/netlist.v
@@ -45,8 +49,9 @@ ci-early: gpl-pwc_bank synth-pwc_epoch synth-pwc
 
 # SIGN-OFF
 # Every level of A0 and C0 from a clean checkout to GDS, the partitions
-# first, and the B0 ECO of every level from A0's routed databases; the whole
-# sign-off of each level of the three steppings, in two lanes side by side;
+# first, the B0 ECO of every level from A0's routed databases, and B1's ECO
+# of B0's routed top; the whole sign-off of each level of the four
+# steppings, in two lanes side by side;
 # each stepping's hand-off and the read back of its timing; and the project's
 # own checks: the scan shift and reset simulations of each level's final
 # netlist, flat timing across the hierarchy and the targets that the

@@ -49,3 +49,22 @@ $(foreach partition,$(PARTITIONS_pwc),$(B1_BUILD)/$(partition)):
 
 $(eval $(call eco_rules,pwc,b1,eco/b1/pwc.tcl))
 $(B1_BUILD)/pwc/stamps/eco: | $(foreach partition,$(PARTITIONS_pwc),$(B1_BUILD)/$(partition))
+
+# SIGN-OFF OF B1
+# The project's own checks on B1's top and B0's partitions: scan shift and
+# reset simulations, targets with the summed drop, flat timing, and the
+# equivalence with B0's routed top outside the read path and the new
+# registers.
+B1_CHECK_ARGS = BUILD=$(B1_BUILD) CHECK_OUT=$(B1_BUILD)/checks 'FLAT_SDC=$(SDC_DIR)/$$(FLAT_TOP)_$$(1)_b0.sdc' \
+	IR_REPORT_pwc=$(CI_OUT)/pwc_b1/report.json \
+	$(foreach level,pwc_bank pwc_epoch,IR_REPORT_$(level)=$(CI_OUT)/$(level)_b0/report.json)
+
+.PHONY: own-checks-b1
+own-checks-b1:
+	@failed=""; \
+	for check in scan-sim-pwc reset-sim-pwc check-targets-pwc flat-timing; do \
+	  $(MAKE) --no-print-directory $$check $(B1_CHECK_ARGS) || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory equiv-b1-b0 EQUIV_B0=$(ECO_BUILD)/pwc/final/final.v EQUIV_B1=$(B1_BUILD)/pwc/final/final.v \
+		EQUIV_B1_OUT=$(BUILD)/equiv/b1-b0-routed || failed="$$failed equiv-b1-b0"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

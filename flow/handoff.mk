@@ -8,8 +8,11 @@
 # mode and corner (LEVEL_MODE_CORNER.sdc), since the sign-off resolves the
 # budgets at each corner on its own; their files end in _STEPPING after A0.
 HANDOFF = $(BUILD)/handoff
-HANDOFF_STEPPINGS ?= a0 b0 c0
+HANDOFF_STEPPINGS ?= a0 b0 b1 c0
 HANDOFF_LEVELS = pwc_bank pwc_epoch pwc
+# B1 changes the top alone: its partitions are B0's, in B0's hand-off.
+handoff_levels = $(if $(filter b1,$(1)),pwc,$(HANDOFF_LEVELS))
+partition_stepping = $(if $(filter b1,$(1)),b0,$(1))
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_CPUS ?= $(LAYOUT_CPUS)
@@ -17,19 +20,22 @@ HANDOFF_PNR = taskset -c $(HANDOFF_CPUS) $(PNR_TOOL)
 
 # Build folder, hand-off folder, file suffix, suffix of the committed
 # constraints and settings file of a stepping. C0 is laid out at B0's
-# constraints, and B0's ECO at A0's settings.
+# constraints, B1 keeps B0's, and the ECOs of B0 and B1 run at A0's settings.
 step_build = $(if $(filter a0,$(1)),$(BUILD),$(BUILD)/$(1))
 step_folder = $(if $(filter a0,$(1)),$(HANDOFF),$(HANDOFF)/$(1))
 step_suffix = $(if $(filter a0,$(1)),,_$(1))
-step_source = $(SDC_DIR)/$(2)_$(3)$(if $(filter c0,$(1)),_b0,$(call step_suffix,$(1))).sdc
+step_source = $(SDC_DIR)/$(2)_$(3)$(if $(filter c0 b1,$(1)),_b0,$(call step_suffix,$(1))).sdc
 step_settings = $(if $(wildcard flow/$(1).tcl),$(1),a0)
 # The parasitics are the sign-off's own extraction, which serves every
 # corner: the router's differs by 6 to 8% in wire load, and timed with it a
 # bank's setup read 8.9 ps below the sign-off's.
 step_spef = $(CI_OUT)/$(2)$(call step_suffix,$(1))/parasitics/SS.spef
 
-# B0 also hands off the ECO scripts that made it
+# B0 and B1 also hand off the ECO scripts that made them, and B1 the patches
+# of its RTL and bench and the cones that its round copied
 handoff_extras_b0 = eco/$(1).tcl eco/round.tcl
+handoff_extras_b1 = eco/b1/pwc.tcl eco/b1/patch.tcl eco/b1/cones.py eco/pwc.tcl eco/round.tcl \
+	eco/b1/rtl.patch eco/b1/tb.patch $(B1_BUILD)/pwc/cones.tcl
 
 # Arguments: stepping, level, mode, corner
 define handoff_sdc_rules
@@ -64,14 +70,14 @@ handoff-$(1)-$(2): $(call step_build,$(1))/$(2)/final/final.gds $(call step_buil
 	$(if $(call handoff_extras_$(1),$(2)),cp $(call handoff_extras_$(1),$(2)) $(call step_folder,$(1))/$(2)/)
 endef
 
-$(foreach stepping,$(HANDOFF_STEPPINGS),$(foreach level,$(HANDOFF_LEVELS),\
+$(foreach stepping,$(HANDOFF_STEPPINGS),$(foreach level,$(call handoff_levels,$(stepping)),\
 	$(eval $(call handoff_rules,$(stepping),$(level)))\
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call handoff_sdc_rules,$(stepping),$(level),$(mode),$(corner)))))))
 
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_STEPPINGS) $(HANDOFF_LEVELS))
 handoff: $(addprefix handoff-,$(HANDOFF_STEPPINGS))
-$(foreach stepping,$(HANDOFF_STEPPINGS),$(eval handoff-$(stepping): $(addprefix handoff-$(stepping)-,$(HANDOFF_LEVELS))))
+$(foreach stepping,$(HANDOFF_STEPPINGS),$(eval handoff-$(stepping): $(addprefix handoff-$(stepping)-,$(call handoff_levels,$(stepping)))))
 $(foreach level,$(HANDOFF_LEVELS),$(eval handoff-$(level): handoff-a0-$(level)))
 
 # HAND-OFF READ BACK
@@ -90,13 +96,13 @@ HANDOFF_FLOOR_PS ?= 1
 # report, constraints file and report name where a bad-input case replaces them
 handoff_timing_env = PLATFORM_DIR=$(LAYOUT_PLATFORM) HANDOFF_LEVEL=$(2) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) \
 	HANDOFF_DIR=$(or $(5),$(call step_folder,$(1))/$(2)) \
-	HANDOFF_PARTITIONS="$(foreach partition,$(PARTITIONS_$(2)),$(call step_folder,$(1))/$(partition))" \
+	HANDOFF_PARTITIONS="$(foreach partition,$(PARTITIONS_$(2)),$(call step_folder,$(call partition_stepping,$(1)))/$(partition))" \
 	HANDOFF_SDC=$(or $(7),$(2)_$(3)_$(4)$(call step_suffix,$(1)).sdc) \
 	HANDOFF_SIGNOFF=$(or $(6),$(CI_OUT)/$(2)$(call step_suffix,$(1))/report.json) \
 	HANDOFF_REPORT=$(or $(8),$(HANDOFF_CHECKS)/$(1)/$(2)_$(3)_$(4).rpt) \
 	HANDOFF_TOLERANCE_PCT=$(HANDOFF_TOLERANCE_PCT) HANDOFF_FLOOR_PS=$(HANDOFF_FLOOR_PS)
 
-handoff_runs = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+handoff_runs = $(foreach level,$(call handoff_levels,$(1)),$(foreach mode,$(HANDOFF_MODES),\
 	$(foreach corner,$(HANDOFF_CORNERS),handoff-timing-$(1)-$(level)-$(mode)-$(corner))))
 
 # Arguments: stepping, level, mode, corner. The output folders and the
@@ -112,7 +118,7 @@ handoff-timing-$(1)-$(2)-$(3)-$(4):
 	grep -E '^(PASS|FAIL|Error|reference|note)' $$(HANDOFF_CHECKS)/$(1)/$(2)_$(3)_$(4).log; exit $$$$status
 endef
 
-$(foreach stepping,$(HANDOFF_STEPPINGS),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+$(foreach stepping,$(HANDOFF_STEPPINGS),$(foreach level,$(call handoff_levels,$(stepping)),$(foreach mode,$(HANDOFF_MODES),\
 	$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing_rules,$(stepping),$(level),$(mode),$(corner)))))))
 
 # Every run goes; the target fails if any of them failed.

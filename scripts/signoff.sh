@@ -1,9 +1,9 @@
 #!/bin/bash
-# Every level of A0, B0 and C0 from a clean checkout: run by 'make signoff',
+# Every level of A0, B0, B1 and C0 from a clean checkout: run by 'make signoff',
 # which passes MAKE, BUILD, CI_OUT, SIGNOFF_ARGS and SIDE_CPUS.
 #
 # Whole sign-off runs go in two lanes side by side, each one run at a time:
-#   lane 1: A0 bank and epoch, then the tops of A0, C0 and B0;
+#   lane 1: A0 bank and epoch, then the tops of A0, C0, B0 and B1;
 #   lane 2: C0 bank and epoch, B0 bank and epoch, then each stepping's
 #   hand-off, the read back of its timing and its own checks, as its top's
 #   run ends.
@@ -14,7 +14,9 @@
 # The builds run beside the sign-off runs, each pinned to its own cores:
 #   1. A0's and C0's partitions, side by side;
 #   2. A0's and C0's tops, and the partitions' B0 ECO;
-#   3. the top's B0 ECO.
+#   3. the top's B0 ECO;
+#   4. B1's ECO of B0's top.
+# B1's partitions are B0's, so its top waits for B0's partition runs.
 # Each build and run writes its log to $BUILD/logs. The thread count of
 # every stage is the flow's own, so the layouts equal those of a serial
 # build. Every step runs that can; the script fails if any of them failed.
@@ -95,6 +97,10 @@ start eco-partitions bash -c "$(declare -f await); logs=$logs; await build-pwc_b
 start eco-pwc bash -c "$(declare -f await); logs=$logs; await build-pwc && await eco-partitions \
   && $MAKE --no-print-directory eco-pwc eco-views-pwc check-eco-cells-pwc"
 
+# 4. B1's top
+start eco-b1 bash -c "$(declare -f await); logs=$logs; await eco-pwc \
+  && $MAKE --no-print-directory b1-sources b1-eco-pwc b1-eco-views-pwc check-b1-eco-cells-pwc b1-eco-figures-pwc"
+
 # The two lanes of sign-off runs
 (
   step pwc_bank build-pwc_bank sign pwc_bank
@@ -102,6 +108,7 @@ start eco-pwc bash -c "$(declare -f await); logs=$logs; await build-pwc && await
   step pwc "build-pwc pwc_bank pwc_epoch" sign pwc
   step pwc_c0 "build-pwc_c0 pwc_bank_c0 pwc_epoch_c0" sign pwc_c0
   step pwc_b0 "eco-pwc pwc_bank_b0 pwc_epoch_b0" sign pwc_b0
+  step pwc_b1 "eco-b1 pwc_bank_b0 pwc_epoch_b0" sign pwc_b1
 ) &
 lane1=$!
 (
@@ -112,6 +119,7 @@ lane1=$!
   step own-checks pwc checks "$MAKE" a0 own-checks
   step own-checks-c0 pwc_c0 checks "$MAKE" c0 c0-own-checks
   step own-checks-b0 pwc_b0 checks "$MAKE" b0 own-checks-b0
+  step own-checks-b1 pwc_b1 checks "$MAKE" b1 own-checks-b1
 ) &
 lane2=$!
 wait $lane1 $lane2
