@@ -68,3 +68,13 @@ own-checks-b1:
 	$(MAKE) --no-print-directory equiv-b1-b0 EQUIV_B0=$(ECO_BUILD)/pwc/final/final.v EQUIV_B1=$(B1_BUILD)/pwc/final/final.v \
 		EQUIV_B1_OUT=$(BUILD)/equiv/b1-b0-routed || failed="$$failed equiv-b1-b0"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# B1's routed top with the cells that the round added marked
+$(B1_BUILD)/pwc/final/layout_eco.png: $(B1_BUILD)/pwc/final/final.gds eco/b1/picture.py
+	@echo "picture of B1's top"
+	@klayout -zz -r eco/b1/picture.py -rd start=$(ECO_BUILD)/pwc/final/final.def -rd final=$(B1_BUILD)/pwc/final/final.def \
+		-rd lefs="$(foreach partition,$(PARTITIONS_pwc),$(ECO_BUILD)/$(partition)/views/$(partition).lef)" -rd image=$@ \
+		> $(B1_BUILD)/pwc/logs/picture.log 2>&1 || { tail -5 $(B1_BUILD)/pwc/logs/picture.log; exit 1; }
+
+.PHONY: b1-picture
+b1-picture: $(B1_BUILD)/pwc/final/layout_eco.png
