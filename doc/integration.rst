@@ -514,11 +514,12 @@ Outlines and keep-outs
 Hand-off views
 ==============
 
-``make handoff`` copies each level's views of the three steppings, after
+``make handoff`` copies each level's views of the four steppings, after
 their sign-off runs: A0's into ``build/handoff/LEVEL`` (``make
 handoff-a0``), B0's into ``build/handoff/b0/LEVEL`` with the ECO scripts
-that made them (``make handoff-b0``), and C0's into ``build/handoff/c0/LEVEL``
-(``make handoff-c0``).
+that made them (``make handoff-b0``), B1's top into ``build/handoff/b1/pwc``
+with its ECO scripts and patches (``make handoff-b1``), and C0's into
+``build/handoff/c0/LEVEL`` (``make handoff-c0``). B1's partitions are B0's.
 
 .. list-table::
    :header-rows: 1
@@ -526,35 +527,43 @@ that made them (``make handoff-b0``), and C0's into ``build/handoff/c0/LEVEL``
    * - view
      - A0, in ``build/handoff/LEVEL``
      - B0, in ``build/handoff/b0/LEVEL``
+     - B1, in ``build/handoff/b1/pwc``
      - C0, in ``build/handoff/c0/LEVEL``
    * - GDS
      - ``LEVEL.gds``
      - ``LEVEL.gds``
+     - ``pwc.gds``
      - ``LEVEL.gds``
    * - LEF
      - ``LEVEL.lef``
      - ``LEVEL.lef``, the same file as A0's
+     - ``pwc.lef``, B0's outline and pins
      - ``LEVEL.lef``, A0's outline and pin edges
    * - Liberty, one per corner, each written alone
      - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``pwc_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
    * - netlist
      - ``LEVEL.v``
      - ``LEVEL.v``
+     - ``pwc.v``
      - ``LEVEL.v``
    * - SPEF, the sign-off's extraction, one for every corner
      - ``LEVEL.spef``
      - ``LEVEL.spef``
+     - ``pwc.spef``
      - ``LEVEL.spef``
    * - SDC, one per mode and corner, standing alone (MODE is ``func`` or
        ``shift``, CORNER ``slow``, ``typical`` or ``fast``)
      - ``LEVEL_MODE_CORNER.sdc``
      - ``LEVEL_MODE_CORNER_b0.sdc``
+     - ``pwc_MODE_CORNER_b1.sdc``
      - ``LEVEL_MODE_CORNER_c0.sdc``
    * - ECO scripts
      -
      - ``LEVEL.tcl`` and ``round.tcl``
+     - ``pwc_b1.tcl``, ``patch.tcl``, ``cones.py``, ``pwc.tcl`` and ``round.tcl``, the copied cones ``cones.tcl``, and the patches ``rtl.patch`` and ``tb.patch``
      -
 
 * The kit has one set of extraction rules, so one SPEF serves the slow,
@@ -704,6 +713,39 @@ cells against A0's 232,367 (record "Stepping C0"). For integration:
   besides buffers; no other repair does.
 * The hand-off views lie in ``build/handoff/c0/LEVEL`` with constraint
   files ending in ``_c0``, written from B0's committed constraints.
+
+What differs in B1
+==================
+
+B1 is B0 with the epoch protocol error registers EPOCH_ERRORS (0x20) and
+EPOCH_ERROR_LAST (0x24) of the interface specification, section Register
+map, made as an ECO on B0's routed top (record "Revision B1"). Its
+partitions are B0's, database, GDS and views unchanged. For integration:
+
+* Ports, pins, pin order, outline, partitions and macros are B0's, and the
+  top's LEF is B0's. The constraints are B0's files, unchanged.
+* The RTL is A0's with the patch ``eco/b1/rtl.patch``, and the bench is the
+  locked bench with ``eco/b1/tb.patch``. ``make b1-sources`` applies both to
+  copies in ``build/b1/src``, whose ``design.json`` names them.
+* The round of B0's top copies the fan-in cones of B1's 72 new registers
+  and of the read registers ``reg_rdata`` and ``reg_status`` from B1's
+  resynthesized top, removes the 134 gates of the old read path that are
+  left driving nothing, and repairs slew and hold around the new cells. It
+  moves and resizes no B0 cell. It added 909 cells (1.92% of the top).
+* The 13 new flops of the ingress hang on the clock leaf
+  ``clknet_leaf_101_core_clk`` beside them, and the 59 of the registers on
+  an added leaf buffer ``clkbuf_leaf_b1_u_regs``, on the parent net
+  ``clknet_leaf_14_core_clk`` of the nearest leaf. Both are listed as
+  exceptions of the clock tree in ``signoff/pwc_b1.toml``. The clock
+  latencies of B0's sinks change by a few ps on those two nets alone.
+* The new flops join the scan chains of the flops nearest to them: 13 in
+  the chain of ``u_drain.candidate_q[0][6]`` and 59 in the chain of
+  ``u_regs.u_errors.low_q[6]``. The chain count and ports are B0's, but two
+  chains are longer, so test patterns are B1's own.
+* The hand-off views lie in ``build/handoff/b1/pwc`` with constraint files
+  ending in ``_b1``, written from B0's committed constraints, together with
+  the ECO scripts, both patches and the cones that the round copied. The
+  partitions' views are B0's, in ``build/handoff/b0``.
 
 Open items
 ==========

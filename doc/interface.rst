@@ -367,9 +367,27 @@ The registers are in the ``core_clk`` domain and reset by a core reset.
      - RW
      - 0
      - 32 bits
+   * - 0x20
+     - EPOCH_ERRORS (B1 only)
+     - RO
+     - 0
+     - writes settled as an epoch protocol error, wraps at 2^32
+   * - 0x24
+     - EPOCH_ERROR_LAST (B1 only)
+     - RO
+     - 0
+     - of the latest such write: [7:0] connection, [9:8] its ``rx_epoch``,
+       [11:10] the newest epoch it was settled into, [31] set once any has
+       been counted, other bits 0
 
 A write to a read-only register is ignored and answered with status OK. Any
-other offset answers status 2 with read data 0. A read returns the value in
+other offset answers status 2 with read data 0. A0, B0 and C0 have no
+register at 0x20 and 0x24 and answer there with status 2.
+
+EPOCH_ERRORS and EPOCH_ERROR_LAST take a write when the ingress settles it,
+as it leaves the ingress head, in the order of the rx handshakes. A read
+served three or more core cycles after that sees the write. Both are
+cleared by a core reset only, and a ring reset leaves them as they are. A read returns the value in
 the core cycle in which the request is served, which lies between the arrival
 of its data word and the departure of its response.
 
@@ -402,7 +420,8 @@ before it.
        ``rx_ready`` falls once two writes wait.
    * - any other value
      - Protocol error. The write is handled in every respect as a write of the
-       newest epoch. No register counts the error.
+       newest epoch. In A0, B0 and C0 no register counts the error. B1
+       counts it in EPOCH_ERRORS and records it in EPOCH_ERROR_LAST.
 
 The oldest open epoch closes when a newer epoch is open and every write of it
 is durable. A write is durable once the line holding it has had its B
@@ -556,7 +575,13 @@ Errors
   the same cycle as a clear leaves the flop set.
 * Protocol errors (an ``rx_epoch`` that is neither newest nor newest + 1, a B
   with an ID that is not outstanding) have no effect beyond those described
-  above and are not reported.
+  above. A0, B0 and C0 report neither. B1 reports the first kind in
+  EPOCH_ERRORS and EPOCH_ERROR_LAST (see Register map), so that software
+  can see that a flush of the epoch that the sender named may have been
+  acknowledged while such a write was still in the cache. A write that
+  waits in the ingress behind a fifth epoch is counted when it leaves the
+  ingress head. A B with an ID that is not outstanding is reported by no
+  revision.
 
 Shared resources
 ================

@@ -47,7 +47,7 @@ $(foreach partition,$(PARTITIONS_pwc),$(B1_BUILD)/$(partition)):
 	@mkdir -p $(@D)
 	ln -sfn ../b0/$(notdir $@) $@
 
-$(eval $(call eco_rules,pwc,b1,eco/b1/pwc.tcl))
+$(eval $(call eco_rules,pwc,b1,eco/b1/pwc_b1.tcl))
 $(B1_BUILD)/pwc/stamps/eco: | $(foreach partition,$(PARTITIONS_pwc),$(B1_BUILD)/$(partition))
 
 # SIGN-OFF OF B1

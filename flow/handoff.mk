@@ -34,7 +34,7 @@ step_spef = $(CI_OUT)/$(2)$(call step_suffix,$(1))/parasitics/SS.spef
 # B0 and B1 also hand off the ECO scripts that made them, and B1 the patches
 # of its RTL and bench and the cones that its round copied
 handoff_extras_b0 = eco/$(1).tcl eco/round.tcl
-handoff_extras_b1 = eco/b1/pwc.tcl eco/b1/patch.tcl eco/b1/cones.py eco/pwc.tcl eco/round.tcl \
+handoff_extras_b1 = eco/b1/pwc_b1.tcl eco/b1/patch.tcl eco/b1/cones.py eco/pwc.tcl eco/round.tcl \
 	eco/b1/rtl.patch eco/b1/tb.patch $(B1_BUILD)/pwc/cones.tcl
 
 # Arguments: stepping, level, mode, corner
