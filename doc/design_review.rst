@@ -507,3 +507,43 @@ records, and worked the cases below through.
        wires by M4 and M5 in the placement repairs, and repairs setup on
        failing paths alone.
      - ``make cell-kinds-pwc`` on A0 and C0; record "Stepping C0"
+
+Review of release 1.1
+=====================
+
+The review of release 1.1 gave three findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - C0's top pins keep their edges but not their places along them,
+       since the pin placer runs on C0's own netlist (``core_clk`` at
+       x = 410.2 um against A0's 412.1 um).
+     - medium
+     - No fix while C0 is not released for tape-out. A stepping taken to
+       tape-out takes A0's pin places from a table written from A0's
+       floorplan. The integration notes, section What differs in C0, tell
+       integration to take every pin from C0's own LEF.
+     - none needed while C0 stays open
+   * - P2
+     - C0's top is 16.5% SLVT against A0's 3.3%, from setup repair by
+       sizing alone.
+     - low
+     - Within the 25% cap, so no fix. At TT its own cells leak 176.2 uW
+       against A0's 62.9 uW, 113.3 uW more, nearly all of it in SLVT.
+     - record "Revision B1 and release 1.2", section C0's leakage
+   * - P3
+     - The README is long for a short README.
+     - low
+     - The README keeps the design, the picture, the targets table, what is
+       closed and open, how to build and test, and the tools. The release
+       verdict tables moved to their run records, and each release keeps a
+       few lines.
+     - the README
