@@ -22,15 +22,15 @@ Verdicts
 ::
 
     02:59-03:32  SIGNOFF PASS pwc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    02:59-03:28  SIGNOFF OPEN pwc_bank_c0 (not signed off): 27 passed; open: goals; ...
+    02:59-03:28  SIGNOFF OPEN pwc_bank_c0 (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
                    fail placed_cells: 38989 (at most 38000) [open: ...]
     03:32-03:48  SIGNOFF PASS pwc_epoch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    03:28-03:41  SIGNOFF OPEN pwc_epoch_c0 (not signed off): 27 passed; open: goals; ...
+    03:28-03:41  SIGNOFF OPEN pwc_epoch_c0 (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
                    fail placed_cells: 22970 (at most 22000) [open: ...]
     03:41-04:07  SIGNOFF PASS pwc_bank_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     04:07-04:25  SIGNOFF PASS pwc_epoch_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     03:48-04:42  SIGNOFF PASS pwc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    04:42-05:37  SIGNOFF OPEN pwc_c0 (not signed off): 27 passed; open: levels, goals; ...
+    04:42-05:37  SIGNOFF OPEN pwc_c0 (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
                    fail placed_cells: 38895 (at most 38000) [open: ...]
     05:37-06:22  SIGNOFF PASS pwc_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
 
