@@ -202,6 +202,16 @@ proc mean_place {inst places largest} {
 # A new flop stands with the old registers of its own module that its cone
 # reads, else amid all of that module's old registers, so that the report
 # is registered at the ingress and again at the registers.
+proc centre {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
 proc module_of {name} {
   return [lindex [split $name .] 0]
 }
@@ -261,14 +271,7 @@ foreach flop $new_flops {
   if {[llength $sources] == 0} {
     set sources [dict get $module_registers $module]
   }
-  set x 0
-  set y 0
-  foreach inst $sources {
-    lassign [$inst getLocation] px py
-    set x [expr {$x + $px}]
-    set y [expr {$y + $py}]
-  }
-  dict set places [$flop getName] [list [expr {$x / [llength $sources]}] [expr {$y / [llength $sources]}]]
+  dict set places [$flop getName] [centre $sources]
   puts $flop_report "[$flop getName]: amid [llength $sources] registers of $module"
 }
 close $flop_report
@@ -338,16 +341,6 @@ proc leaf_driver {net} {
 }
 proc sinks_of {net} {
   return [expr {[llength [$net getITerms]] - 1}]
-}
-proc centre {insts} {
-  set x 0
-  set y 0
-  foreach inst $insts {
-    lassign [$inst getLocation] px py
-    set x [expr {$x + $px}]
-    set y [expr {$y + $py}]
-  }
-  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
