@@ -296,8 +296,8 @@ Applied by make to a copy of tb/ under build/.
      flush_every_connection();
 +
 +    // EPOCH PROTOCOL ERRORS
-+    // The first write opens the next epoch, so that the errors after it name
-+    // the epoch that was newest before it or the one after the next.
++    // The first write opens epoch n+1. The errors behind it carry n, the
++    // newest before it, or n+3, two past the new newest.
 +    section("Protocol errors of several connections in back-to-back writes");
 +    wait_idle();
 +    count = model.count_epoch_errors;
@@ -391,17 +391,16 @@ Applied by make to a copy of tb/ under build/.
  
      section("Case 6: closed and unopened epochs under traffic");
      for (int i = 0; i < 2; i++) begin
-@@ -2500,6 +2629,9 @@
+@@ -2500,6 +2629,8 @@
      bit [31:0] data;
      bit [31:0] writes;
      int        numbers [$];
-+    int        first;
 +    int        second;
 +    longint    settled;
  
      section("Map, status and forwarding");
      expect_register(REG_ID, ID_VALUE, "ID");
-@@ -2515,9 +2647,12 @@
+@@ -2515,9 +2646,12 @@
      expect_register(REG_SCRATCH, 32'h0123_4567, "SCRATCH written at byte 3");
      expect_register(REG_ERROR_CLEAR, 32'd0, "ERROR_CLEAR");
      expect_register(REG_EPOCH, {15'd0, 1'b0, 6'd0, 2'(model.lowest % 4), 6'd0, 2'(model.newest % 4)}, "EPOCH");
@@ -415,7 +414,7 @@ Applied by make to a copy of tb/ under build/.
        ring_access(KIND_READ, address, 32'h1234_5678, status, data);
        if (status != STATUS_NO_REGISTER || data != 32'd0)
          fail($sformatf("read of offset %h answered status %0d data %h", address, status, data));
-@@ -2539,6 +2674,7 @@
+@@ -2539,6 +2673,7 @@
      traffic_conns = '{2, 3};
      traffic_gap_percent = 30;
      traffic_advance_every = 300;
@@ -423,7 +422,7 @@ Applied by make to a copy of tb/ under build/.
      flush_offsets = '{0, 1};
      flush_percent = 1;
      traffic_on = 1;
-@@ -2567,6 +2703,96 @@
+@@ -2567,6 +2702,98 @@
      expect_register(REG_LINES, 32'(model.count_aw), "LINES");
      expect_register(REG_FLUSHES, 32'(model.count_flushes), "FLUSHES");
      expect_register(REG_ERRORS, 32'(model.count_errors), "ERRORS");
@@ -431,6 +430,8 @@ Applied by make to a copy of tb/ under build/.
 +      fail($sformatf("bench: protocol errors of %0d connections beside the ring bursts, expected 2",
 +                     epoch_error_conns(0)));
 +    expect_epoch_errors(model.count_epoch_errors, "at rest");
++    expect_register(REG_EPOCH_ERRORS | 8'h3, 32'(model.count_epoch_errors), "EPOCH_ERRORS at byte 3");
++    expect_register(REG_EPOCH_ERROR_LAST | 8'h1, model.epoch_error_last, "EPOCH_ERROR_LAST at byte 1");
 +    write_epoch_errors(32'd0, "at rest");
 +
 +    // EPOCH PROTOCOL ERRORS ACROSS RESETS
@@ -494,16 +495,16 @@ Applied by make to a copy of tb/ under build/.
 +    foreach (numbers[i])
 +      if (!ring.result_header.exists(numbers[i]))
 +        fail("register read just after a core reset not answered");
-+      else
-+        $display("NOTE register %h read just after a core reset: status %0d, %h", ring.result_header[numbers[i]][7:0],
-+                 ring.result_header[numbers[i]][29:28], ring.result_data[numbers[i]]);
++      else if (ring.result_header[numbers[i]][29:28] == STATUS_OK && ring.result_data[numbers[i]] != 32'd0)
++        fail($sformatf("register %h reads %h just after a core reset", ring.result_header[numbers[i]][7:0],
++                       ring.result_data[numbers[i]]));
 +    wait_idle();
 +    expect_epoch_errors(model.count_epoch_errors, "after a core reset under traffic");
 +
 +    section("A protocol error as the first write after a core reset");
 +    core_reset_request = 20;
 +    wait (!core_rst_n);
-+    first = queue_write(random_line(), 44, FULL_LINE, LABEL_FIXED, 2, core_fall_cycle + RESET_EDGES + 1);
++    void'(queue_write(random_line(), 44, FULL_LINE, LABEL_FIXED, 2, core_fall_cycle + RESET_EDGES + 1));
 +    second = queue_write(random_line(), 45);
 +    wait (core_rst_n);
 +    numbers.delete();
