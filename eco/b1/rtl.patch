@@ -10,18 +10,20 @@ head. Applied by make to a copy of rtl/ under build/.
 
 --- a/rtl/pwc.sv
 +++ b/rtl/pwc.sv
-@@ -121,6 +121,10 @@
+@@ -130,6 +130,12 @@
+   logic [1:0]                          reg_status;
+   logic [31:0]                         reg_rdata;
  
-   // REGISTER REQUESTS
-   logic                                write_accepted;
++  // EPOCH PROTOCOL ERRORS
 +  logic                                epoch_error_valid;
 +  logic [CONN_W-1:0]                   epoch_error_conn;
 +  logic [EPOCH_W-1:0]                  epoch_error_rx_epoch;
 +  logic [EPOCH_W-1:0]                  epoch_error_epoch;
-   logic                                line_issued;
-   logic                                reg_request;
-   logic                                reg_write;
-@@ -169,7 +173,11 @@
++
+   // RESET SYNCHRONIZERS
+   pwc_reset_sync u_core_reset (
+     .clk       (core_clk),
+@@ -169,7 +175,11 @@
      .inc_epoch      (inc_epoch),
      .held_valid     (held_valid),
      .held_conn      (held_conn),
@@ -34,7 +36,7 @@ head. Applied by make to a copy of rtl/ under build/.
    );
  
    // BANKS
-@@ -424,6 +432,10 @@
+@@ -424,6 +434,10 @@
      .newest_epoch      (newest_epoch),
      .drain_epoch       (drain_epoch),
      .init_busy         (init_busy),
@@ -48,6 +50,12 @@ head. Applied by make to a copy of rtl/ under build/.
 
 --- a/rtl/pwc_ingress.sv
 +++ b/rtl/pwc_ingress.sv
+@@ -1,4 +1,4 @@
+-// Ingress: receive skid buffer, bank hash, bank credits, epoch check and the write broadcast.
++// Ingress: skid buffer, bank hash, bank credits, epoch check and errors, and the write broadcast.
+ module pwc_ingress
+   import pwc_pkg::*;
+ (
 @@ -36,7 +36,11 @@
    output logic [2*CONN_W-1:0]    held_conn,
  
@@ -77,13 +85,14 @@ head. Applied by make to a copy of rtl/ under build/.
  
    // BANK AND CREDIT
    assign bank = fold(head.line);
-@@ -188,4 +194,21 @@
+@@ -188,4 +194,22 @@
      held_conn <= send ? {next.conn, next.conn} : {next.conn, head.conn};
    end
  
 +  // EPOCH PROTOCOL ERRORS
-+  // The report has its own copies of the connection and epoch, so that the
-+  // long way to the registers loads none of the spine's nets.
++  // The report has its own copies of the connection and epochs, so that the
++  // long way to the registers loads none of the spine's nets. They load on
++  // every cycle, and epoch_error_valid qualifies them.
 +  always_ff @(posedge core_clk) begin
 +    if (!core_rst_n) begin
 +      epoch_error_valid <= 1'b0;
@@ -145,7 +154,7 @@ head. Applied by make to a copy of rtl/ under build/.
  
    logic               request_sync;
    logic [1:0]         settle_q;
-@@ -80,15 +96,23 @@
+@@ -80,15 +96,25 @@
        newest_epoch_q <= '0;
        drain_epoch_q <= '0;
        init_busy_q <= 1'b1;
@@ -160,6 +169,8 @@ head. Applied by make to a copy of rtl/ under build/.
      end
    end
  
++  // The error's fields load on every cycle, and epoch_error_valid_q
++  // qualifies them.
 +  always_ff @(posedge core_clk) begin
 +    epoch_error_conn_q <= epoch_error_conn;
 +    epoch_error_rx_epoch_q <= epoch_error_rx_epoch;
@@ -169,7 +180,7 @@ head. Applied by make to a copy of rtl/ under build/.
    // EVENT COUNTERS
    pwc_counter u_writes (
      .clk       (core_clk),
-@@ -118,6 +142,31 @@
+@@ -118,6 +144,31 @@
      .value     (errors)
    );
  
@@ -201,7 +212,7 @@ head. Applied by make to a copy of rtl/ under build/.
    // REQUEST CAPTURE
    // The synchronizer shows 0 for two cycles after reset whatever the ring
    // holds, so settle_q waits that out before a low request clears fresh_q.
-@@ -170,15 +219,17 @@
+@@ -170,15 +221,17 @@
      known = 1'b1;
      read_value = '0;
      case (request_index_q)
