@@ -508,6 +508,76 @@ records, and worked the cases below through.
        failing paths alone.
      - ``make cell-kinds-pwc`` on A0 and C0; record "Stepping C0"
 
+Review of revision B1
+=====================
+
+The plan for revision B1, which adds EPOCH_ERRORS and EPOCH_ERROR_LAST as an
+ECO on B0's routed top, was reviewed before work began. Its four findings,
+with what B1 does about each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - The bench still expects status 2 at 0x20 and 0x24. On B1's RTL the
+       locked bench fails its ``registers`` run (8 failures, reads and
+       writes at both offsets), and with it the mutant and gate-level
+       checks.
+     - high
+     - ``eco/b1/tb.patch`` moves the unused-offset probes to 0x28 and 0x3c,
+       counts ten registers in the ring monitor, starts the random traffic's
+       unused offsets at 0x28, gives the model both registers, and checks
+       both registers' reads and their OK write status.
+     - B1's bench, gate-level and mutant checks in ``signoff/pwc_b1.toml``;
+       record "Revision B1 and release 1.2"
+   * - F2
+     - A thirteenth bench run would break the sign-off's limit of twelve,
+       and runs around resets add to the 40 s that all runs must stay
+       under.
+     - medium
+     - The new cases went into the patched ``registers`` and ``errors``
+       runs. The twelve runs take 14.0 s together.
+     - B1's design and bench checks; ``make b1-bench``
+   * - F3
+     - The new flops sit in two groups some 400 um apart, and one frozen
+       clock leaf reaches both only through a long branch, where B0's top
+       hold is +2.8 ps.
+     - medium
+     - Each group takes the nearest leaf of ``core_clk``'s own tree with
+       room within what a leaf of its buffer drives today, or one leaf
+       buffer added on the parent net of the nearest leaf, listed as a
+       clock-tree exception. The ingress's 13 flops joined a leaf, and the
+       registers' 59 an added leaf buffer. The record gives the clock slew
+       and hold of the 138 old flops on the two nets, before and after.
+     - B1's slack and electrical checks and flat hold at FF; record
+       "Revision B1 and release 1.2", section The ECO
+   * - F4
+     - About 474 spare cells would count as added cells against 1,421
+       allowed, and spare flops need clock sinks on frozen leaves.
+     - medium
+     - No spare cells in B1. Spares belong to a stepping laid out from the
+       floorplan, placed after global placement.
+     - none needed
+
+The RTL patch was read twice before it went into the layout, each time by a
+reviewer who had no part in it. The first reading found the logic correct
+in every case that it simulated, but the report unregistered at the
+registers' end of the spine, where it fed the enables of 46 flops some
+300 to 430 um from its source. The capture stage at the registers, the
+ingress's own copies of the report's fields and the style points went in.
+The second reading found the patch fit for layout, with three cosmetic
+points, which went in without changing the resynthesized netlist. It also
+noted that a read sees an error exactly three core cycles after the write
+leaves the head, with no cycle to spare against the interface
+specification's wording, and that the report's data registers toggle with
+every write, which costs power but no function.
+
 Review of release 1.1
 =====================
 
