@@ -66,14 +66,16 @@ proc eco_connect {inst pins} {
 }
 
 # The new registers are scan flops from the start, with their clock, scan
-# enable and scan input joined once they are placed.
+# enable and scan input joined once they are placed. Their names keep the
+# brackets of the netlist's escaped names escaped, as B0's registers do,
+# else the extraction names pins that the timer reads as bus bits.
 set new_flops {}
 foreach {name master pins} $eco_register_masters {
   set twin [scan_twin $master]
   if {$twin eq ""} {
     error "register $name of $master has no scan twin"
   }
-  set flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+  set flop [odb::dbInst_create $block [$db findMaster $twin] [string map {[ \\[ ] \\]} $name]]
   eco_connect $flop $pins
   lappend new_flops $flop
 }
