@@ -301,10 +301,10 @@ detailed_placement
 
 # CLOCK
 # The new flops of each group take the nearest leaf of core_clk's own tree
-# that drives flops alone, behind no clock gate, whose sinks stay within the most that a leaf of the
-# same buffer drives today. Where none has room, one leaf buffer is added on
-# the parent net of the nearest leaf, of the strongest kind that the tree's
-# leaves use.
+# that drives flops alone, behind no clock gate, whose sinks stay within the
+# most that a leaf of the same buffer drives today and around which the
+# flops stand. Where none has room, one leaf buffer is added on the parent
+# net of the nearest leaf, of the strongest kind that the tree's leaves use.
 proc clock_root {net through_gates} {
   while {1} {
     if {[llength [$net getBTerms]] > 0} {
@@ -341,6 +341,34 @@ proc leaf_driver {net} {
   }
   return ""
 }
+# A leaf takes flops only where they stand within 5 um of the box of its
+# own sinks, so that its wire grows by little: 13 flops spread over the
+# ingress put a leaf's clock slew at 74 ps against the 60 ps limit.
+proc within_reach {net flops} {
+  set margin [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set box {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {$box eq {}} {
+      set box [list $x $y $x $y]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    }
+  }
+  lassign $box x0 y0 x1 y1
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    if {$x < $x0 - $margin || $x > $x1 + $margin || $y < $y0 - $margin || $y > $y1 + $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc sinks_of {net} {
   return [expr {[llength [$net getITerms]] - 1}]
 }
@@ -415,7 +443,7 @@ dict for {group flops} $groups {
   foreach entry $ranked {
     set net [lindex $entry 0]
     set master [[[leaf_driver $net] getMaster] getName]
-    if {[sinks_of $net] + [llength $flops] <= [dict get $most $master]} {
+    if {[sinks_of $net] + [llength $flops] <= [dict get $most $master] && [within_reach $net $flops]} {
       set chosen $net
       break
     }
