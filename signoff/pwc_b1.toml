@@ -103,19 +103,21 @@ reason = "one 64-byte beat per write at a line address, with fixed attributes, a
 # The ECO starts from B0's routed top. Its logic changes by the patch, so
 # logic and netlist are not kept; ports, pins, outline, clock tree and every
 # placed cell stay, but for these exceptions:
-# - clock_tree: the 72 new flops, each a new sink, and clkbuf_leaf_b1_u_regs,
-#   a leaf buffer added on the parent net of the nearest leaf, because no
-#   leaf of core_clk's own tree by the registers has room for their 59 flops
-#   within the most that a leaf of its kind drives today;
+# - clock_tree: the 72 new flops, each a new sink, and the leaf buffers
+#   clkbuf_leaf_b1_u_ingress and clkbuf_leaf_b1_u_regs, each added on the
+#   parent net of the nearest leaf, because no leaf of core_clk's own tree
+#   by the ingress's 13 flops or the registers' 59 has room for them within
+#   what a leaf of its kind drives today, with the flops standing around its
+#   own sinks;
 # - placement: the 134 gates of the register read path's old cone, left
 #   driving nothing once the new cones feed the read registers, and removed
 #   (the names that the round's report eco_cells.rpt lists as removed).
 [frozen]
 start = "build/b0/pwc/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "revision B1's new flops and their leaf buffer join the clock tree, and the dead gates of the old read path are removed"
+reason = "revision B1's new flops and their two leaf buffers join the clock tree, and the dead gates of the old read path are removed"
 except = [
-  "clkbuf_leaf_b1_u_regs",
+  "clkbuf_leaf_b1_u_ingress", "clkbuf_leaf_b1_u_regs",
   "u_ingress.epoch_error_*", "u_regs.epoch_error_*", "u_regs.last_*", "u_regs.u_epoch_errors.*",
   "rebuffer13161", "rebuffer15115", "rebuffer15116", "rebuffer15117", "rebuffer15118",
   "rebuffer15136", "rebuffer15153", "rebuffer15154", "rebuffer7088", "rebuffer7089", "_29134_",
