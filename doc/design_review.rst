@@ -552,9 +552,12 @@ with what B1 does about each:
      - Each group takes the nearest leaf of ``core_clk``'s own tree with
        room within what a leaf of its buffer drives today, or one leaf
        buffer added on the parent net of the nearest leaf, listed as a
-       clock-tree exception. The ingress's 13 flops joined a leaf, and the
-       registers' 59 an added leaf buffer. The record gives the clock slew
-       and hold of the 138 old flops on the two nets, before and after.
+       clock-tree exception. A leaf that the new flops would spread beyond
+       its own sinks has no room: the ingress's 13 flops on a leaf with room
+       by count had read 74 ps of clock slew against the 60 ps limit. Both
+       groups took an added leaf buffer. The record gives the clock slew
+       and hold of the 243 old flops under the two parent nets, before and
+       after.
      - B1's slack and electrical checks and flat hold at FF; record
        "Revision B1 and release 1.2", section The ECO
    * - F4

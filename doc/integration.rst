@@ -731,13 +731,14 @@ partitions are B0's, database, GDS and views unchanged. For integration:
   and of the read registers ``reg_rdata`` and ``reg_status`` from B1's
   resynthesized top, removes the 134 gates of the old read path that are
   left driving nothing, and repairs slew and hold around the new cells. It
-  moves and resizes no B0 cell. It added 909 cells (1.92% of the top).
-* The 13 new flops of the ingress hang on the clock leaf
-  ``clknet_leaf_101_core_clk`` beside them, and the 59 of the registers on
-  an added leaf buffer ``clkbuf_leaf_b1_u_regs``, on the parent net
-  ``clknet_leaf_14_core_clk`` of the nearest leaf. Both are listed as
-  exceptions of the clock tree in ``signoff/pwc_b1.toml``. The clock
-  latencies of B0's sinks change by a few ps on those two nets alone.
+  moves and resizes no B0 cell. It added 903 cells (1.90% of the top).
+* The 13 new flops of the ingress hang on an added leaf buffer
+  ``clkbuf_leaf_b1_u_ingress`` on ``clknet_12_26__f_core_clk``, and the 59
+  of the registers on an added leaf buffer ``clkbuf_leaf_b1_u_regs`` on
+  ``clknet_leaf_14_core_clk``, each the parent net of the leaf nearest to
+  them. Both are listed as exceptions of the clock tree in
+  ``signoff/pwc_b1.toml``. The clock arrivals of B0's sinks change by a few
+  ps under those two nets alone.
 * The new flops join the scan chains of the flops nearest to them: 13 in
   the chain of ``u_drain.candidate_q[0][6]`` and 59 in the chain of
   ``u_regs.u_errors.low_q[6]``. The chain count and ports are B0's, but two

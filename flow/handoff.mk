@@ -78,6 +78,8 @@ $(foreach stepping,$(HANDOFF_STEPPINGS),$(foreach level,$(call handoff_levels,$(
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_STEPPINGS) $(HANDOFF_LEVELS))
 handoff: $(addprefix handoff-,$(HANDOFF_STEPPINGS))
 $(foreach stepping,$(HANDOFF_STEPPINGS),$(eval handoff-$(stepping): $(addprefix handoff-$(stepping)-,$(call handoff_levels,$(stepping)))))
+# B1's read back times its top through B0's partition views.
+handoff-b1: $(addprefix handoff-b0-,$(PARTITIONS_pwc))
 $(foreach level,$(HANDOFF_LEVELS),$(eval handoff-$(level): handoff-a0-$(level)))
 
 # HAND-OFF READ BACK

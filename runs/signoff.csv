@@ -48,6 +48,31 @@ pwc_b0,setup_slack_ns,0.069926
 pwc_b0,synth_cells,47372
 pwc_b0,timed_endpoints,42974
 pwc_b0,wire_length_um,806107
+pwc_b1,bench_cycles,11475
+pwc_b1,bench_drain_any_order_gbps,63.84
+pwc_b1,bench_drain_gbps,63.97
+pwc_b1,bench_drain_run_gbps,61.74
+pwc_b1,bench_ingress_any_order_gbps,64
+pwc_b1,bench_ingress_gbps,63.87
+pwc_b1,bench_ingress_run_gbps,61.93
+pwc_b1,bench_short_epoch_drain_gbps,33.96
+pwc_b1,bench_short_epoch_ingress_gbps,33.96
+pwc_b1,bench_window_end_ns,8152
+pwc_b1,bench_window_start_ns,3152
+pwc_b1,cell_area_um2,6982.78
+pwc_b1,core_area_um2,114088
+pwc_b1,die_area_um2,114088
+pwc_b1,eco_cells_pct,1.90282
+pwc_b1,excepted_endpoints,312
+pwc_b1,exceptions,18
+pwc_b1,hold_slack_ns,0.002542
+pwc_b1,max_delays_ns,1
+pwc_b1,period_ns,1
+pwc_b1,power_mw,504.726
+pwc_b1,setup_slack_ns,0.067922
+pwc_b1,synth_cells,19818
+pwc_b1,timed_endpoints,43262
+pwc_b1,wire_length_um,817568
 pwc_bank,bench_cycles,11295
 pwc_bank,bench_drain_any_order_gbps,63.84
 pwc_bank,bench_drain_gbps,63.97
