@@ -230,3 +230,61 @@ C0's top leaks 113.3 uW more at TT, nearly all of it in SLVT, about 2.8
 times A0's. OpenSTA's ``report_power`` gives the same ratio at lower values
 (38.9 and 102.6 uW), since it weights each state by a duty from default
 activity. The partitions' cells and the 57 register files are left out.
+
+Sign-off
+--------
+
+The rounds and runs below are on one build, with ``build/`` laid out anew
+on this machine: A0's partitions and top, B0's ECO of every level, then B1.
+B0's partitions passed their whole runs again on it, with their figures
+within 2% of ``runs/signoff.csv`` (``pwc_bank_b0`` 15:45 to 16:12,
+``pwc_epoch_b0`` 16:12 to 16:26, each SIGNOFF PASS with 30 checks passed).
+B1's whole run at commit 83e4114 (``signoff run signoff/pwc_b1.toml
+--record``, 17:43 to 18:03):
+
+::
+
+    SIGNOFF PASS pwc_b1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    PASS  frozen       7 of 7 items passed
+            note: placement: frozen.except allows 134 changes
+            note: clock_tree: frozen.except allows 74 changes
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  coverage     lines 99.823 % (1129 of 1131), branches 99.762 % (420 of 421)
+    PASS  mutants      28 of 30 caught (1 proved equivalent), control 20 of 20
+    PASS  slack        setup/func/SS 0.067922 ns, hold/func/FF 0.002542 ns
+    PASS  clocks       slew/func/TT 49.403 ps (at most 60), u_ingress.epoch_error_rx_epoch[0]$_DFF_P_/CLK
+    PASS  electrical   slew/func/SS worst rebuffer8115/A 0.09818 ns (at most 0.1)
+    PASS  ir           drop/VDD 0.92243 %, drop/VSS 0.69986 % (at most 2)
+    PASS  goals        eco_cells_pct 1.9028 (at most 3)
+
+The two mutants that survive are A0's bank survivors (``pwc_bank_line_state.sv``
+line 123 and ``pwc_bank_write_pipe.sv`` line 194), the top's two survivors
+of every release run, argued in the record "Flush check mutants and the
+bench's order checks"; no mutant of B1's new logic survives. The
+record check had no B1 row to compare with, so this run wrote B1's 25
+figures into ``runs/signoff.csv``.
+
+Two earlier whole runs failed and led to the round above. At commit
+f6cf572 the new registers were created with their netlist names' brackets
+unescaped, unlike B0's registers, and the sign-off's extraction then named
+pins that its timer read as bus bits: 167 nets had no parasitics, and the
+power and drop checks could not read the extraction. At commit cb6227a the
+ingress's flops sat on ``clknet_leaf_101_core_clk`` and their clock slew
+read 74.0 ps at TT against the 60 ps limit.
+
+Own checks on the same build (``make own-checks-b1``, exit 0): the scan
+shift through all 11 chains of the B1 netlist, the reset simulation, the
+targets (SLVT 3.4%, hold buffers 4.09% of cell area, widest channel
+7.33 um, summed drop 1.301% on VDD and 1.222% on VSS), flat timing of the
+whole hierarchy (setup +32.33 ps at SS, hold +1.56 ps at FF in both modes),
+and the equivalence of B1's routed top with B0's on every output and
+register but the read reply at indices 8 and 9 and the new registers
+(9,056 register bits paired, exit 0 in 4 s). ``make handoff-b1
+handoff-timing-b1`` read B1's hand-off back with 12 of 12 figures within
+tolerance.
+
+Not run in this record: the clean ``make signoff`` of release 1.2 from an
+empty ``build/``, which signs off A0, B0 and B1 together and records
+``runs/signoff.csv`` anew.

@@ -491,3 +491,13 @@ wires. Areas are the standard-cell and macro area that the stage reports.
      - 
      - 
      - 
+   * - `Revision B1 and release 1.2 <27_revision_b1.rst>`_
+     - 83e4114
+     - ``pwc`` B1, on B0's partitions
+     - ECO of B0's routed top to GDS, whole sign-off (SIGNOFF PASS), own checks, hand-off read back 12 of 12
+     - +67.9
+     - 0
+     - +2.5
+     - 0
+     - clean
+     - 6,983
