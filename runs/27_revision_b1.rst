@@ -285,6 +285,15 @@ register but the read reply at indices 8 and 9 and the new registers
 handoff-timing-b1`` read B1's hand-off back with 12 of 12 figures within
 tolerance.
 
+The release bars on the same build (``signoff run signoff/pwc_b1.toml
+--release``, 18:06 to 18:30) passed, the record check against the rows
+that the whole run wrote included:
+
+::
+
+    PASS  record       27 of 27 items passed
+    SIGNOFF PASS pwc_b1: 31 passed; not applicable: antenna, rebuilt, faults
+
 Not run in this record: the clean ``make signoff`` of release 1.2 from an
 empty ``build/``, which signs off A0, B0 and B1 together and records
 ``runs/signoff.csv`` anew.
