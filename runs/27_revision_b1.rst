@@ -297,3 +297,9 @@ that the whole run wrote included:
 Not run in this record: the clean ``make signoff`` of release 1.2 from an
 empty ``build/``, which signs off A0, B0 and B1 together and records
 ``runs/signoff.csv`` anew.
+
+Continuous integration, which now adds B1's function checks (lock, design,
+bench, coverage and mutants of B1's top) and B1's equivalence with B0 on
+the RTL and on its three bad revisions, passed on a clean clone of commit
+8217c0b with an empty ``HOME`` in 876 s on this machine, with nothing else
+running.
