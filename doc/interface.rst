@@ -300,16 +300,18 @@ by idle cycles.
      - byte address of a 32-bit register, bits 1:0 ignored
 
 The data word of a write request is the write data. A read response carries
-the register value (0 on an error), and a read request and a write response
-carry the data word as received.
+the register value (0 when the status is not OK), and a read request and a
+write response carry the data word as received.
 
 A request for node ``8'h21`` is served and replaced by its response, with the
 same node, tag and address, kind plus 2, the status and the data word. Every
 other packet, including a response that carries node ``8'h21``, is forwarded
 unchanged. Packets leave in the order they arrived. With ``ring_out_ready``
-high and no earlier packet waiting, the response header of a served request
-leaves no later than 8 ``ring_clk`` cycles after the request's data word was
-accepted. A write takes effect before its response leaves.
+high, the response header of a served request leaves no later than 8
+``ring_clk`` cycles after the request's data word was accepted, provided there
+is no earlier packet in the node when the data word is accepted (one whose
+last word leaves in that cycle counts). A write takes effect before its
+response leaves.
 
 Register map
 ============
@@ -387,9 +389,10 @@ register at 0x20 and 0x24 and answer there with status 2.
 EPOCH_ERRORS and EPOCH_ERROR_LAST take a write when the ingress settles it,
 as it leaves the ingress head, in the order of the rx handshakes. A read
 served three or more core cycles after that sees the write. Both are
-cleared by a core reset only, and a ring reset leaves them as they are. A read returns the value in
-the core cycle in which the request is served, which lies between the arrival
-of its data word and the departure of its response.
+cleared by a core reset only, and a ring reset leaves them as they are. A
+read returns the value in the core cycle in which the request is served,
+which lies between the arrival of its data word and the departure of its
+response header.
 
 Epochs
 ======
@@ -399,7 +402,8 @@ order they open, which is how the testbench tracks them. After a core reset
 epoch 0 is open and is both the newest and the oldest open epoch. At most four
 epochs are open, and lines are drained only from the oldest, the drain epoch.
 For the rules below an epoch counts as opened at the rx handshake of its first
-write, even if that write then waits in the ingress.
+write, except epoch 0 after a core reset, which the reset opens. The epoch is
+opened even if that write then waits in the ingress.
 
 Each accepted write is settled into an epoch in the order of the rx
 handshakes, from its ``rx_epoch`` and the newest epoch left by the writes
@@ -452,8 +456,8 @@ line carrying that write had an error response.
        if that line has the same connection and epoch, holds fewer than 63
        writes and has not been picked for drain. Otherwise it goes to a new
        line behind the youngest. Lines of one address are offered on AXI in
-       the order of their writes, and the later line's AW and W are not
-       offered before the earlier line's B handshake.
+       the order of their writes, and the later line's AW and W are offered
+       only in a cycle after the earlier line's B handshake.
    * - writes of two connections to one address, the first line still open
        (for example 0x11 by connection 1, 0x22 by connection 2, 0x33 by
        connection 1)
@@ -477,9 +481,10 @@ line carrying that write had an error response.
        every line of epoch e and older.
 
 Each line is one beat. ``m_axi_awid`` is one of 128 IDs, unique among lines
-whose B has not returned, so at most 128 lines are outstanding. The host must
-return exactly one B for each line. A B whose ID is not outstanding is
-accepted and ignored.
+whose B has not returned, so at most 128 lines are outstanding. An ID is
+outstanding from the issue of its line, no later than the cycle in which its
+AW is first offered, until its B handshake. The host must return exactly one B
+for each line. A B whose ID is not outstanding is accepted and ignored.
 
 Order at the ports
 ==================
@@ -517,18 +522,20 @@ testbench must accept any of them.
 Flush
 =====
 
-A flush (c, e) names the latest epoch of value e that was opened by a write
-accepted before the flush handshake, counting a write that still waits in the
-ingress (see Epochs). It covers the writes of connection c in that epoch and
-in every older epoch:
+A flush (c, e) names the latest epoch of value e that was opened before the
+flush handshake, by a write accepted before it or by a core reset. A write
+that still waits in the ingress counts (see Epochs). The flush covers the
+writes of connection c in that epoch and in every older epoch:
 
 * every such write whose rx handshake was in a cycle before the flush
   handshake, and
 * every such write accepted while the flush is pending. With
   ``flush_ack_valid`` rising in cycle ta, a write of c to a covered epoch
   whose rx handshake was in ta-4 or earlier is always covered, and one
-  accepted in ta-3 or later may be. A connection that keeps writing to a
-  flushed epoch therefore delays its own flush.
+  accepted in ta-3 or later may be. An acknowledgement presented in the cycle
+  after the handshake of another takes as ta the cycle in which that other
+  one was first presented. A connection that keeps writing to a flushed epoch
+  therefore delays its own flush.
 
 For example, with epochs 0 to 3 open and the first write of a fifth epoch
 (value 0) waiting in the ingress, a flush (c, 0) accepted after that write
@@ -539,8 +546,8 @@ delay the acknowledgement while it waits in the ingress.
 
 The acknowledgement carries the request's connection and epoch and rises only
 after every covered write is durable. If the named epoch has closed, or no
-write accepted before the flush opened an epoch of value e, the flush covers
-no write and waits for no B. It may still wait until the writes accepted
+epoch of value e was opened before the flush handshake, the flush covers no
+write and waits for no B. It may still wait until the writes accepted
 before its handshake have left the ingress, because one of them may open the
 named epoch, but it never waits for a write accepted after its handshake to
 settle this. Flushing an epoch that was never opened is a host error, and its
@@ -567,7 +574,9 @@ Errors
 * Every acknowledgement of connection c returns in ``flush_ack_error`` the OR
   of the closed-epoch flop of c and the flops of c for the open epochs that
   the flush covers. A flush of a closed or unopened epoch returns the closed-
-  epoch flop alone. A flush released by an error response returns 1.
+  epoch flop alone. A flush released by an error response returns 1. An error
+  response whose B handshake was in ta-6 or earlier (ta as under Flush) is
+  always in the flops that the acknowledgement returns.
 * The closed-epoch flop of c is cleared by a core reset, or by writing c to
   ERROR_CLEAR. The clear acts in the core cycle in which the request is
   served. It does not clear the flops of open epochs, so an error in an epoch
@@ -621,9 +630,10 @@ Core reset alone
    with it. While the core domain is in reset, ``rx_ready``,
    ``flush_req_ready``, ``m_axi_awvalid``, ``m_axi_wvalid``,
    ``flush_ack_valid`` and ``m_axi_bready`` are low. The ring keeps running
-   and forwarding, and a request to the core registers completes with
-   status 1. A request that meets the edge of a core reset within 3
-   ``ring_clk`` cycles may complete either way.
+   and forwarding, and a request for this node, at any offset, completes
+   with status 1. A request that meets the edge of a core reset within 3
+   ``ring_clk`` cycles may complete either way, and a write answered there
+   with status 1 may still take effect.
 
 Ring reset alone
    Only the ring node is reset, and the cache keeps running with its
@@ -639,11 +649,12 @@ First access after a core reset
    After ``core_rst_n`` rises, the count macros are zeroed over 128 cycles.
    ``rx_ready``, ``flush_req_ready`` and ``m_axi_bready`` stay low until that
    ends. ``rx_ready`` and ``flush_req_ready`` rise no later than 140
-   ``core_clk`` cycles after ``core_rst_n`` rises. A write or flush presented
-   from the first cycle is accepted in the first cycle of ready and handled
-   normally. A flush of epoch 0 then is acknowledged without error. Register
-   requests are served as soon as the core domain is out of reset, and EPOCH
-   bit 16 shows the zeroing.
+   ``core_clk`` cycles after ``core_rst_n`` rises. ``flush_req_ready``
+   rises one cycle before ``rx_ready``. A write or flush presented from the
+   first cycle is accepted in the first cycle of ready and handled normally.
+   A flush of epoch 0 then is acknowledged without error. Register requests
+   are served as soon as the core domain is out of reset, and EPOCH bit 16
+   shows the zeroing.
 
 First access after a ring reset
    ``ring_in_ready`` rises no later than 4 ``ring_clk`` cycles after

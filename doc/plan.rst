@@ -282,8 +282,9 @@ and a slot is dropped from every entry when its epoch closes. An entry is
 released when every remaining covered slot is at zero, or when none is left.
 The release is held back while a write of c to a covered slot is queued in
 front of the A count, arriving or being applied, and while any write of c is
-held in the ingress. A write accepted 4 or more cycles before the
-acknowledgement rises is therefore always covered.
+held in the ingress. What an acknowledgement covers is fixed when it is
+loaded into the output buffer, and the interface specification, section
+Flush, gives the resulting bound on late writes.
 
 If the named epoch is not open, a write ahead of the flush may still open it,
 because a held write shows no epoch and may open one epoch beyond those
@@ -1111,10 +1112,11 @@ What had to be decided
 - A write that meets a ``CANDIDATE`` line waits behind it, and at the grant
   that wait moves to the line's in-flight entry.
 - A flush names the latest epoch of its value opened by a write accepted
-  before it. It is checked only after the writes held when it was accepted
-  have been counted, and before any later write is counted. A pending flush
-  is blocked while any write of its connection is held. A flush of an epoch
-  that is not open at its check is acknowledged at once.
+  before it or by a core reset. It is checked only after the writes held
+  when it was accepted have been counted, and before any later write is
+  counted. A pending flush is blocked while any write of its connection is
+  held. A flush of an epoch that is not open at its check is acknowledged at
+  once.
 - W2 takes forwarded tags from the W3 tag write of the current cycle and of
   the cycle before, because the W1 read in that cycle returned the old word.
   A count is read in cycle t, added in t+1 and written in t+2, with the slot

@@ -205,7 +205,8 @@ begin
 end;
 
 -- An epoch counts as opened at the rx handshake of its first write, even
--- if that write then waits in the skid buffer for a fifth epoch.
+-- if that write then waits in the skid buffer for a fifth epoch. The core
+-- reset opens epoch 0.
 function settle(v: Slot): Distance;
 begin
   if v = rx_newest % SLOTS then
@@ -1021,7 +1022,8 @@ begin
 end;
 
 -- The request names the latest epoch of its value opened by a write accepted
--- before it, and the writes it covers are marked at once.
+-- before it or by the core reset, and the writes it covers are marked at
+-- once.
 ruleset c: Connection; e: Slot; f: Flush do
   rule "flush request"
     pending[f].state = NO_FLUSH
