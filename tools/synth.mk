@@ -14,12 +14,14 @@ SYNTH_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 .PHONY: $(addprefix synth-,$(SYNTH_LEVELS))
 $(addprefix synth-,$(SYNTH_LEVELS)): synth-%: $(BUILD)/%/1_synth/synth.v
 
-# A later stepping synthesizes under its own constraints (SDC_SUFFIX).
-$(BUILD)/%/1_synth/synth.v: tools/synth.tcl constraints/%_func$(SDC_SUFFIX).sdc $(wildcard rtl/*.sv)
+# A later stepping synthesizes under its own constraints (SDC_SUFFIX), and a
+# later revision from its own copy of the RTL (SYNTH_RTL_DIR).
+SYNTH_RTL_DIR ?= rtl
+$(BUILD)/%/1_synth/synth.v: tools/synth.tcl constraints/%_func$(SDC_SUFFIX).sdc $(wildcard $(SYNTH_RTL_DIR)/*.sv)
 	@echo "synthesis of $* into $(@D)"
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
-	@PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_SDC=constraints/$*_func$(SDC_SUFFIX).sdc \
+	@PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_SDC=constraints/$*_func$(SDC_SUFFIX).sdc RTL_DIR=$(SYNTH_RTL_DIR) \
 		$(SYNTH_TOOL) tools/synth.tcl $* $(@D) $(SYNTH_THREADS) $(SLVT_LIMIT) > $(@D)/synth.log 2>&1 \
 		|| { rm -f $@; grep -E '^(ERROR|Warning)' $(@D)/synth.log | tail -20; exit 1; }
 	@grep -E 'FLOW-04[0-2]' $(@D)/synth.log || true
@@ -31,6 +33,16 @@ $(B1_BUILD)/pwc/synth/synth.v: tools/synth.tcl constraints/pwc_func.sdc $(B1_SRC
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_SDC=constraints/pwc_func.sdc RTL_DIR=$(B1_SRC)/rtl \
+		$(SYNTH_TOOL) tools/synth.tcl pwc $(@D) $(SYNTH_THREADS) $(SLVT_LIMIT) > $(@D)/synth.log 2>&1 \
+		|| { rm -f $@; grep -E '^(ERROR|Warning)' $(@D)/synth.log | tail -20; exit 1; }
+	@cat $(@D)/vt_mix.txt
+
+# B2's top from its patched RTL, in the same way
+$(B2_BUILD)/pwc/synth/synth.v: tools/synth.tcl constraints/pwc_func.sdc $(B2_SRC)/design.json
+	@echo "synthesis of B2's pwc into $(@D)"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_SDC=constraints/pwc_func.sdc RTL_DIR=$(B2_SRC)/rtl \
 		$(SYNTH_TOOL) tools/synth.tcl pwc $(@D) $(SYNTH_THREADS) $(SLVT_LIMIT) > $(@D)/synth.log 2>&1 \
 		|| { rm -f $@; grep -E '^(ERROR|Warning)' $(@D)/synth.log | tail -20; exit 1; }
 	@cat $(@D)/vt_mix.txt
