@@ -7,6 +7,9 @@ CI_OUT = $(BUILD)/signoff
 # Revision B1 builds from patched copies of the RTL and bench.
 B1_BUILD = $(BUILD)/b1
 B1_SRC = $(B1_BUILD)/src
+# Revision B2 patches B1's copies again.
+B2_BUILD = $(BUILD)/b2
+B2_SRC = $(B2_BUILD)/src
 
 .PHONY: all
 all: bench
@@ -17,10 +20,12 @@ include tools/tools.mk
 -include flow/flow.mk
 include eco/eco.mk
 include eco/b1.mk
+include eco/b2.mk
 
 # CONTINUOUS INTEGRATION
-# The function checks of every level and of B1's top, B1's equivalence with
-# B0 on the RTL and on its bad revisions, the bank through global placement
+# The function checks of every level and of B1's and B2's tops and B2's
+# epoch partition, B1's equivalence with B0 on the RTL and on its bad
+# revisions, the failure of B2's bench on B1's RTL, the bank through global placement
 # with its floorplan check and the proof of its placed netlist, and the early
 # constraint checks of every level. Mutants are drawn at the tops, whose RTL
 # holds every module; the partitions' own draws run with make signoff.
@@ -38,6 +43,9 @@ ci-function:
 	$(MAKE) --no-print-directory b1-sources
 	signoff run signoff/pwc_b1.toml --only $(CI_TOP_CHECKS) --out $(CI_OUT)/ci-pwc_b1
 	$(MAKE) --no-print-directory equiv-b1-b0 check-equiv-b1-b0-bad
+	$(MAKE) --no-print-directory b2-sources b2-bench-b1
+	signoff run signoff/pwc_epoch_b2.toml --only $(CI_CHECKS) --out $(CI_OUT)/ci-pwc_epoch_b2
+	signoff run signoff/pwc_b2.toml --only $(CI_TOP_CHECKS) --out $(CI_OUT)/ci-pwc_b2
 
 ci-layout: gpl-pwc_bank check-floorplan-pwc_bank check-floorplan-bad
 	$(MAKE) equiv-pwc_bank EQUIV_NETLIST=$(BUILD)/pwc_bank/3_1_gpl/netlist.v

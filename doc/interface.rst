@@ -535,7 +535,9 @@ writes of connection c in that epoch and in every older epoch:
   accepted in ta-3 or later may be. An acknowledgement presented in the cycle
   after the handshake of another takes as ta the cycle in which that other
   one was first presented. A connection that keeps writing to a flushed epoch
-  therefore delays its own flush.
+  therefore delays its own flush. The block cannot tell the B responses of
+  writes accepted before the flush from those of later ones, because B
+  responses return in any order and a later write may join an earlier line.
 
 For example, with epochs 0 to 3 open and the first write of a fifth epoch
 (value 0) waiting in the ingress, a flush (c, 0) accepted after that write
@@ -556,10 +558,19 @@ acknowledgement guarantees nothing.
 Every accepted flush gets exactly one acknowledgement, and two flushes of the
 same connection and epoch are acknowledged separately.
 
-Up to eight flushes can wait for durable writes. A further flush waits in the
-block's two-entry input buffer until one of them is acknowledged, even if it
-could be acknowledged at once, and ``flush_req_ready`` falls when that buffer
-is full. Flushes are checked in the order they were accepted.
+Up to eight flushes can wait for durable writes, and ``flush_req_ready``
+falls when the block's two-entry input buffer is full. In A0, B0, B1 and C0 a
+further flush waits in that buffer until one of the eight is acknowledged,
+even if it could be acknowledged at once, and flushes are checked in the
+order they were accepted.
+
+B2 checks a further flush all the same, in a spare entry. A flush that waits
+for no B is acknowledged from there, by tf+5 when no other flush waits in the
+input buffer, whatever the writes of other connections. A flush that must
+wait for a B stays in the input buffer and is checked again 16 cycles later,
+or as soon as one of the eight is acknowledged, and the flush behind it may
+be checked and acknowledged first. Each check takes a read slot of the
+counts, which holds the ingress for a cycle.
 
 Errors
 ======

@@ -268,6 +268,13 @@ for it and for a flush filed in the same cycle. When all eight entries are in
 use the next flush waits at the head of the flush input buffer, and
 ``flush_req_ready`` falls once that buffer is full.
 
+Revision B2 files such a flush in a ninth, spare entry instead, with either
+entry of the input buffer, and leaves it in the buffer until the spare
+acknowledges it. The spare is acknowledged ahead of the other entries and is
+dropped after four cycles. A dropped flush is marked and not taken by the
+spare again until 16 cycles have passed or an entry is free, so that the
+retries cost few count reads.
+
 The named epoch of a flush is settled two cycles after its handshake. That is
 the first cycle in which the partition sees exactly the writes accepted before
 the flush, each of them held, arriving, queued or counted. The epoch is
