@@ -620,3 +620,77 @@ The review of release 1.1 gave three findings.
        verdict tables moved to their run records, and each release keeps a
        few lines.
      - the README
+
+Review of revision B2
+=====================
+
+B2 mends two faults that A0, B0, B1 and C0 share: handshake outputs that
+fell only at the third edge after a reset pin falls, and a flush that waited
+for no B held without bound behind eight pending flushes of connections that
+keep writing (record "Revision B2"). Before its layout the RTL patch
+``eco/b2/rtl.patch`` was read by a reviewer with no part in it, who also ran
+a harness of the epoch partition with nine random seeds (about 2,900 spare
+drops, 160 tail pops and 230 spare releases, with no duplicate or missing
+acknowledgement and none before a covered B). Its findings, with what B2
+does about each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - The spare dropped its flush four cycles after filing it, whatever
+       its count of writes still to pass the counter. A flush whose named
+       epoch a write of another connection opens in the cycle before it
+       was dropped, tried again 16 cycles later and acknowledged after 26
+       cycles, against 6 or 7 with room in the table.
+     - risk
+     - The spare's four cycles count from the cycle its named epoch is
+       settled. The interface specification, section Flush, gives the
+       tf+5 bound with its conditions (``flush_ack_ready`` high, no other
+       flush in the input buffer, no held write of its own connection) and
+       says that writes of other connections delay it only while they may
+       open the epoch it names.
+     - the reviewer's harness only; the bench's case of an epoch opened
+       just ahead of the flush checks that it is not held by the stream,
+       and passes both with and without the fix
+   * - V2
+     - After the eight entries, two flushes that must wait for a B fill
+       the input buffer, and ``flush_req_ready`` then stays low until one
+       of them is acknowledged. A flush of a connection with no writes was
+       offered from cycle 175 and taken at cycle 4,169.
+     - risk
+     - No fix. Any further store can be filled in the same way by flushes
+       that must wait, and a flush cannot tell which of its connection's B
+       responses belong to writes before it. The interface specification,
+       section Flush, says so, and the README lists it as open.
+     - not covered by the bench
+   * - V3
+     - The two entries of the input buffer share one retry counter, so the
+       second flush to be dropped is tried again after 1 to 15 cycles, not
+       16, and two waiting flushes take about one count read in ten.
+     - cosmetic
+     - The specification says "within 16 cycles" and gives the cost as up
+       to one cycle in eight.
+     - ``flush_latency``: two waiting flushes cost the stream 0.090 of its
+       writes
+   * - V4
+     - The design plan and the top's comment still said that the
+       partition's port registers are the only registers on the flush and
+       B ports.
+     - cosmetic
+     - Both now name the AND with the top's core reset flop.
+     - the design plan, section Spine channels
+   * - V5
+     - Lint and style: the skid buffer's unused ``out_data``, declarations
+       in the top's body, a stale comment on the flush read, a comment
+       wrapped short, and the three-bit pick indexing the nine-entry arrays.
+     - cosmetic
+     - Fixed, but for the pick, which never selects the spare: the spare
+       is acknowledged through its own terms.
+     - the sign-off's rtl and structure checks

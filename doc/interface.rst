@@ -565,12 +565,17 @@ even if it could be acknowledged at once, and flushes are checked in the
 order they were accepted.
 
 B2 checks a further flush all the same, in a spare entry. A flush that waits
-for no B is acknowledged from there, by tf+5 when no other flush waits in the
-input buffer, whatever the writes of other connections. A flush that must
-wait for a B stays in the input buffer and is checked again 16 cycles later,
-or as soon as one of the eight is acknowledged, and the flush behind it may
-be checked and acknowledged first. Each check takes a read slot of the
-counts, which holds the ingress for a cycle.
+for no B is acknowledged from there by tf+5 when ``flush_ack_ready`` is high,
+no other flush waits in the input buffer and no write of its own connection
+is held in the ingress. Writes of other connections delay it only while they
+may open the epoch it names (see above). A flush that must wait for a B stays
+in the input buffer and is checked again within 16 cycles, or as soon as one
+of the eight is acknowledged, and the flush behind it may be checked and
+acknowledged first. Each check takes a read slot of the counts, which holds
+the ingress for a cycle, so two such flushes cost the ingress up to one
+cycle in eight. Two flushes that must wait fill the input buffer, and
+``flush_req_ready`` then stays low until one of them or one of the eight is
+acknowledged, however long their connections go on writing.
 
 Errors
 ======

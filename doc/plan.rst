@@ -270,10 +270,11 @@ use the next flush waits at the head of the flush input buffer, and
 
 Revision B2 files such a flush in a ninth, spare entry instead, with either
 entry of the input buffer, and leaves it in the buffer until the spare
-acknowledges it. The spare is acknowledged ahead of the other entries and is
-dropped after four cycles. A dropped flush is marked and not taken by the
-spare again until 16 cycles have passed or an entry is free, so that the
-retries cost few count reads.
+acknowledges it. The spare keeps no counts, only whether each slot is still
+drained. It is acknowledged ahead of the other entries and is dropped four
+cycles after its named epoch is settled. A dropped flush is marked and not
+taken by the spare again until a shared counter of 16 cycles wraps or an
+entry is free, so that the retries cost few count reads.
 
 The named epoch of a flush is settled two cycles after its handshake. That is
 the first cycle in which the partition sees exactly the writes accepted before
@@ -354,8 +355,9 @@ partition port is registered next to its pin (each input captured before any
 logic uses it, each output driven straight from a register), and the top's own
 ends of the spine are registered too. ``flush_req_*``, ``flush_ack_*`` and
 ``m_axi_b*`` pass the top through a port buffer and a routed wire each, and
-the epoch partition's port registers are the only registers on them. All pulses are one cycle per
-event.
+the epoch partition's port registers are the only registers on them. In
+revision B2 the three handshake outputs among them also pass an AND with the
+top's core reset flop. All pulses are one cycle per event.
 
 .. list-table::
    :header-rows: 1

@@ -79,3 +79,16 @@ own-checks-b2:
 	  $(MAKE) --no-print-directory $$check $(B2_CHECK_ARGS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# PICTURES
+# B2's routed top with the cells that its round added marked, and its epoch
+# partition as routed (make routed-picture-pwc_epoch in B2's folder).
+$(B2_BUILD)/pwc/final/layout_eco.png: $(B2_BUILD)/pwc/final/final.gds eco/b1/picture.py
+	@echo "picture of B2's top"
+	@klayout -zz -r eco/b1/picture.py -rd start=$(B1_BUILD)/pwc/final/final.def -rd final=$(B2_BUILD)/pwc/final/final.def \
+		-rd lefs="$(foreach partition,$(PARTITIONS_pwc),$(call revision_partition,b2,$(partition))/views/$(partition).lef)" -rd image=$@ \
+		> $(B2_BUILD)/pwc/logs/picture.log 2>&1 || { tail -5 $(B2_BUILD)/pwc/logs/picture.log; exit 1; }
+
+.PHONY: b2-picture
+b2-picture: $(B2_BUILD)/pwc/final/layout_eco.png
+	$(MAKE) --no-print-directory routed-picture-pwc_epoch $(B2_EPOCH_ARGS)

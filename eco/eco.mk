@@ -52,11 +52,15 @@ check-b0-sdc-bad:
 	grep -q "expected one hold uncertainty and one maximum transition" $(ECO_BUILD)/bad/no_transition.log \
 		&& echo "b0_sdc: failed as it should (no maximum transition)"
 
+# A revision's top reads B0's partitions unless REVISION_PARTITION_revision_partition
+# names the folder of another build of that partition.
+revision_partition = $(or $(REVISION_PARTITION_$(1)_$(2)),$(ECO_BUILD))/$(2)
+
 # Arguments: level, revision, the round's script
 define eco_rules
 ECO_INPUTS_$(2)_$(1) = flow/setup.tcl flow/$(1).tcl flow/corners.tcl $(SDC_DIR)/$(1)_func_b0.sdc $(PNR_HOOKS) \
-	$(foreach partition,$(PARTITIONS_$(1)),$(ECO_BUILD)/$(partition)/views/$(partition).lef \
-	$(foreach corner,slow typical fast,$(ECO_BUILD)/$(partition)/views/$(partition)_$(corner).lib))
+	$(foreach partition,$(PARTITIONS_$(1)),$(call revision_partition,$(2),$(partition))/views/$(partition).lef \
+	$(foreach corner,slow typical fast,$(call revision_partition,$(2),$(partition))/views/$(partition)_$(corner).lib))
 
 $(REVISION_BUILD_$(2))/$(1)/$(REVISION_START_$(2)).odb: $(REVISION_FROM_$(2))/$(1)/final.odb
 	@mkdir -p $$(@D)
@@ -71,7 +75,7 @@ $(REVISION_BUILD_$(2))/$(1)/stamps/fill: $(REVISION_BUILD_$(2))/$(1)/drt.odb $$(
 $(REVISION_BUILD_$(2))/$(1)/stamps/final: $(REVISION_BUILD_$(2))/$(1)/fill.odb $$(ECO_INPUTS_$(2)_$(1)) flow/final.tcl FORCE
 	$$(call stamp,$(1),$$(filter-out FORCE,$$^))
 $(REVISION_BUILD_$(2))/$(1)/stamps/gds: $(REVISION_BUILD_$(2))/$(1)/final.odb flow/gds.py \
-		$(foreach partition,$(PARTITIONS_$(1)),$(ECO_BUILD)/$(partition)/final/final.gds) FORCE
+		$(foreach partition,$(PARTITIONS_$(1)),$(call revision_partition,$(2),$(partition))/final/final.gds) FORCE
 	$$(call stamp,$(1),$$(filter-out FORCE,$$^))
 $(REVISION_BUILD_$(2))/$(1)/stamps/views: $(REVISION_BUILD_$(2))/$(1)/final.odb flow/views.tcl $$(ECO_INPUTS_$(2)_$(1)) FORCE
 	$$(call stamp,$(1),$$(filter-out FORCE,$$^))

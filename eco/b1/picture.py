@@ -1,5 +1,5 @@
-# B1's routed top with the cells that its ECO added marked: the partitions as
-# outlines, B0's cells in grey and the added cells in red, each drawn as a
+# A revision's routed top with the cells that its ECO added marked: the partitions as
+# outlines, the start's cells in grey and the added cells in red, each drawn as a
 # 1.5 um square so that a lone cell shows at this scale.
 # klayout -zz -r eco/b1/picture.py -rd start=B0.def -rd final=B1.def -rd lefs="A.lef B.lef" -rd image=OUT.png
 import re

@@ -16,33 +16,42 @@ covers the writes of its connection accepted while it waits, so an entry of
 a connection that keeps writing is never released, and with all eight taken
 no further flush was read at all. A flush that finds no room now goes to a
 spare entry, which keeps no counts: it is acknowledged there if it waits
-for no B, and otherwise dropped from the spare after four cycles and left
-in the input buffer, to be tried again after 16 cycles or as soon as an
-entry is free. The spare takes either entry of the input buffer, so a flush
-that must wait does not hold back one behind it. What a flush covers does
-not change: the counts cannot tell a later write's B from an earlier one's.
+for no B, and otherwise dropped from the spare four cycles after its named
+epoch is settled and left in the input buffer, to be tried again within 16
+cycles or as soon as an entry is free. The spare takes either entry of the
+input buffer, so a flush that must wait does not hold back one behind it.
+What a flush covers does not change: the counts cannot tell a later write's
+B from an earlier one's. Two flushes that must wait for a B still fill the
+input buffer behind eight such entries, and flush_req_ready then stays low
+until one of them is acknowledged.
 
 Applied by make to a copy of B1's patched rtl/ under build/.
 
 diff --git a/rtl/pwc.sv b/rtl/pwc.sv
-index 50f88bd..52268bf 100644
-diff --git a/rtl/pwc.sv b/rtl/pwc.sv
-index 50f88bd..52268bf 100644
+index 50f88bd..3aad814 100644
 --- a/rtl/pwc.sv
 +++ b/rtl/pwc.sv
-@@ -323,7 +323,18 @@ module pwc
+@@ -136,6 +136,11 @@ module pwc
+   logic [EPOCH_W-1:0]                  epoch_error_rx_epoch;
+   logic [EPOCH_W-1:0]                  epoch_error_epoch;
+ 
++  // EPOCH HANDSHAKES BEFORE THE RESET GATE
++  logic                                epoch_flush_req_ready;
++  logic                                epoch_flush_ack_valid;
++  logic                                epoch_bready;
++
+   // RESET SYNCHRONIZERS
+   pwc_reset_sync u_core_reset (
+     .clk       (core_clk),
+@@ -323,7 +328,14 @@ module pwc
  
    // EPOCH PARTITION
    // Flush and B ports are wired straight through, since the partition's
 -  // port registers are the only registers allowed on them.
 +  // port registers are the only registers allowed on them. Its three
-+  // handshake outputs are held low here from the first cycle of a core
-+  // reset, because the registers behind them clear one edge later and the
-+  // partition's ports stay registered.
-+  logic epoch_flush_req_ready;
-+  logic epoch_flush_ack_valid;
-+  logic epoch_bready;
-+
++  // handshake outputs are held low here by the core's reset flop from the
++  // first cycle of a reset, because the registers behind them clear one
++  // edge later and the partition's ports stay registered.
 +  assign flush_req_ready = epoch_flush_req_ready && core_reset_n;
 +  assign flush_ack_valid = epoch_flush_ack_valid && core_reset_n;
 +  assign m_axi_bready = epoch_bready && core_reset_n;
@@ -50,7 +59,7 @@ index 50f88bd..52268bf 100644
    pwc_epoch u_epoch (
      .core_clk          (core_clk),
      .core_rst_n        (core_reset_n),
-@@ -331,16 +342,16 @@ module pwc
+@@ -331,16 +343,16 @@ module pwc
      .scan_in           (scan_in[2*BANKS+1:2*BANKS]),
      .scan_out          (scan_out[2*BANKS+1:2*BANKS]),
      .flush_req_valid   (flush_req_valid),
@@ -71,7 +80,7 @@ index 50f88bd..52268bf 100644
      .m_axi_bresp       (m_axi_bresp),
      .inc_valid         (inc_valid),
 diff --git a/rtl/pwc_epoch.sv b/rtl/pwc_epoch.sv
-index e764ed3..9fc3810 100644
+index e764ed3..fd15cfc 100644
 --- a/rtl/pwc_epoch.sv
 +++ b/rtl/pwc_epoch.sv
 @@ -127,11 +127,12 @@ module pwc_epoch
@@ -100,12 +109,11 @@ index e764ed3..9fc3810 100644
    logic [CONN_W-1:0]           enter_conn;
    logic [EPOCH_W-1:0]          enter_epoch;
    logic                        enter_named_open;
-@@ -387,15 +392,18 @@ module pwc_epoch
+@@ -387,15 +392,17 @@ module pwc_epoch
      .in_ready     (flush_req_ready),
      .in_data      ({flush_req_conn, flush_req_epoch}),
      .out_valid    (request_valid),
 -    .out_data     ({request_conn, request_epoch}),
-+    .out_data     (),
      .out_pop      (request_taken),
 +    .tail_pop     (request_tail_taken),
      .entry_data   (request_entries),
@@ -120,7 +128,7 @@ index e764ed3..9fc3810 100644
        request_entry_epoch[i] = request_entries[i][EPOCH_W-1:0];
      end
    end
-@@ -408,13 +416,17 @@ module pwc_epoch
+@@ -408,13 +415,17 @@ module pwc_epoch
      .clk               (core_clk),
      .rst_n             (core_rst_n),
      .request_valid     (request_valid),
@@ -140,7 +148,7 @@ index e764ed3..9fc3810 100644
      .flush_read        (flush_read),
      .flush_conn        (flush_conn),
      .accepted          (accepted_count),
-@@ -434,6 +446,7 @@ module pwc_epoch
+@@ -434,6 +445,7 @@ module pwc_epoch
      .close_valid       (close_valid),
      .close_slot        (close_slot),
      .enter_valid       (enter_valid),
@@ -148,7 +156,7 @@ index e764ed3..9fc3810 100644
      .enter_conn        (enter_conn),
      .enter_epoch       (enter_epoch),
      .enter_named_open  (enter_named_open),
-@@ -475,6 +488,7 @@ module pwc_epoch
+@@ -475,6 +487,7 @@ module pwc_epoch
      .held_conn         (held_conn_q),
      .free_count        (free_count),
      .enter_valid       (enter_valid),
@@ -156,7 +164,7 @@ index e764ed3..9fc3810 100644
      .enter_conn        (enter_conn),
      .enter_epoch       (enter_epoch),
      .enter_named_open  (enter_named_open),
-@@ -484,6 +498,9 @@ module pwc_epoch
+@@ -484,6 +497,9 @@ module pwc_epoch
      .enter_drained     (enter_drained),
      .enter_sticky      (enter_sticky),
      .enter_closed      (enter_closed),
@@ -167,7 +175,7 @@ index e764ed3..9fc3810 100644
      .ack_valid         (ack_valid),
      .ack_conn          (ack_conn),
 diff --git a/rtl/pwc_epoch_flush.sv b/rtl/pwc_epoch_flush.sv
-index eb7b662..09bc304 100644
+index eb7b662..c10a52f 100644
 --- a/rtl/pwc_epoch_flush.sv
 +++ b/rtl/pwc_epoch_flush.sv
 @@ -11,14 +11,20 @@ module pwc_epoch_flush
@@ -221,7 +229,7 @@ index eb7b662..09bc304 100644
    logic                   check_valid;
    logic [EPOCH_W-1:0]     check_epoch;
    logic                   check_settled;     // named epoch settled while buffered
-@@ -102,21 +121,63 @@ module pwc_epoch_flush
+@@ -102,21 +121,64 @@ module pwc_epoch_flush
    logic [3:0][FIELDS-1:0][FIELD_W:0]   field_difference;
  
    // COUNT READ
@@ -229,11 +237,12 @@ index eb7b662..09bc304 100644
 -  assign flush_read = request_valid && (free_count > 1 || (free_count == 1 && !check_valid));
 -  assign flush_conn = request_conn;
 -  assign request_taken = flush_read;
-+  // Every flush is filed, so the table needs room for this one and for the one filed now. With
-+  // no room a flush is filed in the spare entry, which acknowledges it if it waits for no B and
-+  // otherwise drops it after a few cycles, leaving it in the buffer. No entry can then hold the
-+  // flushes of other connections back. The spare takes either buffer entry, and a dropped one
-+  // is tried again after 16 cycles, since each try costs a count read slot.
++  // A flush filed in the table needs room for itself and for the one filed now. With no room a
++  // flush is filed in the spare entry, which acknowledges it if it waits for no B and otherwise
++  // drops it after a few cycles, leaving it in the buffer, so that a flush that waits for no B
++  // is not held back by entries of connections that keep writing. The spare takes either buffer
++  // entry, and a dropped one is tried again within 16 cycles, since each try costs a count read
++  // slot.
 +  assign room = free_count > 1 || (free_count == 1 && !check_valid);
 +  assign spare_busy = !spare_free || (check_valid && check_spare);
 +  assign read_index = tried[buffer_head] ? !buffer_head : buffer_head;
@@ -289,7 +298,7 @@ index eb7b662..09bc304 100644
    // NAMED EPOCH
    // Two cycles after its handshake a flush sees exactly the writes accepted before it, so its
    // named epoch is settled then, from the buffer entry even if the table has no room. The
-@@ -210,15 +271,17 @@ module pwc_epoch_flush
+@@ -210,15 +272,17 @@ module pwc_epoch_flush
    // CHECK STAGE
    // A flush read in the cycle after its handshake is settled in the check stage itself.
    always_ff @(posedge clk) begin
@@ -313,7 +322,7 @@ index eb7b662..09bc304 100644
    assign enter_epoch = check_epoch;
    assign enter_sticky = sticky;
 diff --git a/rtl/pwc_epoch_pending.sv b/rtl/pwc_epoch_pending.sv
-index aa4cd22..fc29715 100644
+index aa4cd22..d9a58d7 100644
 --- a/rtl/pwc_epoch_pending.sv
 +++ b/rtl/pwc_epoch_pending.sv
 @@ -40,6 +40,7 @@ module pwc_epoch_pending
@@ -411,7 +420,7 @@ index aa4cd22..fc29715 100644
    logic [INDEX_W-1:0]                         turn;
    logic [INDEX_W-1:0]                         pick;
    logic                                       pick_found;
-+  logic [1:0]                                 spare_age;      // cycles filed, up to its drop
++  logic [1:0]                                 spare_age;      // cycles with its named epoch settled
  
    // Slots from the oldest open epoch up to the flushed one.
    function automatic logic [SLOTS-1:0] coverage(
@@ -463,8 +472,8 @@ index aa4cd22..fc29715 100644
        end
 +    end
 +
-+    // The spare keeps no counts: a slot that takes an increment is no longer
-+    // drained, and the spare is then dropped.
++    // The spare keeps no counts: a slot that takes an increment is no longer drained, and the
++    // spare is then dropped.
 +    drained_next[SPARE] = drained[SPARE] & ~increment_hit[SPARE];
 +
 +    for (int i = 0; i < ENTRIES; i++) begin
@@ -524,7 +533,7 @@ index aa4cd22..fc29715 100644
        blocked[i] = |(increment_hit[i] & covered[i]);
        for (int k = 0; k < UNCOUNTED; k++) begin
          if (uncounted_valid[k] && uncounted_conn[k] == conn[i] && covered[i][uncounted_slot[k]]) begin
-@@ -363,10 +391,25 @@ module pwc_epoch_pending
+@@ -363,10 +391,26 @@ module pwc_epoch_pending
      end
    end
  
@@ -532,7 +541,8 @@ index aa4cd22..fc29715 100644
 -  assign ack_conn = conn[pick];
 -  assign ack_epoch = epoch[pick];
 -  assign ack_error = closed[pick] || |(sticky[pick] & covered[pick]);
-+  // The spare goes first, since it is dropped unless acknowledged within its life.
++  // The spare goes first, since it is dropped unless acknowledged within four cycles of its
++  // named epoch being settled.
 +  assign ack_valid = (done[SPARE] || pick_found) && ack_space;
 +  assign ack_conn = done[SPARE] ? conn[SPARE] : conn[pick];
 +  assign ack_epoch = done[SPARE] ? epoch[SPARE] : epoch[pick];
@@ -545,7 +555,7 @@ index aa4cd22..fc29715 100644
 +  assign spare_void = valid[SPARE] && spare_age == '1 && !spare_release;
 +
 +  always_ff @(posedge clk) begin
-+    if (entering[SPARE]) begin
++    if (entering[SPARE] || wait_count[SPARE] != '0) begin
 +      spare_age <= '0;
 +    end else if (valid[SPARE]) begin
 +      spare_age <= spare_age + 1'b1;
@@ -554,7 +564,7 @@ index aa4cd22..fc29715 100644
  
    // ENTRY STATE
    always_ff @(posedge clk) begin
-@@ -377,11 +420,16 @@ module pwc_epoch_pending
+@@ -377,11 +421,16 @@ module pwc_epoch_pending
        for (int i = 0; i < PENDING; i++) begin
          if (entering[i]) begin
            valid[i] <= 1'b1;
@@ -574,12 +584,14 @@ index aa4cd22..fc29715 100644
        end
      end
 diff --git a/rtl/pwc_epoch_skid.sv b/rtl/pwc_epoch_skid.sv
-index 7d2a0d7..59b5d8a 100644
+index 7d2a0d7..c71f104 100644
 --- a/rtl/pwc_epoch_skid.sv
 +++ b/rtl/pwc_epoch_skid.sv
-@@ -13,9 +13,11 @@ module pwc_epoch_skid #(
+@@ -11,11 +11,12 @@ module pwc_epoch_skid #(
+   input  logic [WIDTH-1:0]      in_data,
+ 
    output logic                  out_valid,
-   output logic [WIDTH-1:0]      out_data,
+-  output logic [WIDTH-1:0]      out_data,
    input  logic                  out_pop,
 +  input  logic                  tail_pop,        // drops the entry behind the head
  
@@ -589,15 +601,18 @@ index 7d2a0d7..59b5d8a 100644
    output logic [1:0]            entry_loaded     // loaded in the previous cycle
  );
  
-@@ -31,6 +33,7 @@ module pwc_epoch_skid #(
-   assign out_data = entry[read_pointer];
+@@ -28,9 +29,9 @@ module pwc_epoch_skid #(
+ 
+   assign push = in_valid && in_ready;
+   assign out_valid = full[read_pointer];
+-  assign out_data = entry[read_pointer];
    assign entry_data = entry;
    assign out_pointer = read_pointer;
 +  assign entry_full = full;
  
    // ENTRIES
    // An empty entry loads the pins every cycle, so its enable comes from registers only.
-@@ -48,6 +51,10 @@ module pwc_epoch_skid #(
+@@ -48,6 +49,10 @@ module pwc_epoch_skid #(
      if (out_pop) begin
        full_next[read_pointer] = 1'b0;
      end
@@ -608,7 +623,7 @@ index 7d2a0d7..59b5d8a 100644
      if (push) begin
        full_next[write_pointer] = 1'b1;
      end
-@@ -63,7 +70,7 @@ module pwc_epoch_skid #(
+@@ -63,7 +68,7 @@ module pwc_epoch_skid #(
      end else begin
        full <= full_next;
        read_pointer <= read_pointer ^ out_pop;
