@@ -514,12 +514,14 @@ Outlines and keep-outs
 Hand-off views
 ==============
 
-``make handoff`` copies each level's views of the four steppings, after
+``make handoff`` copies each level's views of the five steppings, after
 their sign-off runs: A0's into ``build/handoff/LEVEL`` (``make
 handoff-a0``), B0's into ``build/handoff/b0/LEVEL`` with the ECO scripts
 that made them (``make handoff-b0``), B1's top into ``build/handoff/b1/pwc``
-with its ECO scripts and patches (``make handoff-b1``), and C0's into
-``build/handoff/c0/LEVEL`` (``make handoff-c0``). B1's partitions are B0's.
+with its ECO scripts and patches (``make handoff-b1``), B2's top and epoch
+partition into ``build/handoff/b2/LEVEL`` with their scripts and patches
+(``make handoff-b2``), and C0's into ``build/handoff/c0/LEVEL`` (``make
+handoff-c0``). B1's partitions are B0's, and B2's bank is B0's.
 
 .. list-table::
    :header-rows: 1
@@ -528,42 +530,50 @@ with its ECO scripts and patches (``make handoff-b1``), and C0's into
      - A0, in ``build/handoff/LEVEL``
      - B0, in ``build/handoff/b0/LEVEL``
      - B1, in ``build/handoff/b1/pwc``
+     - B2, in ``build/handoff/b2/LEVEL`` (top and epoch partition)
      - C0, in ``build/handoff/c0/LEVEL``
    * - GDS
      - ``LEVEL.gds``
      - ``LEVEL.gds``
      - ``pwc.gds``
      - ``LEVEL.gds``
+     - ``LEVEL.gds``
    * - LEF
      - ``LEVEL.lef``
      - ``LEVEL.lef``, the same file as A0's
      - ``pwc.lef``, B0's outline and pins
+     - ``LEVEL.lef``, B0's outlines and pins, the same files as B0's
      - ``LEVEL.lef``, A0's outline and pin edges
    * - Liberty, one per corner, each written alone
      - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``pwc_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
    * - netlist
      - ``LEVEL.v``
      - ``LEVEL.v``
      - ``pwc.v``
+     - ``LEVEL.v``
      - ``LEVEL.v``
    * - SPEF, the sign-off's extraction, one for every corner
      - ``LEVEL.spef``
      - ``LEVEL.spef``
      - ``pwc.spef``
      - ``LEVEL.spef``
+     - ``LEVEL.spef``
    * - SDC, one per mode and corner, standing alone (MODE is ``func`` or
        ``shift``, CORNER ``slow``, ``typical`` or ``fast``)
      - ``LEVEL_MODE_CORNER.sdc``
      - ``LEVEL_MODE_CORNER_b0.sdc``
      - ``pwc_MODE_CORNER_b1.sdc``
+     - ``LEVEL_MODE_CORNER_b2.sdc``
      - ``LEVEL_MODE_CORNER_c0.sdc``
    * - ECO scripts
      -
      - ``LEVEL.tcl`` and ``round.tcl``
      - ``pwc_b1.tcl``, ``patch.tcl``, ``cones.py``, ``pwc.tcl`` and ``round.tcl``, the copied cones ``cones.tcl``, and the patches ``rtl.patch`` and ``tb.patch``
+     - top: ``pwc_b2.tcl``, ``patch.tcl``, ``pwc.tcl`` and ``round.tcl``; epoch partition: the settings ``b2.tcl``; both: B2's patches ``rtl.patch`` and ``tb.patch``
      -
 
 * The kit has one set of extraction rules, so one SPEF serves the slow,
@@ -594,7 +604,8 @@ with its ECO scripts and patches (``make handoff-b1``), and C0's into
   then leaves the registers behind the gate unclocked. A timer of that kind
   must hold the gates' ``SE`` pins at 0 in shift mode, as the read back does.
 * The B0 layouts sit beside A0's in the same build and need A0's routed
-  databases first. C0 is built on its own in ``build/c0``.
+  databases first. B1 needs B0's, and B2 needs B1's top and B0's epoch
+  partition, whose pins it takes. C0 is built on its own in ``build/c0``.
 
 B0
 ==
@@ -747,6 +758,41 @@ partitions are B0's, database, GDS and views unchanged. For integration:
   ending in ``_b1``, written from B0's committed constraints, together with
   the ECO scripts, both patches and the cones that the round copied. The
   partitions' views are B0's, in ``build/handoff/b0``.
+
+What differs in B2
+==================
+
+B2 is B1 with two faults mended (record "Revision B2"): every handshake
+output falls in the first cycle in which its domain is in reset, and a
+flush that waits for no B is acknowledged also while all eight pending
+entries are taken (interface specification, sections Resets and Flush).
+Its bank is B0's, database, GDS and views unchanged. For integration:
+
+* Ports, pins, pin order and outlines of the top and both partitions are
+  B0's, and both LEF files are B0's to the byte. The constraints are B0's
+  files, unchanged.
+* The RTL is B1's with the patch ``eco/b2/rtl.patch``, and the bench is
+  B1's with ``eco/b2/tb.patch``. ``make b2-sources`` applies both to copies
+  in ``build/b2/src``, whose ``design.json`` and ``pwc_epoch.json`` name
+  them.
+* The epoch partition is a new layout of B2's RTL with C0's settings at
+  B0's figures (``flow/b2.tcl``), on B0's pins. Its placement, clock tree
+  and scan chains are its own, with the same chain ports and count, so its
+  Liberty views and test patterns are B2's own. It places 24,278 cells
+  (B0 21,844).
+* The round of B1's top puts an ``AND2x2_ASAP7_75t_SL`` with the domain's
+  reset in front of the buffer that drives each of the eight handshake
+  ports, and buffers the new reset branches: 32 cells added, none moved or
+  resized, B1's clock tree untouched. ``rx_ready``, ``flush_req_ready``,
+  ``m_axi_awvalid``, ``m_axi_wvalid``, ``flush_ack_valid`` and
+  ``m_axi_bready`` now have a path from the top's core reset flop, and
+  ``ring_in_ready`` and ``ring_out_valid`` from the ring's, within the same
+  output budgets.
+* The hand-off views lie in ``build/handoff/b2/pwc`` and
+  ``build/handoff/b2/pwc_epoch`` with constraint files ending in ``_b2``,
+  written from B0's committed constraints, together with the round's
+  scripts, the epoch partition's settings and both patches. The bank's
+  views are B0's, in ``build/handoff/b0``.
 
 Open items
 ==========

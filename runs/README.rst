@@ -501,3 +501,13 @@ wires. Areas are the standard-cell and macro area that the stage reports.
      - 0
      - clean
      - 6,983
+   * - `Revision B2 <28_revision_b2.rst>`_
+     - d2ba63d
+     - ``pwc`` and ``pwc_epoch`` B2, on B0's bank
+     - epoch partition laid out again and ECO of B1's routed top to GDS, whole sign-offs (SIGNOFF PASS), own checks, hand-off read back 24 of 24
+     - +67.9 (epoch +24.7)
+     - 0
+     - +2.5 (epoch +7.1)
+     - 0
+     - clean
+     - 6,987 (epoch 3,283)

@@ -73,6 +73,31 @@ pwc_b1,setup_slack_ns,0.067922
 pwc_b1,synth_cells,19818
 pwc_b1,timed_endpoints,43262
 pwc_b1,wire_length_um,817568
+pwc_b2,bench_cycles,11475
+pwc_b2,bench_drain_any_order_gbps,63.84
+pwc_b2,bench_drain_gbps,63.97
+pwc_b2,bench_drain_run_gbps,61.74
+pwc_b2,bench_ingress_any_order_gbps,64
+pwc_b2,bench_ingress_gbps,63.87
+pwc_b2,bench_ingress_run_gbps,61.93
+pwc_b2,bench_short_epoch_drain_gbps,33.96
+pwc_b2,bench_short_epoch_ingress_gbps,33.96
+pwc_b2,bench_window_end_ns,8152
+pwc_b2,bench_window_start_ns,3152
+pwc_b2,cell_area_um2,6986.68
+pwc_b2,core_area_um2,114088
+pwc_b2,die_area_um2,114088
+pwc_b2,eco_cells_pct,0.0663556
+pwc_b2,excepted_endpoints,312
+pwc_b2,exceptions,18
+pwc_b2,hold_slack_ns,0.00254
+pwc_b2,max_delays_ns,1
+pwc_b2,period_ns,1
+pwc_b2,power_mw,504.83
+pwc_b2,setup_slack_ns,0.067864
+pwc_b2,synth_cells,19788
+pwc_b2,timed_endpoints,43262
+pwc_b2,wire_length_um,818828
 pwc_bank,bench_cycles,11295
 pwc_bank,bench_drain_any_order_gbps,63.84
 pwc_bank,bench_drain_gbps,63.97
@@ -222,6 +247,29 @@ pwc_epoch_b0,setup_slack_ns,0.038006
 pwc_epoch_b0,synth_cells,21831
 pwc_epoch_b0,timed_endpoints,14150
 pwc_epoch_b0,wire_length_um,146366
+pwc_epoch_b2,bench_cycles,11475
+pwc_epoch_b2,bench_drain_any_order_gbps,63.84
+pwc_epoch_b2,bench_drain_gbps,63.97
+pwc_epoch_b2,bench_drain_run_gbps,61.74
+pwc_epoch_b2,bench_ingress_any_order_gbps,64
+pwc_epoch_b2,bench_ingress_gbps,63.87
+pwc_epoch_b2,bench_ingress_run_gbps,61.93
+pwc_epoch_b2,bench_short_epoch_drain_gbps,33.96
+pwc_epoch_b2,bench_short_epoch_ingress_gbps,33.96
+pwc_epoch_b2,bench_window_end_ns,8152
+pwc_epoch_b2,bench_window_start_ns,3152
+pwc_epoch_b2,cell_area_um2,3283.05
+pwc_epoch_b2,core_area_um2,7433.7
+pwc_epoch_b2,die_area_um2,7433.7
+pwc_epoch_b2,excepted_endpoints,0
+pwc_epoch_b2,exceptions,2
+pwc_epoch_b2,hold_slack_ns,0.007085
+pwc_epoch_b2,period_ns,1
+pwc_epoch_b2,power_mw,44.7961
+pwc_epoch_b2,setup_slack_ns,0.024705
+pwc_epoch_b2,synth_cells,19210
+pwc_epoch_b2,timed_endpoints,14342
+pwc_epoch_b2,wire_length_um,156838
 pwc_epoch_c0,bench_cycles,11295
 pwc_epoch_c0,bench_drain_any_order_gbps,63.84
 pwc_epoch_c0,bench_drain_gbps,63.97
