@@ -4,8 +4,7 @@ Revision B2
 B2 is B1 with two functional faults mended that A0, B0, B1 and C0 share.
 Its top is an ECO on B1's routed top, its epoch partition is laid out again
 from B2's RTL on B0's pins and outline, and its bank is B0's. Every run
-below is on one build of commit d2ba63d (the layouts of d2ba63d, whose
-scripts and patches it keeps).
+below is on one build of the scripts and patches of commit d2ba63d.
 
 The faults
 ----------
@@ -52,11 +51,19 @@ two waiting flushes that must cost the stream at most one write in eight.
 ``make b2-bench-b1`` runs the patched bench on B1's RTL, where both runs
 fail::
 
-    FAIL  resets         seed 1    build/b2/tb-b1/resets.1.log
+    FAIL  resets         seed 1    1.56 s  build/b2/tb-b1/resets.1.log
+    FAIL  flush_latency  seed 1    1.86 s  build/b2/tb-b1/flush_latency.1.log
+
     BENCH FAIL cycle 340: core in reset, yet rx_ready 1 flush_req_ready 1 awvalid 0 wvalid 0 flush_ack_valid 0 bready 1
-    FAIL  flush_latency  seed 1    build/b2/tb-b1/flush_latency.1.log
+    BENCH FAIL cycle 2817: core in reset, yet rx_ready 1 flush_req_ready 1 awvalid 1 wvalid 1 flush_ack_valid 0 bready 1
     BENCH FAIL cycle 5236: flush of a durable connection behind the flushes of 8 writers acknowledged 231 cycles after its handshake, limit 5
-    BENCH FAIL cycle 8718: flush 150 not acknowledged within 1000 cycles
+    BENCH FAIL cycle 6346: flush 140 not acknowledged within 1000 cycles
+
+The first failure is the first core reset after power-up. At power-up
+itself the bench's Verilator model starts every flop at 0, so only a
+four-state run can show the old outputs unknown at the third edge; the
+four-state reset simulation of B2's netlist finds all eight known in each
+cycle that it checks (section Own checks).
 
 On B2's RTL all twelve runs pass (``make b2-bench``)::
 
