@@ -284,6 +284,14 @@ passes the counter, then waits for one write more, and for ever if none
 comes. No bench run reaches that cycle, and no better test was written in
 this revision: it stays open.
 
+Continuous integration
+----------------------
+
+``make ci`` now also runs the function checks of ``pwc_epoch_b2`` and
+``pwc_b2`` (mutants at the top) and ``make b2-bench-b1``. On a clean clone
+of commit 87e7dfc with an empty ``HOME`` ``.ci/run`` passed in 22 min 22 s
+(B1's, 876 s, record "Revision B1 and release 1.2").
+
 Not done
 --------
 
