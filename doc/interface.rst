@@ -310,8 +310,9 @@ unchanged. Packets leave in the order they arrived. With ``ring_out_ready``
 high, the response header of a served request leaves no later than 8
 ``ring_clk`` cycles after the request's data word was accepted, provided there
 is no earlier packet in the node when the data word is accepted (one whose
-last word leaves in that cycle counts). A write takes effect before its
-response leaves.
+last word leaves in that cycle counts), or 9 cycles for a request whose
+header is accepted in the first cycle of ``ring_in_ready`` after a ring
+reset. A write takes effect before its response leaves.
 
 Register map
 ============
