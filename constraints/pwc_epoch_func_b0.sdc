@@ -55,8 +55,8 @@ set_output_delay {*}$core -min 0 [get_ports m_axi_bready]
 set ports [get_ports {core_rst_n inc_valid inc_conn* inc_epoch* held_*}]
 set_input_delay {*}$core -max 650 $ports
 set_input_delay {*}$core -min 0 $ports
-set_output_delay {*}$core -max 650 [get_ports inc_stall]
-set_output_delay {*}$core -min 0 [get_ports inc_stall]
+set_output_delay {*}$core -max 650 [get_ports {inc_stall inc_hold}]
+set_output_delay {*}$core -min 0 [get_ports {inc_stall inc_hold}]
 
 # Epoch order to the banks and the top
 set ports [get_ports {newest_epoch* drain_epoch* next_open init_busy}]

@@ -91,6 +91,7 @@ module pwc
   logic [CONN_W-1:0]                   inc_conn;
   logic [EPOCH_W-1:0]                  inc_epoch;
   logic                                inc_stall;
+  logic                                inc_hold;
   logic [1:0]                          held_valid;
   logic [2*CONN_W-1:0]                 held_conn;
   logic [EPOCH_W-1:0]                  newest_epoch;
@@ -130,6 +131,11 @@ module pwc
   logic [1:0]                          reg_status;
   logic [31:0]                         reg_rdata;
 
+  // EPOCH HANDSHAKES BEFORE THE RESET GATE
+  logic                                epoch_flush_req_ready;
+  logic                                epoch_flush_ack_valid;
+  logic                                epoch_bready;
+
   // RESET SYNCHRONIZERS
   pwc_reset_sync u_core_reset (
     .clk       (core_clk),
@@ -156,6 +162,7 @@ module pwc
     .rx_epoch       (rx_epoch),
     .init_busy      (init_busy),
     .inc_stall      (inc_stall),
+    .inc_hold       (inc_hold),
     .drain_epoch    (drain_epoch),
     .wr_valid       (wr_valid),
     .wr_line        (wr_line),
@@ -313,7 +320,14 @@ module pwc
 
   // EPOCH PARTITION
   // Flush and B ports are wired straight through, since the partition's
-  // port registers are the only registers allowed on them.
+  // port registers are the only registers allowed on them. Its three
+  // handshake outputs are held low here by the core's reset flop from the
+  // first cycle of a reset, because the registers behind them clear one
+  // edge later and the partition's ports stay registered.
+  assign flush_req_ready = epoch_flush_req_ready && core_reset_n;
+  assign flush_ack_valid = epoch_flush_ack_valid && core_reset_n;
+  assign m_axi_bready = epoch_bready && core_reset_n;
+
   pwc_epoch u_epoch (
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
@@ -321,22 +335,23 @@ module pwc
     .scan_in           (scan_in[2*BANKS+1:2*BANKS]),
     .scan_out          (scan_out[2*BANKS+1:2*BANKS]),
     .flush_req_valid   (flush_req_valid),
-    .flush_req_ready   (flush_req_ready),
+    .flush_req_ready   (epoch_flush_req_ready),
     .flush_req_conn    (flush_req_conn),
     .flush_req_epoch   (flush_req_epoch),
-    .flush_ack_valid   (flush_ack_valid),
+    .flush_ack_valid   (epoch_flush_ack_valid),
     .flush_ack_ready   (flush_ack_ready),
     .flush_ack_conn    (flush_ack_conn),
     .flush_ack_epoch   (flush_ack_epoch),
     .flush_ack_error   (flush_ack_error),
     .m_axi_bvalid      (m_axi_bvalid),
-    .m_axi_bready      (m_axi_bready),
+    .m_axi_bready      (epoch_bready),
     .m_axi_bid         (m_axi_bid),
     .m_axi_bresp       (m_axi_bresp),
     .inc_valid         (inc_valid),
     .inc_conn          (inc_conn),
     .inc_epoch         (inc_epoch),
     .inc_stall         (inc_stall),
+    .inc_hold          (inc_hold),
     .held_valid        (held_valid),
     .held_conn         (held_conn),
     .newest_epoch      (newest_epoch),

@@ -30,6 +30,7 @@ module pwc_epoch
   input  logic [CONN_W-1:0]       inc_conn,
   input  logic [EPOCH_W-1:0]      inc_epoch,
   output logic                    inc_stall,
+  output logic                    inc_hold,       // a flush waits for a pending entry: accept no write
   input  logic [1:0]              held_valid,
   input  logic [2*CONN_W-1:0]     held_conn,
 
@@ -151,6 +152,7 @@ module pwc_epoch
   logic [3:0]                  enter_sticky;
   logic                        enter_closed;
   logic                        ack_space;
+  logic                        ack_found;
   logic                        ack_valid;
   logic [CONN_W-1:0]           ack_conn;
   logic [EPOCH_W-1:0]          ack_epoch;
@@ -485,6 +487,7 @@ module pwc_epoch
     .enter_sticky      (enter_sticky),
     .enter_closed      (enter_closed),
     .ack_space         (ack_space),
+    .ack_found         (ack_found),
     .ack_valid         (ack_valid),
     .ack_conn          (ack_conn),
     .ack_epoch         (ack_epoch),
@@ -504,6 +507,23 @@ module pwc_epoch
     .out_ready (flush_ack_ready),
     .out_data  ({flush_ack_conn, flush_ack_epoch, flush_ack_error})
   );
+
+  // WRITE HOLD
+  // An entry covers the writes of its connection accepted while it waits, so
+  // eight entries of connections that keep writing would keep a further
+  // flush in the input buffer for as long as they write. While a flush waits
+  // there for an entry, the ingress accepts no write, and each entry
+  // completes once the writes accepted before are durable. The hold lasts
+  // until every entry that completed meanwhile has its acknowledgement at
+  // the head of the acknowledgement buffer, so that no write of its
+  // connection is accepted while its acknowledgement waits behind another.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      inc_hold <= 1'b0;
+    end else begin
+      inc_hold <= (request_valid && free_count == '0) || (inc_hold && (ack_found || !ack_space));
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

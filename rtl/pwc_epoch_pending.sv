@@ -52,6 +52,7 @@ module pwc_epoch_pending
 
   // ACKNOWLEDGEMENT
   input  logic                              ack_space,
+  output logic                              ack_found,        // an entry is ready to acknowledge
   output logic                              ack_valid,
   output logic [CONN_W-1:0]                 ack_conn,
   output logic [EPOCH_W-1:0]                ack_epoch,
@@ -363,6 +364,7 @@ module pwc_epoch_pending
     end
   end
 
+  assign ack_found = pick_found;
   assign ack_valid = pick_found && ack_space;
   assign ack_conn = conn[pick];
   assign ack_epoch = epoch[pick];

@@ -17,6 +17,7 @@ module pwc_ingress
   // FROM THE EPOCH PARTITION
   input  logic                   init_busy,
   input  logic                   inc_stall,
+  input  logic                   inc_hold,        // a flush waits for a pending entry
   input  logic [EPOCH_W-1:0]     drain_epoch,
 
   // WRITES TO THE BANKS
@@ -60,6 +61,7 @@ module pwc_ingress
 
   logic                   init_busy_q;
   logic                   inc_stall_q;
+  logic                   inc_hold_q;
   logic [EPOCH_W-1:0]     drain_epoch_q;
   logic [BANKS-1:0]       wr_credit_q;
 
@@ -84,17 +86,22 @@ module pwc_ingress
     if (!core_rst_n) begin
       init_busy_q <= 1'b1;
       inc_stall_q <= 1'b0;
+      inc_hold_q <= 1'b0;
       drain_epoch_q <= '0;
       wr_credit_q <= '0;
     end else begin
       init_busy_q <= init_busy;
       inc_stall_q <= inc_stall;
+      inc_hold_q <= inc_hold;
       drain_epoch_q <= drain_epoch;
       wr_credit_q <= wr_credit;
     end
   end
 
   // SKID BUFFER
+  // No write is accepted while a flush waits for a pending entry, so that
+  // the entries complete on the writes already accepted and the flush finds
+  // room. Writes in the buffer still leave it.
   assign rx_write = '{
     epoch:   rx_epoch,
     conn:    rx_conn,
@@ -108,7 +115,7 @@ module pwc_ingress
   ) u_skid (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
-    .enable     (!init_busy_q),
+    .enable     (!init_busy_q && !inc_hold_q),
     .in_valid   (rx_valid),
     .in_ready   (rx_ready),
     .in_data    (rx_write),

@@ -23,6 +23,10 @@ module pwc_out_buffer #(
   logic [COPIES-1:0] read_pointer;      // one copy per output slice
   logic              write_pointer;
   logic              handshake;
+  logic              valid;
+
+  // Held low from the first cycle of reset, as the skid buffer's ready.
+  assign out_valid = valid && rst_n;
 
   assign handshake = out_valid && out_ready;
   assign room = !count[1];
@@ -70,12 +74,12 @@ module pwc_out_buffer #(
       count <= '0;
       read_pointer <= '0;
       write_pointer <= 1'b0;
-      out_valid <= 1'b0;
+      valid <= 1'b0;
     end else begin
       count <= handshake ? count_leave : count_stay;
       read_pointer <= handshake ? ~read_pointer : read_pointer;
       write_pointer <= write_pointer ^ in_valid;
-      out_valid <= handshake ? count_leave != 2'd0 : count_stay != 2'd0;
+      valid <= handshake ? count_leave != 2'd0 : count_stay != 2'd0;
     end
   end
 

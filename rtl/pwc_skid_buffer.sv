@@ -25,6 +25,11 @@ module pwc_skid_buffer #(
   logic              write_pointer;
   logic              push;
   logic              pop;
+  logic              ready;
+
+  // The reset is itself a flop, so the port stays registered and falls in the
+  // first cycle of reset rather than one edge later.
+  assign in_ready = ready && rst_n;
 
   assign push = in_valid && in_ready;
   assign pop = out_valid && out_ready;
@@ -78,12 +83,12 @@ module pwc_skid_buffer #(
       valid <= '0;
       read_pointer <= '0;
       write_pointer <= 1'b0;
-      in_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       valid <= valid_next;
       read_pointer <= read_pointer ^ {COPIES{pop}};
       write_pointer <= write_pointer ^ push;
-      in_ready <= enable && !(&valid_next);
+      ready <= enable && !(&valid_next);
     end
   end
 

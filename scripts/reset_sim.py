@@ -29,7 +29,7 @@ LEVELS = {
     },
     "pwc_epoch": {
         "domains": {
-            "core_clk": ("core_rst_n", ["flush_req_ready", "flush_ack_valid", "m_axi_bready", "inc_stall",
+            "core_clk": ("core_rst_n", ["flush_req_ready", "flush_ack_valid", "m_axi_bready", "inc_stall", "inc_hold",
                                         "init_busy", "newest_epoch", "drain_epoch", "next_open", "id_push",
                                         "rel_valid", "stat_flush", "stat_error"]),
         },
