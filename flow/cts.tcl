@@ -99,6 +99,81 @@ dict for {source pins} $branch_pins {
 set_propagated_clock [all_clocks]
 detailed_placement
 
+# REGISTER FILE LEAVES ON ONE GROUND RAIL
+# Two leaf buffers of the register files' tree that draw from one ground rail
+# at the same stretch of row double the static drop there. In the epoch
+# partition two BUFx16f met on the rail at y = 88.02 um, at the end of a row
+# beside a register file 3 um from the nearest VSS strap, and the drop came to
+# 1.05% against the 1% limit. Where a level sets separate_macro_leaves, the
+# second leaf of a pair whose ground rails and spans meet within 2 um moves
+# by an even number of rows, keeping its orientation, 2 down, 2 up, 4 down
+# and so on, then the first one, and the placement is legalized after each
+# move, since legalization may take a leaf back where rows are blocked. A
+# pair still on one rail after that stops the stage. The leaves are then
+# held in place, so that later legalization does not bring them back.
+proc macro_leaf_rail {inst} {
+  lassign [$inst getLocation] x y
+  set master [$inst getMaster]
+  if {[$inst getOrient] in {MX R180}} {
+    set y [expr {$y + [$master getHeight]}]
+  }
+  return [list $y $x [expr {$x + [$master getWidth]}]]
+}
+proc macro_leaves_meeting {leaves reach} {
+  set meeting {}
+  foreach a $leaves {
+    lassign [macro_leaf_rail $a] rail x0 x1
+    foreach b $leaves {
+      if {[string compare [$b getName] [$a getName]] <= 0} {
+        continue
+      }
+      lassign [macro_leaf_rail $b] other y0 y1
+      if {$other == $rail && $y0 < $x1 + $reach && $x0 < $y1 + $reach} {
+        lappend meeting [list $a $b]
+      }
+    }
+  }
+  return $meeting
+}
+if {[info exists separate_macro_leaves] && $separate_macro_leaves} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_*_macro_clock_root* [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  set reach [expr {round(2.0 * $dbu)}]
+  set steps {-2 2 -4 4 -6 6}
+  while {[llength [set meeting [macro_leaves_meeting $leaves $reach]]] > 0} {
+    lassign [lindex $meeting 0] first second
+    set parted 0
+    foreach inst [list $second $first] {
+      lassign [$inst getLocation] x y
+      foreach rows $steps {
+        $inst setLocation $x [expr {$y + $rows * [[$inst getMaster] getHeight]}]
+        detailed_placement
+        if {[lsearch -exact [macro_leaves_meeting $leaves $reach] [list $first $second]] < 0} {
+          lassign [$inst getLocation] xn yn
+          puts "register file leaf [$inst getName] moved from y = [expr {double($y) / $dbu}] to [expr {double($yn) / $dbu}] um"
+          set parted 1
+          break
+        }
+      }
+      if {$parted} {
+        break
+      }
+      $inst setLocation $x $y
+      detailed_placement
+    }
+    if {!$parted} {
+      error "register file leaves [$first getName] and [$second getName] share a ground rail after legalization"
+    }
+  }
+  foreach inst $leaves {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # TIMING REPAIR
 # Port budgets follow the tree once it is built, so the constraints are read again.
 set ::clock_tree_built 1

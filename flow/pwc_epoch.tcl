@@ -51,6 +51,17 @@ set macro_connects {{M4 M5} {M5 M6}}
 # PLACEMENT
 set placement_density 0.65
 
+# CLOCK TREE AND HOLD
+# The register files' leaf buffers keep to ground rails of their own (see the
+# clock tree stage): two on one rail beside a register file gave a static
+# drop of 1.05% on VSS.
+set separate_macro_leaves 1
+# The functional constraints let the flush and B inputs change no earlier
+# than the top's port buffer (15 ps), the shift constraints from 0, and
+# m_axi_bid[2] missed hold in shift by 5.3 ps at FF, so hold repair times
+# them from 0 as well.
+set shift_hold_inputs {flush_* m_axi_b*}
+
 # SCAN
 set scan_clock core_clk
 set scan_chains 2
