@@ -4,12 +4,6 @@ BUILD ?= build
 THREADS ?= 8
 # Sign-off runs write here; the hand-off takes their extraction.
 CI_OUT = $(BUILD)/signoff
-# Revision B1 builds from patched copies of the RTL and bench.
-B1_BUILD = $(BUILD)/b1
-B1_SRC = $(B1_BUILD)/src
-# Revision B2 patches B1's copies again.
-B2_BUILD = $(BUILD)/b2
-B2_SRC = $(B2_BUILD)/src
 
 .PHONY: all
 all: bench
@@ -19,16 +13,15 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/flow.mk
 include eco/eco.mk
-include eco/b1.mk
-include eco/b2.mk
+include tests/tests.mk
 
 # CONTINUOUS INTEGRATION
-# The function checks of every level and of B1's and B2's tops and B2's
-# epoch partition, B1's equivalence with B0 on the RTL and on its bad
-# revisions, the failure of B2's bench on B1's RTL, the bank through global placement
-# with its floorplan check and the proof of its placed netlist, and the early
-# constraint checks of every level. Mutants are drawn at the tops, whose RTL
-# holds every module; the partitions' own draws run with make signoff.
+# The function checks of every level, the bench's tests beyond the locked
+# testbench on the RTL and their failures on the RTL before the mend and on
+# revision B2's, the bank through global placement with its floorplan check
+# and the proof of its placed netlist, and the early constraint checks of
+# every level. Mutants are drawn at the top, whose RTL holds every module;
+# the partitions' own draws run with make signoff.
 SIGNOFF_LEVELS = pwc_bank pwc_epoch pwc
 CI_CHECKS ?= lock,design,bench,coverage
 CI_TOP_CHECKS ?= $(CI_CHECKS),mutants
@@ -40,12 +33,9 @@ ci-function:
 	signoff run signoff/pwc_bank.toml --only $(CI_CHECKS) --out $(CI_OUT)/ci-pwc_bank
 	signoff run signoff/pwc_epoch.toml --only $(CI_CHECKS) --out $(CI_OUT)/ci-pwc_epoch
 	signoff run signoff/pwc.toml --only $(CI_TOP_CHECKS) --out $(CI_OUT)/ci-pwc
-	$(MAKE) --no-print-directory b1-sources
-	signoff run signoff/pwc_b1.toml --only $(CI_TOP_CHECKS) --out $(CI_OUT)/ci-pwc_b1
-	$(MAKE) --no-print-directory equiv-b1-b0 check-equiv-b1-b0-bad
-	$(MAKE) --no-print-directory b2-sources b2-bench-b1
-	signoff run signoff/pwc_epoch_b2.toml --only $(CI_CHECKS) --out $(CI_OUT)/ci-pwc_epoch_b2
-	signoff run signoff/pwc_b2.toml --only $(CI_TOP_CHECKS) --out $(CI_OUT)/ci-pwc_b2
+	$(MAKE) --no-print-directory bench-extra
+	$(MAKE) --no-print-directory bench-extra-unmended
+	$(MAKE) --no-print-directory bench-extra-b2
 
 ci-layout: gpl-pwc_bank check-floorplan-pwc_bank check-floorplan-bad
 	$(MAKE) equiv-pwc_bank EQUIV_NETLIST=$(BUILD)/pwc_bank/3_1_gpl/netlist.v
@@ -56,10 +46,9 @@ ci-early: gpl-pwc_bank synth-pwc_epoch synth-pwc
 	signoff run signoff/pwc.toml --early $(BUILD)/pwc/1_synth/synth.v --out $(CI_OUT)/early-pwc
 
 # SIGN-OFF
-# Every level of A0 and C0 from a clean checkout to GDS, the partitions
-# first, the B0 ECO of every level from A0's routed databases, and B1's ECO
-# of B0's routed top; the whole sign-off of each level of the four
-# steppings, in two lanes side by side;
+# Every level of A0 from a clean checkout to GDS, the partitions first, and
+# the B0 ECO of every level from A0's routed databases; the whole sign-off
+# of each level of both steppings, in two lanes side by side;
 # each stepping's hand-off and the read back of its timing; and the project's
 # own checks: the scan shift and reset simulations of each level's final
 # netlist, flat timing across the hierarchy and the targets that the
@@ -87,17 +76,3 @@ own-checks:
 
 include scripts/checks.mk
 include scripts/cells.mk
-
-# STEPPING C0
-# The same RTL laid out again at B0's figures from synthesis on, in its own
-# folder, with flow/c0.tcl and B0's constraint files: make c0-TARGET runs
-# TARGET there, such as c0-gds-pwc_bank.
-C0_BUILD = $(BUILD)/c0
-# Its own checks read C0's sign-off reports and hold the hold buffers to 5%
-# of cell area.
-C0_ARGS = BUILD=$(C0_BUILD) STEPPING=c0 SDC_SUFFIX=_b0 CI_OUT=$(CI_OUT) HOLD_SHARE_LIMIT=0.05 \
-	'FLAT_SDC=$(SDC_DIR)/$$(FLAT_TOP)_$$(1)_b0.sdc' \
-	$(foreach level,$(SIGNOFF_LEVELS),IR_REPORT_$(level)=$(CI_OUT)/$(level)_c0/report.json)
-
-c0-%:
-	$(MAKE) --no-print-directory $* $(C0_ARGS)

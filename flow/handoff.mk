@@ -8,40 +8,31 @@
 # mode and corner (LEVEL_MODE_CORNER.sdc), since the sign-off resolves the
 # budgets at each corner on its own; their files end in _STEPPING after A0.
 HANDOFF = $(BUILD)/handoff
-HANDOFF_STEPPINGS ?= a0 b0 b1 b2 c0
+HANDOFF_STEPPINGS ?= a0 b0
 HANDOFF_LEVELS = pwc_bank pwc_epoch pwc
-# B1 changes the top alone: its partitions are B0's, in B0's hand-off. B2
-# changes the top and the epoch partition, and its bank is B0's.
-handoff_levels = $(if $(filter b1,$(1)),pwc,$(if $(filter b2,$(1)),pwc_epoch pwc,$(HANDOFF_LEVELS)))
+handoff_levels = $(HANDOFF_LEVELS)
 # Arguments: stepping, partition
-partition_stepping = $(if $(filter b1,$(1)),b0,$(if $(filter b2-pwc_bank,$(1)-$(2)),b0,$(1)))
+partition_stepping = $(1)
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_CPUS ?= $(LAYOUT_CPUS)
 HANDOFF_PNR = taskset -c $(HANDOFF_CPUS) $(PNR_TOOL)
 
 # Build folder, hand-off folder, file suffix, suffix of the committed
-# constraints and settings file of a stepping. C0 is laid out at B0's
-# constraints, B1 and B2 keep B0's, and the ECOs of B0, B1 and B2 run at A0's
-# settings. B2's epoch partition is laid out with flow/b2.tcl.
+# constraints and settings file of a stepping. B0's ECO runs at A0's
+# settings.
 step_build = $(if $(filter a0,$(1)),$(BUILD),$(BUILD)/$(1))
 step_folder = $(if $(filter a0,$(1)),$(HANDOFF),$(HANDOFF)/$(1))
 step_suffix = $(if $(filter a0,$(1)),,_$(1))
-step_source = $(SDC_DIR)/$(2)_$(3)$(if $(filter c0 b1 b2,$(1)),_b0,$(call step_suffix,$(1))).sdc
-step_settings = $(if $(filter b2-pwc,$(1)-$(2)),a0,$(if $(wildcard flow/$(1).tcl),$(1),a0))
+step_source = $(SDC_DIR)/$(2)_$(3)$(call step_suffix,$(1)).sdc
+step_settings = a0
 # The parasitics are the sign-off's own extraction, which serves every
 # corner: the router's differs by 6 to 8% in wire load, and timed with it a
 # bank's setup read 8.9 ps below the sign-off's.
 step_spef = $(CI_OUT)/$(2)$(call step_suffix,$(1))/parasitics/SS.spef
 
-# B0, B1 and B2 also hand off the ECO scripts that made them, B1 and B2 the
-# patches of their RTL and bench, B1 the cones that its round copied and B2
-# the settings of its epoch partition
+# B0 also hands off the ECO scripts that made it
 handoff_extras_b0 = eco/$(1).tcl eco/round.tcl
-handoff_extras_b1 = eco/b1/pwc_b1.tcl eco/b1/patch.tcl eco/b1/cones.py eco/pwc.tcl eco/round.tcl \
-	eco/b1/rtl.patch eco/b1/tb.patch $(B1_BUILD)/pwc/cones.tcl
-handoff_extras_b2 = $(if $(filter pwc,$(1)),eco/b2/pwc_b2.tcl eco/b2/patch.tcl eco/pwc.tcl eco/round.tcl,flow/b2.tcl) \
-	eco/b2/rtl.patch eco/b2/tb.patch
 
 # Arguments: stepping, level, mode, corner
 define handoff_sdc_rules
@@ -84,10 +75,6 @@ $(foreach stepping,$(HANDOFF_STEPPINGS),$(foreach level,$(call handoff_levels,$(
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_STEPPINGS) $(HANDOFF_LEVELS))
 handoff: $(addprefix handoff-,$(HANDOFF_STEPPINGS))
 $(foreach stepping,$(HANDOFF_STEPPINGS),$(eval handoff-$(stepping): $(addprefix handoff-$(stepping)-,$(call handoff_levels,$(stepping)))))
-# B1's read back times its top through B0's partition views, and B2's
-# through B0's bank.
-handoff-b1: $(addprefix handoff-b0-,$(PARTITIONS_pwc))
-handoff-b2: handoff-b0-pwc_bank
 $(foreach level,$(HANDOFF_LEVELS),$(eval handoff-$(level): handoff-a0-$(level)))
 
 # HAND-OFF READ BACK

@@ -1,31 +1,24 @@
 #!/bin/bash
-# Every level of A0, B0, B1, B2 and C0 from a clean checkout: run by 'make signoff',
+# Every level of A0 and B0 from a clean checkout: run by 'make signoff',
 # which passes MAKE, BUILD, CI_OUT, SIGNOFF_ARGS and SIDE_CPUS.
 #
 # Whole sign-off runs go in two lanes side by side, each one run at a time:
-#   lane 1: A0 bank and epoch, then the tops of A0, C0, B0, B1 and B2;
-#   lane 2: C0 bank and epoch, B0 bank and epoch, B2's epoch, then each
-#   stepping's hand-off, the read back of its timing and its own checks, as
-#   its top's run ends.
+#   lane 1: A0 bank and epoch, then the tops of A0 and B0;
+#   lane 2: B0 bank and epoch, then each stepping's hand-off, the read back
+#   of its timing and its own checks, as its top's run ends.
 # The tops go one at a time because two top runs beside the other work do
 # not fit in the machine's memory: with a second top run started by hand
 # beside two partition runs and two top builds, the bank's run was killed
 # for memory. A top waits for its partitions' runs, whose reports it reads.
 # The builds run beside the sign-off runs, each pinned to its own cores:
-#   1. A0's and C0's partitions, side by side;
-#   2. A0's and C0's tops, and the partitions' B0 ECO;
-#   3. the top's B0 ECO;
-#   4. B1's ECO of B0's top, and B2's epoch partition beside it;
-#   5. B2's ECO of B1's top.
-# B1's partitions are B0's, so its top waits for B0's partition runs. B2's
-# top waits for B0's bank run and B2's epoch run.
+#   1. A0's partitions, side by side;
+#   2. A0's top, and the partitions' B0 ECO;
+#   3. the top's B0 ECO.
 # Each build and run writes its log to $BUILD/logs. The thread count of
 # every stage is the flow's own, so the layouts equal those of a serial
 # build. Every step runs that can; the script fails if any of them failed.
 set -u
 : "${MAKE:=make}" "${BUILD:=build}" "${CI_OUT:=$BUILD/signoff}" "${SIGNOFF_ARGS:=}" "${SIDE_CPUS:=0-3}"
-C0_CPUS=4-7
-C0_SIDE_CPUS=12-14
 logs=$BUILD/logs
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -79,17 +72,13 @@ checks() {
 
 m b0-constraints > "$logs/b0-constraints.log" 2>&1 || { cat "$logs/b0-constraints.log"; exit 1; }
 
-# 1. The partitions of A0 and C0
+# 1. The partitions of A0
 start build-pwc_epoch m gds-pwc_epoch views-pwc_epoch LAYOUT_CPUS="$SIDE_CPUS"
 start build-pwc_bank m gds-pwc_bank views-pwc_bank
-start build-pwc_bank_c0 m c0-gds-pwc_bank c0-views-pwc_bank LAYOUT_CPUS="$C0_CPUS"
-start build-pwc_epoch_c0 m c0-gds-pwc_epoch c0-views-pwc_epoch LAYOUT_CPUS="$C0_SIDE_CPUS"
 
 # 2. The tops and the partitions' B0 ECO, behind their partitions
 start build-pwc bash -c "$(declare -f await); logs=$logs; await build-pwc_bank && await build-pwc_epoch \
   && $MAKE --no-print-directory gds-pwc views-pwc"
-start build-pwc_c0 bash -c "$(declare -f await); logs=$logs; await build-pwc_bank_c0 && await build-pwc_epoch_c0 \
-  && $MAKE --no-print-directory c0-gds-pwc c0-views-pwc LAYOUT_CPUS=$C0_CPUS"
 start eco-partitions bash -c "$(declare -f await); logs=$logs; await build-pwc_bank && await build-pwc_epoch \
   && for level in pwc_bank pwc_epoch; do
     $MAKE --no-print-directory eco-\$level eco-views-\$level check-eco-cells-\$level ECO_CPUS=$SIDE_CPUS || exit 1
@@ -99,38 +88,19 @@ start eco-partitions bash -c "$(declare -f await); logs=$logs; await build-pwc_b
 start eco-pwc bash -c "$(declare -f await); logs=$logs; await build-pwc && await eco-partitions \
   && $MAKE --no-print-directory eco-pwc eco-views-pwc check-eco-cells-pwc"
 
-# 4. B1's top
-start eco-b1 bash -c "$(declare -f await); logs=$logs; await eco-pwc \
-  && $MAKE --no-print-directory b1-sources b1-eco-pwc b1-eco-views-pwc check-b1-eco-cells-pwc b1-eco-figures-pwc"
-
-# 5. B2's epoch partition, laid out again, and B2's top
-start b2-epoch bash -c "$(declare -f await); logs=$logs; await eco-partitions \
-  && $MAKE --no-print-directory b2-sources b2-epoch LAYOUT_CPUS=$SIDE_CPUS"
-start eco-b2 bash -c "$(declare -f await); logs=$logs; await eco-b1 && await b2-epoch \
-  && $MAKE --no-print-directory b2-synth b2-eco-pwc b2-eco-views-pwc check-b2-eco-cells-pwc b2-eco-figures-pwc"
-
 # The two lanes of sign-off runs
 (
   step pwc_bank build-pwc_bank sign pwc_bank
   step pwc_epoch build-pwc_epoch sign pwc_epoch
   step pwc "build-pwc pwc_bank pwc_epoch" sign pwc
-  step pwc_c0 "build-pwc_c0 pwc_bank_c0 pwc_epoch_c0" sign pwc_c0
   step pwc_b0 "eco-pwc pwc_bank_b0 pwc_epoch_b0" sign pwc_b0
-  step pwc_b1 "eco-b1 pwc_bank_b0 pwc_epoch_b0" sign pwc_b1
-  step pwc_b2 "eco-b2 pwc_bank_b0 pwc_epoch_b2" sign pwc_b2
 ) &
 lane1=$!
 (
-  step pwc_bank_c0 build-pwc_bank_c0 sign pwc_bank_c0
-  step pwc_epoch_c0 build-pwc_epoch_c0 sign pwc_epoch_c0
   step pwc_bank_b0 eco-partitions sign pwc_bank_b0
   step pwc_epoch_b0 eco-partitions sign pwc_epoch_b0
-  step pwc_epoch_b2 b2-epoch sign pwc_epoch_b2
   step own-checks pwc checks "$MAKE" a0 own-checks
-  step own-checks-c0 pwc_c0 checks "$MAKE" c0 c0-own-checks
   step own-checks-b0 pwc_b0 checks "$MAKE" b0 own-checks-b0
-  step own-checks-b1 pwc_b1 checks "$MAKE" b1 own-checks-b1
-  step own-checks-b2 pwc_b2 checks "$MAKE" b2 own-checks-b2
 ) &
 lane2=$!
 wait $lane1 $lane2
