@@ -27,26 +27,6 @@ $(BUILD)/%/1_synth/synth.v: tools/synth.tcl constraints/%_func$(SDC_SUFFIX).sdc 
 	@grep -E 'FLOW-04[0-2]' $(@D)/synth.log || true
 	@cat $(@D)/vt_mix.txt
 
-# B1's top from its patched RTL, under the constraints that B0's netlist was synthesized with
-$(B1_BUILD)/pwc/synth/synth.v: tools/synth.tcl constraints/pwc_func.sdc $(B1_SRC)/design.json
-	@echo "synthesis of B1's pwc into $(@D)"
-	@rm -rf $(@D)
-	@mkdir -p $(@D)
-	@PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_SDC=constraints/pwc_func.sdc RTL_DIR=$(B1_SRC)/rtl \
-		$(SYNTH_TOOL) tools/synth.tcl pwc $(@D) $(SYNTH_THREADS) $(SLVT_LIMIT) > $(@D)/synth.log 2>&1 \
-		|| { rm -f $@; grep -E '^(ERROR|Warning)' $(@D)/synth.log | tail -20; exit 1; }
-	@cat $(@D)/vt_mix.txt
-
-# B2's top from its patched RTL, in the same way
-$(B2_BUILD)/pwc/synth/synth.v: tools/synth.tcl constraints/pwc_func.sdc $(B2_SRC)/design.json
-	@echo "synthesis of B2's pwc into $(@D)"
-	@rm -rf $(@D)
-	@mkdir -p $(@D)
-	@PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_SDC=constraints/pwc_func.sdc RTL_DIR=$(B2_SRC)/rtl \
-		$(SYNTH_TOOL) tools/synth.tcl pwc $(@D) $(SYNTH_THREADS) $(SLVT_LIMIT) > $(@D)/synth.log 2>&1 \
-		|| { rm -f $@; grep -E '^(ERROR|Warning)' $(@D)/synth.log | tail -20; exit 1; }
-	@cat $(@D)/vt_mix.txt
-
 # EQUIVALENCE
 # make equiv-LEVEL proves the synthesis netlist; EQUIV_NETLIST names another one, such as the placed netlist.
 EQUIV_NETLIST ?=

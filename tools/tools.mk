@@ -12,6 +12,3 @@ include tools/sim.mk
 
 # SYNTHESIS AND EQUIVALENCE
 include tools/synth.mk
-
-# EQUIVALENCE OF A REVISION
-include tools/equiv_revision.mk
