@@ -384,7 +384,7 @@ module pwc_epoch
   ) u_request (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
-    .enable       (!init_busy),
+    .enable       (!init_busy && !inc_hold),
     .in_valid     (flush_req_valid),
     .in_ready     (flush_req_ready),
     .in_data      ({flush_req_conn, flush_req_epoch}),
@@ -515,13 +515,13 @@ module pwc_epoch
   // there for an entry, the ingress accepts no write, and each entry
   // completes once the writes accepted before are durable. The hold lasts
   // until every entry that completed meanwhile has its acknowledgement at
-  // the head of the acknowledgement buffer, so that no write of its
-  // connection is accepted while its acknowledgement waits behind another.
+  // the head of the acknowledgement buffer, and no flush is accepted while
+  // it lasts, so that flushes filed behind it cannot stretch it.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       inc_hold <= 1'b0;
     end else begin
-      inc_hold <= (request_valid && free_count == '0) || (inc_hold && (ack_found || !ack_space));
+      inc_hold <= (request_valid && !flush_read) || (inc_hold && (ack_found || !ack_space));
     end
   end
 

@@ -6,7 +6,7 @@
 # writers' flushes wait.
 #   make bench-extra           the patched bench's twelve runs on rtl/
 #   make bench-extra-unmended  resets and flush_latency on the RTL before the
-#                              mend (tests/cases/unmended.patch in reverse),
+#                              mend (tests/cases/unmended.patch on a copy),
 #                              where the reset-edge, eight-writer and
 #                              ten-writer tests must each fail
 #   make bench-extra-b2        flush_latency on revision B2's RTL (the RTL
