@@ -165,3 +165,27 @@ own-checks-b0:
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_ARGS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# AN ECO THAT CHANGED NOTHING
+# Where B0's round finds nothing to mend, its final layout equals A0's, and
+# the sign-off's frozen check stops on a start that is the final layout
+# itself (the tool row of signoff/pending). This check stands in: B0's final
+# DEF and netlist must equal A0's byte for byte, and its GDS must hold A0's
+# cells, instances and shapes (eco/gds_same.py; the writer stamps each
+# structure with its date). check-eco-unchanged-bad holds it to failing on
+# A0's epoch partition before fill (its routed DEF) and on the bank's GDS.
+.PHONY: $(addprefix check-eco-unchanged-,$(ECO_LEVELS)) check-eco-unchanged-bad
+$(addprefix check-eco-unchanged-,$(ECO_LEVELS)): check-eco-unchanged-%:
+	@for file in final.def final.v; do \
+	  cmp -s $(BUILD)/$*/final/$$file $(ECO_BUILD)/$*/final/$$file \
+	    || { echo "FAIL B0's $$file of $* differs from A0's"; exit 1; }; \
+	done
+	@GDS_FIRST=$(BUILD)/$*/final/final.gds GDS_SECOND=$(ECO_BUILD)/$*/final/final.gds klayout -zz -r eco/gds_same.py
+	@echo "PASS B0's final DEF, GDS and netlist of $* equal A0's"
+
+check-eco-unchanged-bad:
+	@! cmp -s $(BUILD)/pwc_epoch/drt.def $(ECO_BUILD)/pwc_epoch/final/final.def \
+	  || { echo "the comparison passed A0's epoch partition before fill"; exit 1; }
+	@! GDS_FIRST=$(BUILD)/pwc_bank/final/final.gds GDS_SECOND=$(ECO_BUILD)/pwc_epoch/final/final.gds klayout -zz -r eco/gds_same.py > /dev/null \
+	  || { echo "the GDS comparison passed the bank's GDS"; exit 1; }
+	@echo "check-eco-unchanged: failed as it should (A0's epoch partition before fill, the bank's GDS)"
