@@ -89,3 +89,22 @@ check-targets-bad:
 	@sed 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' $(SDC_DIR)/pwc_func.sdc > $(CHECK_BAD_OUT)/flat_no_reference.sdc
 	@$(call expect_failure,$(call flat_env,func,SS) FLAT_SDC=$(CHECK_BAD_OUT)/flat_no_reference.sdc \
 		FLAT_REPORT=$(CHECK_BAD_OUT)/flat_no_reference.rpt $(CHECK_TOOL) -exit scripts/flat_timing.tcl,flat_no_reference,sets no port budget from at_mean_arrival)
+
+# INTEGRATION FIGURES
+# The clock arrivals at the partitions' clock pins and the top's registers,
+# and the top's part of the epoch partition's flush and B paths, that the
+# integration notes quote: make integration-figures for A0, with
+# BUILD=build/b0 and SDC_SUFFIX=_b0 for B0. The top's final database and
+# the router's extraction are read with the functional constraints and the
+# partitions' views, one corner to a session. Like the checks, it builds
+# nothing.
+.PHONY: integration-figures
+integration-figures:
+	@mkdir -p $(CHECK_OUT)/integration
+	@for corner in slow fast; do \
+	  $(call layout_env,pwc) FIGURES_CORNER=$$corner FIGURES_SPEF=$(BUILD)/pwc/final/final.spef \
+	    FIGURES_REPORT=$(CHECK_OUT)/integration/pwc_$$corner.txt $(CHECK_TOOL) -exit scripts/integration_figures.tcl \
+	    > $(CHECK_OUT)/integration/pwc_$$corner.log 2>&1 \
+	    || { grep -E 'Error' $(CHECK_OUT)/integration/pwc_$$corner.log | tail -5; exit 1; }; \
+	  echo "integration figures of pwc at $$corner: $(CHECK_OUT)/integration/pwc_$$corner.txt"; \
+	done
