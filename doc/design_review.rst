@@ -694,3 +694,99 @@ does about each:
      - Fixed, but for the pick, which never selects the spare: the spare
        is acknowledged through its own terms.
      - the sign-off's rtl and structure checks
+
+Review of the mend in A0
+========================
+
+Commit cf1dc89 mends two faults in A0's RTL, and so in B0's: handshake
+outputs that fell only at the third edge after a reset pin falls, and
+flushes held behind eight pending entries of connections that keep writing
+(record "Handshakes at reset and flushes behind the pending entries").
+Before the layout that was signed off, the RTL change was read by a
+reviewer with no part in it, who ran the locked bench, the bench with the
+extra tests, lint, and five probe runs of a copy of the bench that read
+``inc_hold`` and the acknowledgement timing. Its findings, with what was
+done about each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - An acknowledgement loaded behind one that the host stalls is first
+       presented long after its entry was released. Flush (10, 0),
+       handshake in cycle 315, completes at once and waits behind
+       connection 200's stalled acknowledgement; connection 10 writes from
+       cycle 330 and the acknowledgement is first presented at 406. The
+       locked bench's rule (ta is the cycle in which this acknowledgement
+       is first presented) reports the writes from 330 as covered and
+       without a B. The RTL before the mend does the same.
+     - risk
+     - No fix. The interface specification, section Flush, takes as ta the
+       cycle in which the acknowledgement ahead was first presented, and
+       the block meets that. The hold keeps the case out of the runs where
+       the table fills, because it lasts until every entry completed
+       meanwhile has its acknowledgement at the head of the buffer.
+     - the reviewer's probe only; the locked bench's runs do not reach it
+   * - M2
+     - The hold lasted while flushes of a durable connection, filed behind
+       it, completed one a cycle: ``inc_hold`` was high 599 of 600 cycles.
+     - risk
+     - The flush input buffer accepts nothing while the hold lasts
+       (commit dbfff04). The probe reads 40 cycles of hold.
+     - the reviewer's probe; the stream costs the ingress a cycle for each
+       flush's count read either way, so the bench's rates do not tell
+   * - M3
+     - Once a flush waits for room, ``rx_ready`` waits on
+       ``flush_ack_ready``: with acknowledgements stalled for 2,000 cycles
+       no write was accepted.
+     - risk
+     - The interface specification, section Handshakes, says that
+       ``flush_ack_ready`` must not wait for ``rx_ready`` or
+       ``flush_req_ready``.
+     - the reviewer's probe
+   * - M4
+     - With the ninth flush one cycle behind the eighth, ``rx_ready`` fell
+       at handshake + 5, against the + 4 that the specification gave,
+       because the hold began on a full table rather than on the flush
+       check's own condition.
+     - cosmetic
+     - The hold begins on ``request_valid && !flush_read`` (commit
+       dbfff04); the probe reads + 4 with the ninth flush one and twenty
+       cycles behind. The specification counts from the cycle in which the
+       flush finds no room.
+     - the reviewer's probe
+   * - M5
+     - The hold fell for a cycle between two waiting flushes.
+     - cosmetic
+     - Mostly removed with M4. One fall remains where the ninth flush is
+       filed and the tenth then finds the table full again; a write may be
+       taken in that cycle, which the entries then cover.
+     - the reviewer's probe
+   * - M6
+     - The three handshake outputs of the epoch partition gain an AND in
+       the top beyond the partition's output budget, and the reset net
+       reaches six ports through a gate.
+     - risk
+     - The top's sign-off times these paths in full and meets them; the
+       top's part of ``flush_ack_valid``, ``flush_req_ready`` and
+       ``m_axi_bready`` is given in the integration notes, section Port
+       budgets.
+     - the top's sign-off, check ``slack``
+   * - M7
+     - Deadlock of the hold: none found. A pending entry waits only on
+       writes already accepted, a held write behind a fifth epoch leaves
+       when the oldest epoch closes, and the drain needs no new write.
+     -
+     -
+     - the reviewer's reading; the extra bench's runs
+   * - M8
+     - Lint: no new warning on the changed modules.
+     -
+     -
+     - ``verilator --lint-only -Wall`` on both RTL trees

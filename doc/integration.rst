@@ -7,15 +7,18 @@ The PWC is delivered as one hard block, ``pwc``, closed in ASAP7 at 1.0 GHz
 ``pwc_bank`` and one epoch partition ``pwc_epoch``, each hardened and signed
 off on its own. Two revisions are delivered from the same floorplan, pins,
 macros and clock tree. A0 meets the base hold and transition targets, and B0
-is an ECO of A0 for the tighter ones. A third stepping, C0, lays the same
-RTL out again at B0's figures with fewer cells (section What differs in
-C0). The block has one supply (VDD, VSS) and
-no power domains. Its ports, protocols and register map are specified in the
+is an ECO of A0 for the tighter ones. The block has one supply (VDD, VSS)
+and no power domains. Its ports, protocols and register map are specified in the
 Guanaco-PWC interface specification.
 
-The figures below were read from the routed layouts of the release build
-(a clean checkout of commit 611d6e0) and their B0 ECO. Each table names the report it came from, as a path in the build
-folder (``build/LEVEL`` for A0, ``build/b0/LEVEL`` for B0). Slack and static
+The figures below were read from the routed layouts of one build of commit
+4450cf4, in which the epoch partition and the top were laid out from the
+RTL of commit dbfff04 and the bank is the release's, and from their B0 ECO.
+The scan chains of the top and its shift slack and static drop were not
+read again on the new layouts, and their tables give the release build's
+figures, as each says.
+Each table names the report it came from, as a path in the build folder
+(``build/LEVEL`` for A0, ``build/b0/LEVEL`` for B0). Slack and static
 drop figures rest on the register files' typical-only Liberty view, derated by
 10% for timing, and are estimates.
 
@@ -72,34 +75,34 @@ pin (``build/LEVEL/reports/final_clock.rpt``).
      - FF early
      - FF late
    * - ``u_bank0/core_clk``
-     - 205.2
-     - 232.2
-     - 136.5
-     - 154.4
+     - 215.1
+     - 244.4
+     - 144.6
+     - 164.1
    * - ``u_bank1/core_clk``
-     - 206.4
-     - 233.5
-     - 137.6
-     - 155.6
+     - 216.1
+     - 245.4
+     - 145.1
+     - 164.5
    * - ``u_bank2/core_clk``
-     - 209.7
-     - 237.3
-     - 137.1
-     - 155.0
+     - 215.8
+     - 245.2
+     - 145.2
+     - 164.9
    * - ``u_bank3/core_clk``
-     - 207.8
-     - 235.7
-     - 129.7
-     - 146.7
+     - 214.3
+     - 243.3
+     - 136.7
+     - 154.7
    * - ``u_epoch/core_clk``
-     - 344.7
-     - 389.9
-     - 212.4
-     - 239.9
-   * - top's own ``core_clk`` registers, mean of early and late (8,811)
-     - 478.7
+     - 352.2
+     - 398.7
+     - 234.4
+     - 265.0
+   * - top's own ``core_clk`` registers, mean of early and late (8,812)
+     - 481.3
      -
-     - 294.5
+     - 319.2
      -
 
 .. list-table:: Partition insertion delay and balance against the top, in ps
@@ -113,30 +116,31 @@ pin (``build/LEVEL/reports/final_clock.rpt``).
    * - ``pwc_bank`` (10,484 registers)
      - 279.9
      - 153.7
-     - +19.9 to +24.6
-     - -2.6 to +5.8
-   * - ``pwc_epoch`` (3,211 registers)
-     - 118.0
-     - 74.2
-     - +6.6
-     - +5.8
+     - +27.4 to +29.3
+     - -19.8 to -10.4
+   * - ``pwc_epoch`` (3,212 registers)
+     - 119.2
+     - 74.5
+     - +13.3
+     - +5.0
 
 The last two columns are the mean of the pin's early and late arrival plus
 the insertion delay, less the top's mean. ``ring_clk`` clocks only the top's
-245 ring node registers, whose mean arrivals lie at 90.0 to 92.2 ps at SS and
-52.3 to 57.3 ps at FF. The chip's tree sees the top's Liberty view, whose
-arcs include this latency. These arrivals were read on the release build's
-top (``build/pwc/final.odb`` and ``build/pwc/final/final.spef`` with the A0
-functional constraints, the partitions' Liberty views of each corner, one
-corner to a session); the top's mean is the one that its port budgets
-count from (section Port budgets). The B0 database, read the same way with
-the B0 constraints and the partitions' B0 views, gives the same arrivals to
-within 0.01 ps.
+245 ring node registers, whose mean arrivals lie at 82.1 to 84.4 ps at SS and
+49.6 to 53.8 ps at FF. The chip's tree sees the top's Liberty view, whose
+arcs include this latency. These arrivals were read by ``make
+integration-figures`` on the top's final database and the router's
+extraction (``build/pwc/final.odb`` and ``build/pwc/final/final.spef``) with
+the A0 functional constraints and the partitions' Liberty views of each
+corner, one corner to a session; the top's mean is the one that its port
+budgets count from (section Port budgets). The B0 database, read the same
+way with the B0 constraints and the partitions' B0 views, gives the same
+arrivals to the digit.
 
 Resets
 ======
 
-* ``core_rst_n`` (south edge, x = 358.8 um) and ``ring_rst_n`` (x = 382.5 um)
+* ``core_rst_n`` (south edge, x = 366.4 um) and ``ring_rst_n`` (x = 383.8 um)
   are active low and asynchronous at the pins. Each is synchronized in its own
   domain by two flops, so it takes effect two clock edges later. Hold each low
   for at least 3 cycles of its clock, with the clock running. Assert both at
@@ -200,19 +204,19 @@ wire lead to the epoch partition's port registers. Drivers are modelled as
      - 400 ps, inputs and ``rx_ready``
    * - AW and W
      - 654
-     - east below ``u_epoch``, y 82.3 to 137.6, M4 and M6
+     - east, y 83.4 to 158.0, M4 and M6
      - 550 ps, outputs and both readies
    * - B
      - 11
-     - east beside ``u_epoch``, y 138.4 to 181.1, M4 and M6
+     - east beside ``u_epoch``, y 138.4 to 179.3, M4 and M6
      - 500 ps on the inputs, 550 ps on ``m_axi_bready``
    * - flush
      - 25
-     - north above ``u_epoch``, x 392.7 to 396.0, M5 and M7
+     - north above ``u_epoch``, x 392.7 to 395.2, M5 and M7
      - 450 ps
    * - register ring
      - 68
-     - south, x 369.6 to 383.1, M5 and M7
+     - south, x 371.0 to 384.4, M5 and M7
      - 5 ns of 10 ns
    * - scan
      - 23
@@ -232,8 +236,8 @@ Inside the block every spine port of a partition keeps 350 ps and gives
 500 ps plus 100 ps. The epoch partition's flush and B budgets are the top's
 plus an allowance for the top's port buffer and wire, derived from the top's
 global route (run record Port buffers on the flush and B ports). The top's
-part of each path, from the port to the partition pin, was timed on the
-release build's top as for the clock latency above:
+part of each path, from the port to the partition pin or back, was timed
+as for the clock latency above (``make integration-figures``):
 
 .. list-table:: Epoch partition budgets on the flush and B ports, in ps
    :header-rows: 1
@@ -248,43 +252,46 @@ release build's top as for the clock latency above:
      - 450
      - 550, +15
      - 100
-     - 37.7 to 52.9
-     - 17.5 to 24.0
+     - 37.9 to 54.4
+     - 17.6 to 24.5
    * - ``flush_*`` outputs (13)
      - 450
      - 520, 0
      - 70
-     - 46.5 to 59.1
+     - 46.3 to 68.2
      -
    * - ``m_axi_b*`` inputs (10)
      - 500
      - 630, +15
      - 130
-     - 32.9 to 85.8
-     - 15.5 to 38.5
+     - 32.9 to 68.3
+     - 15.5 to 31.7
    * - ``m_axi_bready``
      - 550
      - 610, 0
      - 60
-     - 44.4
+     - 64.6
      -
 
 The +15 ps minimum is the least delay of the top's ``BUFx4_ASAP7_75t_R``
 port buffer at FF, and the top's part at FF is at least 15.5 ps
 (``m_axi_bresp[0]``). Hold on these inputs in B0 counts on that delay, so the
 port buffers are kept from resizing in the layout and in the ECO. The flush
-ports, the B ports and the outputs all stay within their allowance, with
-45 ps left on the slowest B input (``m_axi_bvalid``). The layout before the
-release, whose top was built on abstracts with each supply strap as one
-shape, routed nine B inputs longer and exceeded the allowance there by up
-to 21.5 ps (run record A0 candidate). The B0 top gives the same figures to
-within 0.1 ps.
+and B inputs stay within their allowance, with 61.7 ps left on the slowest
+B input (``m_axi_bid[3]``). The outputs ``flush_req_ready``,
+``flush_ack_valid`` and ``m_axi_bready`` pass an AND with the top's core
+reset flop after the partition's port register (interface specification,
+section Resets): the slowest flush output, ``flush_req_ready``, keeps
+1.8 ps of its allowance, and ``m_axi_bready`` exceeds its allowance by
+4.6 ps. The top's sign-off times these paths whole, from the partition's
+Liberty view to the port, and meets them (record "Handshakes at reset and
+flushes behind the pending entries"). The B0 top gives the same figures.
 
 Scan
 ====
 
 * The block has full scan with muxed scan flops. ``scan_en`` (south edge,
-  x = 374.2 um) selects shift when 1 and must be 0 in functional use. In
+  x = 403.0 um) selects shift when 1 and must be 0 in functional use. In
   shift both clock ports run at 10 ns. Clock gates are transparent while
   ``scan_en`` is 1.
 * There are 11 chains. Top chain 2k and 2k+1 run through chains 0 and 1 of
@@ -295,7 +302,7 @@ Scan
   synchronizer.
 * The kit's scan flop has only an inverted output, so a chain may invert.
 
-.. list-table:: Chains, from the chain trace that ``make scan-sim-pwc`` writes (``chains.txt``), run on the A0 and B0 netlists alike
+.. list-table:: Chains of the release build (commit 611d6e0), from the chain trace that ``make scan-sim-pwc`` writes (``chains.txt``); the epoch partition's chains now hold 1,606 flops each, and the top's were not traced again
    :header-rows: 1
 
    * - chain
@@ -373,8 +380,8 @@ Scan
 
 The longest chain takes 7,216 shift cycles, 72.2 us at 100 MHz. In shift the
 tester has 3 ns of the 10 ns cycle at every port. The whole
-sign-off runs of the release (``build/signoff/LEVEL/report.json``) give these
-shift slacks:
+sign-off runs (``build/signoff/LEVEL/report.json``) give these shift slacks,
+the bank's and the top's from the release:
 
 .. list-table:: Shift mode slack (estimate)
    :header-rows: 1
@@ -386,14 +393,15 @@ shift slacks:
      - +6.746 ns
      - +7.7 ps
    * - ``pwc_epoch``
-     - +6.630 ns
-     - +1.95 ps, ``m_axi_bvalid`` to its port register
+     - +6.627 ns
+     - +10.2 ps
    * - ``pwc``
      - +0.806 ns
      - +7.8 ps
 
 The epoch partition's shift constraints keep a minimum input delay of 0 on the
-B and flush ports, so its worst hold leaves out the top port buffer's 15 ps.
+B and flush ports, so its worst hold there leaves out the top port buffer's
+15 ps; its hold repair times them so (``shift_hold_inputs``).
 
 Power
 =====
@@ -444,8 +452,8 @@ and 10 mW that the specification models for static drop.
      - ``build/signoff/pwc_bank/report.json``, PASS
    * - ``pwc_epoch``
      - 1%
-     - 0.38%, 2.65 mV
-     - 0.52%, 3.66 mV
+     - 0.61%, 4.26 mV
+     - 0.34%
      - ``build/signoff/pwc_epoch/report.json``, PASS
    * - ``pwc``
      - 2%
@@ -458,8 +466,9 @@ and 10 mW that the specification models for static drop.
      - 1.22%
      - ``make check-targets-pwc``, PASS
 
-The figures are those of the release run (A0, commit 611d6e0), at 505 mW for
-the whole block. The top's analysis takes each partition's power from the
+The bank's and the top's figures and the sum are those of the release run
+(A0, commit 611d6e0), at 505 mW for the whole block; the top's were not
+read again on its new layout. The top's analysis takes each partition's power from the
 partition's own run and draws it at the middle of each of the partition's
 supply pin shapes. The partitions' abstracts therefore give each M6 strap
 as abutting pieces of 10 to 11 um (about the top's M7 pitch), so that the current
@@ -514,14 +523,10 @@ Outlines and keep-outs
 Hand-off views
 ==============
 
-``make handoff`` copies each level's views of the five steppings, after
-their sign-off runs: A0's into ``build/handoff/LEVEL`` (``make
-handoff-a0``), B0's into ``build/handoff/b0/LEVEL`` with the ECO scripts
-that made them (``make handoff-b0``), B1's top into ``build/handoff/b1/pwc``
-with its ECO scripts and patches (``make handoff-b1``), B2's top and epoch
-partition into ``build/handoff/b2/LEVEL`` with their scripts and patches
-(``make handoff-b2``), and C0's into ``build/handoff/c0/LEVEL`` (``make
-handoff-c0``). B1's partitions are B0's, and B2's bank is B0's.
+``make handoff`` copies each level's views of both revisions, after their
+sign-off runs: A0's into ``build/handoff/LEVEL`` (``make handoff-a0``) and
+B0's into ``build/handoff/b0/LEVEL`` with the ECO scripts that made them
+(``make handoff-b0``).
 
 .. list-table::
    :header-rows: 1
@@ -529,52 +534,28 @@ handoff-c0``). B1's partitions are B0's, and B2's bank is B0's.
    * - view
      - A0, in ``build/handoff/LEVEL``
      - B0, in ``build/handoff/b0/LEVEL``
-     - B1, in ``build/handoff/b1/pwc``
-     - B2, in ``build/handoff/b2/LEVEL`` (top and epoch partition)
-     - C0, in ``build/handoff/c0/LEVEL``
    * - GDS
-     - ``LEVEL.gds``
-     - ``LEVEL.gds``
-     - ``pwc.gds``
      - ``LEVEL.gds``
      - ``LEVEL.gds``
    * - LEF
      - ``LEVEL.lef``
      - ``LEVEL.lef``, the same file as A0's
-     - ``pwc.lef``, B0's outline and pins
-     - ``LEVEL.lef``, B0's outlines and pins, the same files as B0's
-     - ``LEVEL.lef``, A0's outline and pin edges
    * - Liberty, one per corner, each written alone
-     - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - ``pwc_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
    * - netlist
      - ``LEVEL.v``
      - ``LEVEL.v``
-     - ``pwc.v``
-     - ``LEVEL.v``
-     - ``LEVEL.v``
    * - SPEF, the sign-off's extraction, one for every corner
-     - ``LEVEL.spef``
-     - ``LEVEL.spef``
-     - ``pwc.spef``
      - ``LEVEL.spef``
      - ``LEVEL.spef``
    * - SDC, one per mode and corner, standing alone (MODE is ``func`` or
        ``shift``, CORNER ``slow``, ``typical`` or ``fast``)
      - ``LEVEL_MODE_CORNER.sdc``
      - ``LEVEL_MODE_CORNER_b0.sdc``
-     - ``pwc_MODE_CORNER_b1.sdc``
-     - ``LEVEL_MODE_CORNER_b2.sdc``
-     - ``LEVEL_MODE_CORNER_c0.sdc``
    * - ECO scripts
      -
      - ``LEVEL.tcl`` and ``round.tcl``
-     - ``pwc_b1.tcl``, ``patch.tcl``, ``cones.py``, ``pwc.tcl`` and ``round.tcl``, the copied cones ``cones.tcl``, and the patches ``rtl.patch`` and ``tb.patch``
-     - top: ``pwc_b2.tcl``, ``patch.tcl``, ``pwc.tcl`` and ``round.tcl``; epoch partition: the settings ``b2.tcl``; both: B2's patches ``rtl.patch`` and ``tb.patch``
-     -
 
 * The kit has one set of extraction rules, so one SPEF serves the slow,
   typical and fast corners. It is the sign-off run's own extraction
@@ -583,7 +564,7 @@ handoff-c0``). B1's partitions are B0's, and B2's bank is B0's.
   and timed with it a bank's setup read 8.9 ps below the sign-off's.
 * The Liberty views are written from the functional SDC without its driving
   cells, one corner to a session, so that the top sees each corner's own
-  clock-to-output. B0's and C0's are written from B0's SDC.
+  clock-to-output. B0's are written from B0's SDC.
 * The SDCs are written from each routed level with the sign-off's
   extraction and source nothing. Each port budget counts from its clock's
   arrival at one named register (``-reference_pin``), the one nearest the
@@ -604,8 +585,7 @@ handoff-c0``). B1's partitions are B0's, and B2's bank is B0's.
   then leaves the registers behind the gate unclocked. A timer of that kind
   must hold the gates' ``SE`` pins at 0 in shift mode, as the read back does.
 * The B0 layouts sit beside A0's in the same build and need A0's routed
-  databases first. B1 needs B0's, and B2 needs B1's top and B0's epoch
-  partition, whose pins it takes. C0 is built on its own in ``build/c0``.
+  databases first.
 
 B0
 ==
@@ -617,7 +597,7 @@ level's LEF is identical to A0's, the partitions stand where they stood, and
 the clock arrivals above differ by at most 0.01 ps. The partitions were
 repaired first and the top on their B0 views.
 
-.. list-table:: A0 and B0 under their own constraints, by the router's final reports (``reports/final_timing.rpt``, ``final_limits.rpt``, ``eco_cells.rpt`` and ``logs/eco.log``)
+.. list-table:: A0 and B0 under their own constraints, by the router's final reports (``reports/final_timing.rpt``, ``eco_figures.rpt``, ``eco_cells.rpt`` and ``logs/eco.log``)
    :header-rows: 1
 
    * - figure
@@ -637,31 +617,31 @@ repaired first and the top on their B0 views.
    * - setup WNS at SS (ps, estimate)
      - +26.3
      - +26.2
-     - +33.0
-     - +33.0
-     - +60.0
-     - +60.0
+     - +19.6
+     - +19.6
+     - +43.6
+     - +43.6
    * - hold WNS (ps, estimate)
      - +7.8
      - +5.1
-     - +8.7
-     - +4.3
-     - +6.7
-     - +1.7
+     - +7.3
+     - +2.3
+     - +9.6
+     - +4.6
    * - worst transition under the B0 limit of 100 ps (ps)
      - 119.9
      - 94.5
-     - 102.4
-     - 92.0
-     - 113.6
-     - 95.0
+     - 93.6
+     - 93.6
+     - 123.3
+     - 96.0
    * - cells added for slew / hold
      -
      - 6 / 55
      -
-     - 2 / 11
+     - 0 / 0
      -
-     - 84 / 0
+     - 99 / 0
    * - cells resized or moved
      -
      - 0
@@ -673,133 +653,39 @@ repaired first and the top on their B0 views.
      -
      - 0.15%
      -
-     - 0.06%
+     - 0.00%
      -
-     - 0.18%
+     - 0.21%
    * - hold buffers, share of cell area
      - 4,465, 5.0%
      - 4,520, 5.1%
-     - 104, 0.3%
-     - 115, 0.3%
-     - 3,505, 4.1%
-     - 3,505, 4.1%
+     - 107, 0.3%
+     - 107, 0.3%
+     - 7,857, 9.8%
+     - 7,857, 9.8%
 
 The worst transitions of A0 were read under the B0 constraints
 (``eco/figures.tcl`` on A0's routed database). The bank's 55 hold buffers
 mend scan shift hops into the input queue (the worst end was
 ``u_input_queue.g_slot[1].data[339]``'s scan input), which the 10 ps hold
-uncertainty of B0 brings under zero. Of the epoch partition's 11 hold buffers,
-eight mend B inputs (``m_axi_bid``, ``m_axi_bresp[1]``) as shift mode times
-them, from an input delay of 0 with the top's port buffer left out, where
-A0 had its least hold margin (section Open items); two mend the inputs
-``error_clear_conn[3]`` and ``issue_conn[2]`` and one an internal net. The top meets B0 hold with 1.7 ps to
-spare without a new hold buffer, and its 84 new cells all mend slew. The
-sign-off's figures of both revisions are in the README and the run record
-Release sign-off.
-
-What differs in C0
-==================
-
-C0 is a new layout of the same RTL, floorplan, partitions, macros and
-locked limits, closed with B0's figures (10 ps hold uncertainty, 100 ps
-maximum transition) from synthesis on, with no ECO. It places 217,821
-cells against A0's 232,367 (record "Stepping C0"). For integration:
-
-* The top's outline, 427.248 x 267.030 um, and every port's edge, layer
-  group and order of groups are A0's. The place of a port along its edge is
-  not: C0 is synthesized under B0's constraints, and the pin placer follows
-  the netlist. ``core_clk`` stands at x = 410.2 um (A0 412.1 um). Take
-  every pin from C0's own LEF.
-* The clock latency is shorter. The mean ``core_clk`` arrival at the top's
-  own registers is 352.1 ps at SS and 218.3 ps at FF (A0 468.2 and 288.0
-  ps), and a bank's insertion delay is 197.6 and 122.7 ps (A0 279.9 and
-  153.7 ps); the epoch partition's is A0's to 0.5 ps
-  (``build/c0/LEVEL/reports/final_clock.rpt``). The top's Liberty views
-  carry these arcs.
-* The scan chains have the same ports and the same count, 2 per partition
-  and 11 at the top, with each partition's chains of equal length, but
-  their order differs: every chain runs through one clock gate's flops at
-  a time. Test patterns are therefore C0's own.
-* Hold repair uses the kit's hold buffers (``HB1xp67`` to ``HB4xp67``)
-  besides buffers; no other repair does.
-* The hand-off views lie in ``build/handoff/c0/LEVEL`` with constraint
-  files ending in ``_c0``, written from B0's committed constraints.
-
-What differs in B1
-==================
-
-B1 is B0 with the epoch protocol error registers EPOCH_ERRORS (0x20) and
-EPOCH_ERROR_LAST (0x24) of the interface specification, section Register
-map, made as an ECO on B0's routed top (record "Revision B1"). Its
-partitions are B0's, database, GDS and views unchanged. For integration:
-
-* Ports, pins, pin order, outline, partitions and macros are B0's, and the
-  top's LEF is B0's. The constraints are B0's files, unchanged.
-* The RTL is A0's with the patch ``eco/b1/rtl.patch``, and the bench is the
-  locked bench with ``eco/b1/tb.patch``. ``make b1-sources`` applies both to
-  copies in ``build/b1/src``, whose ``design.json`` names them.
-* The round of B0's top copies the fan-in cones of B1's 72 new registers
-  and of the read registers ``reg_rdata`` and ``reg_status`` from B1's
-  resynthesized top, removes the 134 gates of the old read path that are
-  left driving nothing, and repairs slew and hold around the new cells. It
-  moves and resizes no B0 cell. It added 903 cells (1.90% of the top).
-* The 13 new flops of the ingress hang on an added leaf buffer
-  ``clkbuf_leaf_b1_u_ingress`` on ``clknet_12_26__f_core_clk``, and the 59
-  of the registers on an added leaf buffer ``clkbuf_leaf_b1_u_regs`` on
-  ``clknet_leaf_14_core_clk``, each the parent net of the leaf nearest to
-  them. Both are listed as exceptions of the clock tree in
-  ``signoff/pwc_b1.toml``. The clock arrivals of B0's sinks change by a few
-  ps under those two nets alone.
-* The new flops join the scan chains of the flops nearest to them: 13 in
-  the chain of ``u_drain.candidate_q[0][6]`` and 59 in the chain of
-  ``u_regs.u_errors.low_q[6]``. The chain count and ports are B0's, but two
-  chains are longer, so test patterns are B1's own.
-* The hand-off views lie in ``build/handoff/b1/pwc`` with constraint files
-  ending in ``_b1``, written from B0's committed constraints, together with
-  the ECO scripts, both patches and the cones that the round copied. The
-  partitions' views are B0's, in ``build/handoff/b0``.
-
-What differs in B2
-==================
-
-B2 is B1 with two faults mended (record "Revision B2"): every handshake
-output falls in the first cycle in which its domain is in reset, and a
-flush that waits for no B is acknowledged also while all eight pending
-entries are taken (interface specification, sections Resets and Flush).
-Its bank is B0's, database, GDS and views unchanged. For integration:
-
-* Ports, pins, pin order and outlines of the top and both partitions are
-  B0's, and both LEF files are B0's to the byte. The constraints are B0's
-  files, unchanged.
-* The RTL is B1's with the patch ``eco/b2/rtl.patch``, and the bench is
-  B1's with ``eco/b2/tb.patch``. ``make b2-sources`` applies both to copies
-  in ``build/b2/src``, whose ``design.json`` and ``pwc_epoch.json`` name
-  them.
-* The epoch partition is a new layout of B2's RTL with C0's settings at
-  B0's figures (``flow/b2.tcl``), on B0's pins. Its placement, clock tree
-  and scan chains are its own, with the same chain ports and count, so its
-  Liberty views and test patterns are B2's own. It places 24,278 cells
-  (B0 21,844).
-* The round of B1's top puts an ``AND2x2_ASAP7_75t_SL`` with the domain's
-  reset in front of the buffer that drives each of the eight handshake
-  ports, and buffers the new reset branches: 32 cells added, none moved or
-  resized, B1's clock tree untouched. ``rx_ready``, ``flush_req_ready``,
-  ``m_axi_awvalid``, ``m_axi_wvalid``, ``flush_ack_valid`` and
-  ``m_axi_bready`` now have a path from the top's core reset flop, and
-  ``ring_in_ready`` and ``ring_out_valid`` from the ring's, within the same
-  output budgets.
-* The hand-off views lie in ``build/handoff/b2/pwc`` and
-  ``build/handoff/b2/pwc_epoch`` with constraint files ending in ``_b2``,
-  written from B0's committed constraints, together with the round's
-  scripts, the epoch partition's settings and both patches. The bank's
-  views are B0's, in ``build/handoff/b0``.
+uncertainty of B0 brings under zero. The epoch partition meets B0's figures
+as laid out, since its hold repair already times the flush and B inputs
+from an input delay of 0 as shift mode does, so its round adds nothing and
+its B0 database equals A0's (``make check-eco-unchanged-pwc_epoch``). The
+top meets B0 hold without a new hold buffer, and its 99 new cells all mend
+slew.
 
 Open items
 ==========
 
-* The epoch partition's worst hold is +1.95 ps, in shift mode on
-  ``m_axi_bvalid`` (section Scan), where its shift constraints leave out the
-  top port buffer's 15 ps.
+* The top's sign-off on the new layouts had not ended when these notes
+  were written, and its scan chains, shift slack and static drop were not
+  read again.
+* The top's part of ``m_axi_bready`` is 64.6 ps against the 60 ps allowance
+  (section Port budgets).
+* The top places 7,857 hold buffers, 9.8% of its cell area against the 10%
+  limit, and the banks' registers are clocked 10 to 20 ps ahead of the
+  top's mean at FF (section Clock latency).
 * Flat timing times the ports against the mean clock arrival of the top's own
   registers, as the top's sign-off does. Against the mean of every register
   of the hierarchy the top's inputs read about 15 ps tighter at SS.

@@ -263,6 +263,10 @@ Handshakes
 * ``m_axi_awvalid``, ``m_axi_wvalid``, ``flush_ack_valid`` and
   ``ring_out_valid`` stay high with a stable payload until their handshake.
   None of them waits for its ready before rising.
+* ``flush_ack_ready`` must not wait for ``rx_ready`` or
+  ``flush_req_ready``. While a flush waits for one of the eight pending
+  entries, both stay low until the acknowledgements ahead of it have been
+  taken (see Flush).
 * The AW and W of one line enter the block's output buffers in the same
   cycle and may be accepted in different cycles, in either order. The block
   needs neither to be accepted first. Neither channel runs more than two lines
@@ -370,30 +374,9 @@ The registers are in the ``core_clk`` domain and reset by a core reset.
      - RW
      - 0
      - 32 bits
-   * - 0x20
-     - EPOCH_ERRORS (B1 only)
-     - RO
-     - 0
-     - writes settled as an epoch protocol error, wraps at 2^32
-   * - 0x24
-     - EPOCH_ERROR_LAST (B1 only)
-     - RO
-     - 0
-     - of the latest such write: [7:0] connection, [9:8] its ``rx_epoch``,
-       [11:10] the newest epoch it was settled into, [31] set once any has
-       been counted, other bits 0
 
 A write to a read-only register is ignored and answered with status OK. Any
-other offset answers status 2 with read data 0. A0, B0 and C0 have no
-register at 0x20 and 0x24 and answer there with status 2.
-
-EPOCH_ERRORS and EPOCH_ERROR_LAST take a write when the ingress settles it,
-as it leaves the ingress head, in the order of the rx handshakes. A read
-served three or more core cycles after that sees the write. Both are
-cleared by a core reset only, and a ring reset leaves them as they are. A
-read returns the value in the core cycle in which the request is served,
-which lies between the arrival of its data word and the departure of its
-response header.
+other offset answers status 2 with read data 0.
 
 Epochs
 ======
@@ -425,8 +408,7 @@ before it.
        ``rx_ready`` falls once two writes wait.
    * - any other value
      - Protocol error. The write is handled in every respect as a write of the
-       newest epoch. In A0, B0 and C0 no register counts the error. B1
-       counts it in EPOCH_ERRORS and records it in EPOCH_ERROR_LAST.
+       newest epoch. No register counts the error.
 
 The oldest open epoch closes when a newer epoch is open and every write of it
 is durable. A write is durable once the line holding it has had its B
@@ -559,24 +541,24 @@ acknowledgement guarantees nothing.
 Every accepted flush gets exactly one acknowledgement, and two flushes of the
 same connection and epoch are acknowledged separately.
 
-Up to eight flushes can wait for durable writes, and ``flush_req_ready``
-falls when the block's two-entry input buffer is full. In A0, B0, B1 and C0 a
-further flush waits in that buffer until one of the eight is acknowledged,
-even if it could be acknowledged at once, and flushes are checked in the
-order they were accepted.
+Up to eight flushes can wait for durable writes, and flushes are checked in
+the order they were accepted. A further flush waits in the block's
+two-entry input buffer until one of the eight is acknowledged, and
+``flush_req_ready`` falls when that buffer is full.
 
-B2 checks a further flush all the same, in a spare entry. A flush that waits
-for no B is acknowledged from there by tf+5 when ``flush_ack_ready`` is high,
-no other flush waits in the input buffer and no write of its own connection
-is held in the ingress. Writes of other connections delay it only while they
-may open the epoch it names (see above). A flush that must wait for a B stays
-in the input buffer and is checked again within 16 cycles, or as soon as one
-of the eight is acknowledged, and the flush behind it may be checked and
-acknowledged first. Each check takes a read slot of the counts, which holds
-the ingress for a cycle, so two such flushes cost the ingress up to one
-cycle in eight. Two flushes that must wait fill the input buffer, and
-``flush_req_ready`` then stays low until one of them or one of the eight is
-acknowledged, however long their connections go on writing.
+While a flush waits there, the block accepts no write and no further flush.
+``rx_ready`` is low from the third cycle after a flush at the head of the
+input buffer finds every entry taken, which is the fourth cycle after its
+handshake when no flush is ahead of it, and ``flush_req_ready`` from the
+second. Both stay low until that flush has been filed and every
+acknowledgement that became ready meanwhile has been presented. Since a
+pending flush covers the writes of its connection accepted while it waits,
+the eight then complete on the writes accepted up to two cycles after the
+flush found them taken. A flush therefore waits for room at most until
+those writes have their B and the acknowledgements ahead of it have been
+taken, however long other connections would go on writing. A flush is
+read from the counts once, when it is filed, and is not checked again
+while it waits.
 
 Errors
 ======
@@ -601,13 +583,7 @@ Errors
   the same cycle as a clear leaves the flop set.
 * Protocol errors (an ``rx_epoch`` that is neither newest nor newest + 1, a B
   with an ID that is not outstanding) have no effect beyond those described
-  above. A0, B0 and C0 report neither. B1 reports the first kind in
-  EPOCH_ERRORS and EPOCH_ERROR_LAST (see Register map), so that software
-  can see that a flush of the epoch that the sender named may have been
-  acknowledged while such a write was still in the cache. A write that
-  waits in the ingress behind a fifth epoch is counted when it leaves the
-  ingress head. A B with an ID that is not outstanding is reported by no
-  revision.
+  above, and neither is reported.
 
 Shared resources
 ================
@@ -711,7 +687,10 @@ flush.
 The rates are measured by the testbench's workload run, which prints
 ``FIGURE ingress_gbps`` (64 bytes per rx handshake) and
 ``FIGURE drain_gbps`` (64 bytes per W handshake) over its timed window. The
-goal is 63.4 GB/s for each. The workload scatters its addresses over the
+goal is 63.4 GB/s for each. No write is accepted while a flush waits for one
+of the eight pending entries (see Flush), so a host that keeps more than
+eight flushes waiting on connections that go on writing pauses its writes
+for about the B latency each time. The workload scatters its addresses over the
 banks, keeps ``m_axi_awready`` and ``m_axi_wready`` high, and answers every
 line 120 cycles after its W handshake. Because lines of the next epoch wait
 for every B of older epochs, each change of the drain epoch leaves AXI idle

@@ -268,13 +268,20 @@ for it and for a flush filed in the same cycle. When all eight entries are in
 use the next flush waits at the head of the flush input buffer, and
 ``flush_req_ready`` falls once that buffer is full.
 
-Revision B2 files such a flush in a ninth, spare entry instead, with either
-entry of the input buffer, and leaves it in the buffer until the spare
-acknowledges it. The spare keeps no counts, only whether each slot is still
-drained. It is acknowledged ahead of the other entries and is dropped four
-cycles after its named epoch is settled. A dropped flush is marked and not
-taken by the spare again until a shared counter of 16 cycles wraps or an
-entry is free, so that the retries cost few count reads.
+While a flush waits at the head of the input buffer for an entry (the
+flush check's own condition, ``request_valid`` without ``flush_read``), the
+partition raises ``inc_hold``, and the ingress accepts no write until it
+falls: the ingress registers it and takes it into the enable of its skid
+buffer's registered ready, so ``rx_ready`` is low from the third cycle after
+the flush found no room. Writes already in the skid buffer still leave it.
+An entry covers the later writes of its connection (below), so without the
+hold eight entries of connections that keep writing would keep every
+further flush out for as long as they write; with it they complete on the
+writes accepted before. ``inc_hold`` stays high until no completed entry
+waits for the acknowledgement buffer and that buffer holds no
+acknowledgement behind another, and the flush input buffer accepts nothing
+while it is high, so that flushes of durable connections filed behind it
+cannot stretch it. A flush is read from the counts once, when it is filed.
 
 The named epoch of a flush is settled two cycles after its handshake. That is
 the first cycle in which the partition sees exactly the writes accepted before
@@ -355,9 +362,11 @@ partition port is registered next to its pin (each input captured before any
 logic uses it, each output driven straight from a register), and the top's own
 ends of the spine are registered too. ``flush_req_*``, ``flush_ack_*`` and
 ``m_axi_b*`` pass the top through a port buffer and a routed wire each, and
-the epoch partition's port registers are the only registers on them. In
-revision B2 the three handshake outputs among them also pass an AND with the
-top's core reset flop. All pulses are one cycle per event.
+the epoch partition's port registers are the only registers on them. The
+three handshake outputs among them also pass an AND with the top's core
+reset flop, so that they are low from the first cycle of a reset; every
+other handshake output is ANDed with its domain's reset flop inside its
+buffer. All pulses are one cycle per event.
 
 .. list-table::
    :header-rows: 1
@@ -386,6 +395,12 @@ top's core reset flop. All pulses are one cycle per event.
      - epoch, ingress
      - While the ingress sees it high, it sends no write and no increment. One
        cycle for each A read slot that a flush takes.
+   * - write hold
+     - ``inc_hold`` (1)
+     - epoch, ingress
+     - While the ingress sees it high, its skid buffer's ready stays low. High
+       while a flush waits for a pending entry (section Flush check and
+       pending table).
    * - held writes
      - ``held_valid`` (2), ``held_conn`` (16)
      - ingress, epoch
@@ -1106,7 +1121,7 @@ What the models leave out
 - Pipeline model, count part: two connections and two slots with no epoch
   close, a skid buffer of two, an A queue of two, a D queue of one and one
   pending entry, counts modulo 4. ``inc_stall`` has no latency. The ID table,
-  the error flops and the flush input buffer are left out.
+  the error flops, the flush input buffer and the write hold are left out.
 
 What had to be decided
 ----------------------
