@@ -114,9 +114,15 @@ frozen.start is the final layout itself``); it is a 'tool:' row, with
 ``make check-eco-unchanged-pwc_epoch`` standing in. ``pwc_bank`` and
 ``pwc_bank_b0`` passed again with their recorded figures. A run of A0's
 top on the layout of commit cf1dc89's RTL passed 28 checks and failed
-``levels`` alone, on a bank report older than the RTL. The runs of A0's and
-B0's tops on the final layouts had not ended when this record was written,
-and flat timing, the top's own checks and the hand-off were not run.
+``levels`` alone, on a bank report older than the RTL. On the final layout
+A0's top gave SIGNOFF PASS (setup +67.1 ps, hold +9.7 ps, drop 0.93% /
+0.70%, 46,266 cells, mutants 27 of 30 and 20 of 20). Its survivor 21,
+'&full_next' stuck at 0 in the flush input buffer's ready, is killed by a
+bench test added after the run (three flushes back to back behind eight
+that wait). B0's top run had not ended when this record was written, and
+flat timing, the top's own checks and the hand-off were not run::
+
+    SIGNOFF PASS pwc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 B1's round on the new B0 top left setup at -498 ps on
 ``u_ingress.epoch_error_valid``, through the bank hash and credit logic
