@@ -14,9 +14,6 @@ Guanaco-PWC interface specification.
 The figures below were read from the routed layouts of one build of commit
 4450cf4, in which the epoch partition and the top were laid out from the
 RTL of commit dbfff04 and the bank is the release's, and from their B0 ECO.
-The scan chains of the top and its shift slack and static drop were not
-read again on the new layouts, and their tables give the release build's
-figures, as each says.
 Each table names the report it came from, as a path in the build folder
 (``build/LEVEL`` for A0, ``build/b0/LEVEL`` for B0). Slack and static
 drop figures rest on the register files' typical-only Liberty view, derated by
@@ -302,7 +299,7 @@ Scan
   synchronizer.
 * The kit's scan flop has only an inverted output, so a chain may invert.
 
-.. list-table:: Chains of the release build (commit 611d6e0), from the chain trace that ``make scan-sim-pwc`` writes (``chains.txt``); the epoch partition's chains now hold 1,606 flops each, and the top's were not traced again
+.. list-table:: Chains of A0's top (commit 4450cf4), from the chain trace that ``make scan-sim-pwc`` writes (``build/gls/pwc/scan/chains.txt``); pins from ``build/pwc/final/final.def``
    :header-rows: 1
 
    * - chain
@@ -313,75 +310,76 @@ Scan
      - pins (x, um)
    * - 0
      - ``u_bank0`` chain 0, 5,242
-     - 1,024
-     - 6,266
+     - 978
+     - 6,220
      - true
      - in 177.8, out 178.0
    * - 1
      - ``u_bank0`` chain 1, 5,242
-     - 785
-     - 6,027
-     - inverted
+     - 612
+     - 5,854
+     - true
      - in 177.8, out 178.1
    * - 2
      - ``u_bank1`` chain 0, 5,242
-     - 1,974
-     - 7,216
-     - true
-     - in 358.9, out 359.1
+     - 2,473
+     - 7,715
+     - inverted
+     - in 358.8, out 359.1
    * - 3
      - ``u_bank1`` chain 1, 5,242
-     - 1,774
-     - 7,016
-     - true
+     - 2,109
+     - 7,351
+     - inverted
      - in 358.9, out 359.1
    * - 4
      - ``u_bank2`` chain 0, 5,242
-     - 1,179
-     - 6,421
-     - inverted
+     - 930
+     - 6,172
+     - true
      - in 177.9, out 178.1
    * - 5
      - ``u_bank2`` chain 1, 5,242
-     - 628
-     - 5,870
+     - 684
+     - 5,926
      - true
      - in 177.9, out 178.2
    * - 6
      - ``u_bank3`` chain 0, 5,242
-     - 388
-     - 5,630
+     - 586
+     - 5,828
      - true
-     - in 359.0, out 359.2
+     - in 358.9, out 359.1
    * - 7
      - ``u_bank3`` chain 1, 5,242
-     - 32
-     - 5,274
+     - 124
+     - 5,366
      - true
-     - in 359.1, out 359.2
+     - in 359.0, out 359.2
    * - 8
-     - ``u_epoch`` chain 0, 1,605
-     - 922
-     - 2,527
-     - inverted
-     - in 362.9, out 397.9
+     - ``u_epoch`` chain 0, 1,606
+     - 94
+     - 1,700
+     - true
+     - in 362.9, out 401.0
    * - 9
      - ``u_epoch`` chain 1, 1,606
-     - 105
-     - 1,711
-     - inverted
-     - in 363.0, out 398.2
+     - 222
+     - 1,828
+     - true
+     - in 363.0, out 399.0
    * - 10
      - none
      - 245 (``ring_clk``)
      - 245
      - inverted
-     - in 426.3, out 381.4
+     - in 426.3, out 382.7
 
-The longest chain takes 7,216 shift cycles, 72.2 us at 100 MHz. In shift the
+The longest chain takes 7,715 shift cycles, 77.2 us at 100 MHz. B0's ECO
+adds buffers only and keeps these chains. In shift the
 tester has 3 ns of the 10 ns cycle at every port. The whole
-sign-off runs (``build/signoff/LEVEL/report.json``) give these shift slacks,
-the bank's and the top's from the release:
+sign-off runs of A0 (``build/signoff/LEVEL/report.json``) give these shift
+slacks; the bank's run is the release's layout, run again on this build:
 
 .. list-table:: Shift mode slack (estimate)
    :header-rows: 1
@@ -393,11 +391,11 @@ the bank's and the top's from the release:
      - +6.746 ns
      - +7.7 ps
    * - ``pwc_epoch``
-     - +6.627 ns
+     - +6.587 ns
      - +10.2 ps
    * - ``pwc``
-     - +0.806 ns
-     - +7.8 ps
+     - +0.744 ns
+     - +9.7 ps
 
 The epoch partition's shift constraints keep a minimum input delay of 0 on the
 B and flush ports, so its worst hold there leaves out the top port buffer's
@@ -457,18 +455,18 @@ and 10 mW that the specification models for static drop.
      - ``build/signoff/pwc_epoch/report.json``, PASS
    * - ``pwc``
      - 2%
-     - 0.92%, 6.46 mV
-     - 0.70%, 4.90 mV
+     - 0.93%, 6.48 mV
+     - 0.70%
      - ``build/signoff/pwc/report.json``, PASS
    * - sum of the top and the worst partition
      - 3%
-     - 1.30%
-     - 1.22%
+     - 1.53%
+     - 1.15%
      - ``make check-targets-pwc``, PASS
 
-The bank's and the top's figures and the sum are those of the release run
-(A0, commit 611d6e0), at 505 mW for the whole block; the top's were not
-read again on its new layout. The top's analysis takes each partition's power from the
+The figures are those of A0's whole runs on this build (the bank's layout
+is the release's), at 505 mW for the whole block; B0's runs give the same
+drops to the digit shown. The top's analysis takes each partition's power from the
 partition's own run and draws it at the middle of each of the partition's
 supply pin shapes. The partitions' abstracts therefore give each M6 strap
 as abutting pieces of 10 to 11 um (about the top's M7 pitch), so that the current
@@ -678,14 +676,19 @@ slew.
 Open items
 ==========
 
-* The top's sign-off on the new layouts had not ended when these notes
-  were written, and its scan chains, shift slack and static drop were not
-  read again.
 * The top's part of ``m_axi_bready`` is 64.6 ps against the 60 ps allowance
   (section Port budgets).
 * The top places 7,857 hold buffers, 9.8% of its cell area against the 10%
-  limit, and the banks' registers are clocked 10 to 20 ps ahead of the
-  top's mean at FF (section Clock latency).
+  limit (4.1% in release 1.0). ``python3 scripts/hold_sources.py
+  build/pwc/final/final.v`` puts 5,139 of them on the ``cand_*`` outputs of
+  the east banks ``u_bank1`` and ``u_bank3`` (4,183 on ``cand_data``), and
+  1,345 behind the ``rx_*`` input ports; the west banks' outputs have none.
+  The banks' registers are clocked 10.4 to 19.8 ps ahead of the top's mean
+  at FF, against 2.6 ps ahead to 5.8 ps after it in the release (section
+  Clock latency). Why the east banks alone need them (shorter wires to the
+  registers that take the candidates, by the floorplan) was not measured.
+  A top tree that brings the banks' pins later at FF would need a new
+  layout of the top.
 * Flat timing times the ports against the mean clock arrival of the top's own
   registers, as the top's sign-off does. Against the mean of every register
   of the hierarchy the top's inputs read about 15 ps tighter at SS.

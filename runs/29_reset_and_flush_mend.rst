@@ -119,10 +119,71 @@ A0's top gave SIGNOFF PASS (setup +67.1 ps, hold +9.7 ps, drop 0.93% /
 0.70%, 46,266 cells, mutants 27 of 30 and 20 of 20). Its survivor 21,
 '&full_next' stuck at 0 in the flush input buffer's ready, is killed by a
 bench test added after the run (three flushes back to back behind eight
-that wait). B0's top run had not ended when this record was written, and
-flat timing, the top's own checks and the hand-off were not run::
+that wait)::
 
     SIGNOFF PASS pwc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+B0's top was run whole on the same build later (signoff 1.6d, 8 cores). It
+passed every check but ``levels``, which reads the epoch partition's OPEN
+verdict (setup +67.2 ps, hold +4.7 ps, drop 0.93%, 46,365 cells, the round's
+99 buffers 0.21% of cells)::
+
+    OPEN  levels       1 of 2 items passed, 0 s
+            fail pwc_epoch: build/signoff/pwc_epoch_b0/report.json says OPEN [open: tool: ...]
+    SIGNOFF OPEN pwc_b0 (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+The frozen check and the ECO goal of ``pwc_epoch_b0`` were tried again with
+signoff 1.6d (``--only frozen,goals``) and stop the same way::
+
+    OPEN  frozen       0 of 1 items passed, 3 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+
+On the same build, the hand-off of A0 and B0 and its read back
+(``make handoff-a0 handoff-timing-a0``, the same for B0) passed every
+figure, and the own checks (``make own-checks``, ``make own-checks-b0``)
+passed: scan shift and reset of every level, layout targets, summed
+static drop, and flat timing of the whole block in both modes at SS and
+FF. ``make check-eco-unchanged-pwc_epoch`` and its bad-input case passed.
+
+.. list-table:: Top, own checks on the final layouts (``build/checks``, ``build/b0/checks``)
+   :header-rows: 1
+
+   * - figure
+     - A0
+     - B0
+   * - flat setup, func SS (worst level)
+     - +19.5 ps (``u_epoch``; top +50.0)
+     - +19.5 ps
+   * - flat hold, func FF
+     - +7.8 ps (banks; top +9.6)
+     - +4.6 ps
+   * - hold buffers at the top
+     - 7,857, 9.84% of cell area
+     - 7,857, 9.83%
+   * - summed drop VDD / VSS
+     - 1.53% / 1.15%
+     - 1.53% / 1.15%
+   * - longest scan chain
+     - 7,715 flops (chain 2)
+     - the same chains
+
+The top's hold buffers were traced to their sources on A0's final netlist
+(``python3 scripts/hold_sources.py build/pwc/final/final.v``)::
+
+    7857 hold buffers in pwc (build/pwc/final/final.v)
+    by the source of their chain:
+      2490  partition u_bank3 pin cand_data
+      1693  partition u_bank1 pin cand_data
+      1170  port rx_data
+       601  cell BUFx4
+       443  cell SDFHx1
+       333  partition u_bank3 pin cand_strb
+
+The east banks' candidate outputs carry 5,139 of them, the west banks'
+none, and the ``rx_*`` ports 1,345. The top's tree clocks the banks'
+registers 10.4 to 19.8 ps before the top's mean at FF, where the release
+layout had 2.6 ps before to 5.8 ps after (integration notes, Clock
+latency). No new top layout was made for it.
 
 B1's round on the new B0 top left setup at -498 ps on
 ``u_ingress.epoch_error_valid``, through the bank hash and credit logic

@@ -514,7 +514,7 @@ wires. Areas are the standard-cell and macro area that the stage reports.
    * - `Handshakes at reset and flushes behind the pending entries <29_reset_and_flush_mend.rst>`_
      - 4450cf4
      - ``pwc_epoch`` A0 and B0, ``pwc`` A0 and B0
-     - epoch partition and top laid out again to GDS, B0 ECO; A0 epoch and top SIGNOFF PASS, B0 epoch OPEN on tool rows, B0 top run not ended
+     - epoch partition and top laid out again to GDS, B0 ECO; A0 epoch and top SIGNOFF PASS, B0 epoch and top OPEN on tool rows alone, own checks and hand-off read back of A0 and B0 pass
      - epoch +25.6, top +67.1
      - 0
      - epoch +10.2, top +9.7
