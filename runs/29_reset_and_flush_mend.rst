@@ -185,6 +185,22 @@ registers 10.4 to 19.8 ps before the top's mean at FF, where the release
 layout had 2.6 ps before to 5.8 ps after (integration notes, Clock
 latency). No new top layout was made for it.
 
+The whole of it was then run from a new checkout of commit d7a6394 with an
+empty build folder (``make signoff SIGNOFF_ARGS=--record``, 14:25 to 15:45
+UTC). Every level rebuilt to the same final DEF, byte for byte, the
+recorded figures did not change, and the run ended::
+
+    SIGNOFF PASS pwc_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pwc_bank_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pwc_epoch: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN pwc_epoch_b0 (not signed off): 26 passed; open: frozen, goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pwc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN pwc_b0 (not signed off): 28 passed; open: levels; not applicable: lock, antenna, rebuilt, faults, record
+    every build, sign-off run and own check passed
+
+The lock check found no locked limits to compare beside that checkout and
+reads N/A; in the working build it passed (``pwc_b0``: 2 of 2).
+
 B1's round on the new B0 top left setup at -498 ps on
 ``u_ingress.epoch_error_valid``, through the bank hash and credit logic
 that it copied from B1's netlist, so B1 is no longer delivered.
