@@ -36,6 +36,7 @@ ci-function:
 	$(MAKE) --no-print-directory bench-extra
 	$(MAKE) --no-print-directory bench-extra-unmended
 	$(MAKE) --no-print-directory bench-extra-b2
+	$(MAKE) --no-print-directory bench-extra-full-hold
 
 ci-layout: gpl-pwc_bank check-floorplan-pwc_bank check-floorplan-bad
 	$(MAKE) equiv-pwc_bank EQUIV_NETLIST=$(BUILD)/pwc_bank/3_1_gpl/netlist.v

@@ -30,7 +30,7 @@ module pwc_epoch
   input  logic [CONN_W-1:0]       inc_conn,
   input  logic [EPOCH_W-1:0]      inc_epoch,
   output logic                    inc_stall,
-  output logic                    inc_hold,       // a flush waits for a pending entry: accept no write
+  output logic                    inc_hold,       // a covered write came while a flush waits for room: accept no write
   input  logic [1:0]              held_valid,
   input  logic [2*CONN_W-1:0]     held_conn,
 
@@ -157,6 +157,8 @@ module pwc_epoch
   logic [CONN_W-1:0]           ack_conn;
   logic [EPOCH_W-1:0]          ack_epoch;
   logic                        ack_error;
+  logic                        covered_arriving;
+  logic                        room_wait;
 
   // EPOCH ORDER
   logic [EPOCH_W-1:0]          newest_next;
@@ -384,7 +386,7 @@ module pwc_epoch
   ) u_request (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
-    .enable       (!init_busy && !inc_hold),
+    .enable       (!init_busy && !room_wait),
     .in_valid     (flush_req_valid),
     .in_ready     (flush_req_ready),
     .in_data      ({flush_req_conn, flush_req_epoch}),
@@ -491,7 +493,8 @@ module pwc_epoch
     .ack_valid         (ack_valid),
     .ack_conn          (ack_conn),
     .ack_epoch         (ack_epoch),
-    .ack_error         (ack_error)
+    .ack_error         (ack_error),
+    .covered_arriving  (covered_arriving)
   );
 
   // FLUSH ACKNOWLEDGEMENTS
@@ -508,20 +511,27 @@ module pwc_epoch
     .out_data  ({flush_ack_conn, flush_ack_epoch, flush_ack_error})
   );
 
-  // WRITE HOLD
+  // FLUSH AND WRITE HOLDS
   // An entry covers the writes of its connection accepted while it waits, so
-  // eight entries of connections that keep writing would keep a further
-  // flush in the input buffer for as long as they write. While a flush waits
-  // there for an entry, the ingress accepts no write, and each entry
-  // completes once the writes accepted before are durable. The hold lasts
-  // until every entry that completed meanwhile has its acknowledgement at
-  // the head of the acknowledgement buffer, and no flush is accepted while
-  // it lasts, so that flushes filed behind it cannot stretch it.
+  // eight entries of connections that keep writing to the epochs that they
+  // flushed would keep a further flush in the input buffer for as long as
+  // they write. While a flush waits there for an entry, the input buffer
+  // accepts no further flush (room_wait). Once a write that an entry covers
+  // arrives from the ingress meanwhile, the ingress accepts no write
+  // (inc_hold), and each entry completes once the writes accepted up to then
+  // are durable. Writes of other connections, which no entry waits for, go
+  // on until such a write comes. Each hold lasts until every entry that
+  // completed meanwhile has its acknowledgement at the head of the
+  // acknowledgement buffer; since no flush is accepted for as long, flushes
+  // filed behind the waiting one cannot stretch either.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      room_wait <= 1'b0;
       inc_hold <= 1'b0;
     end else begin
-      inc_hold <= (request_valid && !flush_read) || (inc_hold && (ack_found || !ack_space));
+      room_wait <= (request_valid && !flush_read) || (room_wait && (ack_found || !ack_space));
+      inc_hold <= (request_valid && !flush_read && (covered_arriving || inc_hold))
+               || (inc_hold && (ack_found || !ack_space));
     end
   end
 

@@ -56,7 +56,10 @@ module pwc_epoch_pending
   output logic                              ack_valid,
   output logic [CONN_W-1:0]                 ack_conn,
   output logic [EPOCH_W-1:0]                ack_epoch,
-  output logic                              ack_error
+  output logic                              ack_error,
+
+  // WRITE HOLD
+  output logic                              covered_arriving  // a write that an entry covers arrives
 );
 
   localparam int SLOTS = 1 << EPOCH_W;
@@ -328,6 +331,19 @@ module pwc_epoch_pending
         drained[i] <= drained_next[i];
         sticky[i] <= sticky_next[i];
         closed[i] <= closed_next[i];
+      end
+    end
+  end
+
+  // COVERED ARRIVAL
+  // A write of an entry's connection to a slot that the entry covers, arriving from the ingress
+  // (the last of the uncounted writes). Every write that the ingress sends arrives here once.
+  always_comb begin
+    covered_arriving = 1'b0;
+    for (int i = 0; i < PENDING; i++) begin
+      if (valid[i] && uncounted_valid[UNCOUNTED-1] && uncounted_conn[UNCOUNTED-1] == conn[i]
+          && covered[i][uncounted_slot[UNCOUNTED-1]]) begin
+        covered_arriving = 1'b1;
       end
     end
   end

@@ -17,7 +17,7 @@ module pwc_ingress
   // FROM THE EPOCH PARTITION
   input  logic                   init_busy,
   input  logic                   inc_stall,
-  input  logic                   inc_hold,        // a flush waits for a pending entry
+  input  logic                   inc_hold,        // a covered write came while a flush waits for room
   input  logic [EPOCH_W-1:0]     drain_epoch,
 
   // WRITES TO THE BANKS
@@ -99,8 +99,9 @@ module pwc_ingress
   end
 
   // SKID BUFFER
-  // No write is accepted while a flush waits for a pending entry, so that
-  // the entries complete on the writes already accepted and the flush finds
+  // No write is accepted while inc_hold is high: a flush waits for a
+  // pending entry, and a write that an entry covers has come meanwhile. The
+  // entries then complete on the writes already accepted and the flush finds
   // room. Writes in the buffer still leave it.
   assign rx_write = '{
     epoch:   rx_epoch,

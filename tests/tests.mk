@@ -3,7 +3,7 @@
 # handshakes at a reset edge (run resets) and of flushes behind the pending
 # entries (run flush_latency): a flush of a durable connection behind eight
 # and behind ten writers' flushes, and the write and drain rates while ten
-# writers' flushes wait.
+# writers' flushes wait and while flushes of idle connections wait for room.
 #   make bench-extra           the patched bench's twelve runs on rtl/
 #   make bench-extra-unmended  resets and flush_latency on the RTL before the
 #                              mend (tests/cases/unmended.patch on a copy),
@@ -13,6 +13,11 @@
 #                              before the mend with eco/b1/rtl.patch and
 #                              eco/b2/rtl.patch), where the ten-writer and
 #                              rate tests must each fail
+#   make bench-extra-full-hold flush_latency on the RTL whose write hold
+#                              stops every write while a flush waits for
+#                              room (tests/cases/full_hold.patch, commit
+#                              dbfff04), where the rate test with flushes of
+#                              idle connections must fail
 EXTRA_BUILD = $(BUILD)/bench-extra
 EXTRA_SRC = $(EXTRA_BUILD)/src
 EXTRA_TB = $(addprefix $(EXTRA_SRC)/tb/,pwc_ref_model.sv pwc_tb_axi.sv pwc_tb_ring.sv pwc_tb.sv)
@@ -30,6 +35,12 @@ $(EXTRA_SRC)/unmended/rtl/pwc.sv: $(wildcard rtl/*.sv rtl/macros/*.sv) tests/cas
 	cp -r rtl $(EXTRA_SRC)/unmended/
 	patch -s -d $(EXTRA_SRC)/unmended -p1 < tests/cases/unmended.patch
 
+$(EXTRA_SRC)/full_hold/rtl/pwc.sv: $(wildcard rtl/*.sv rtl/macros/*.sv) tests/cases/full_hold.patch
+	rm -rf $(EXTRA_SRC)/full_hold
+	mkdir -p $(EXTRA_SRC)/full_hold
+	cp -r rtl $(EXTRA_SRC)/full_hold/
+	patch -s -d $(EXTRA_SRC)/full_hold -p1 < tests/cases/full_hold.patch
+
 $(EXTRA_SRC)/b2/rtl/pwc.sv: $(EXTRA_SRC)/unmended/rtl/pwc.sv eco/b1/rtl.patch eco/b2/rtl.patch
 	rm -rf $(EXTRA_SRC)/b2
 	mkdir -p $(EXTRA_SRC)/b2
@@ -37,7 +48,7 @@ $(EXTRA_SRC)/b2/rtl/pwc.sv: $(EXTRA_SRC)/unmended/rtl/pwc.sv eco/b1/rtl.patch ec
 	patch -s -d $(EXTRA_SRC)/b2 -p1 < eco/b1/rtl.patch
 	patch -s -d $(EXTRA_SRC)/b2 -p1 < eco/b2/rtl.patch
 
-.PHONY: bench-extra bench-extra-unmended bench-extra-b2
+.PHONY: bench-extra bench-extra-unmended bench-extra-b2 bench-extra-full-hold
 bench-extra: $(EXTRA_SRC)/tb/pwc_tb.sv
 	$(MAKE) --no-print-directory bench TB_BUILD=$(EXTRA_BUILD)/tb 'TB_FILES=$(EXTRA_TB)'
 
@@ -65,3 +76,7 @@ bench-extra-b2: $(EXTRA_SRC)/tb/pwc_tb.sv $(EXTRA_SRC)/b2/rtl/pwc.sv
 	$(call extra_must_fail,$(EXTRA_SRC)/b2/rtl,tb-b2,\
 		flush_latency.1=behind_the_flushes_of_ten_writers \
 		flush_latency.1=flushes_wait_the_ingress_takes,flush_latency:1)
+
+bench-extra-full-hold: $(EXTRA_SRC)/tb/pwc_tb.sv $(EXTRA_SRC)/full_hold/rtl/pwc.sv
+	$(call extra_must_fail,$(EXTRA_SRC)/full_hold/rtl,tb-full-hold,\
+		flush_latency.1=while_flushes_of_idle_connections_wait_for_room,flush_latency:1)
