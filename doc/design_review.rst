@@ -790,3 +790,72 @@ done about each:
      -
      -
      - ``verilator --lint-only -Wall`` on both RTL trees
+
+Write hold after a covered write
+================================
+
+The write hold of the mend above stopped every write while a flush waited
+for one of the eight pending entries, for about the B latency of the writes
+ahead of it, whoever wrote them. A case in the workload's conditions, with
+twelve connections that each write once and then flush in rounds of 3,000
+cycles, read 61.62 GB/s both ways against the 63.4 GB/s goal. Commit
+9fb79e9 raises ``inc_hold`` only once a write that a pending entry covers
+arrives while a flush waits for room, and keeps the flush input buffer
+closed on its own hold (record "Write hold after a covered write").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - N1
+     - Writes of connections that no flush covers stop while a flush waits
+       for room: rates 61.62 / 61.62 GB/s, ``rx_ready`` low in 782 of
+       21,000 cycles.
+     - fault
+     - The hold waits for a covered write (commit 9fb79e9): 63.91 / 63.91
+       GB/s, ``rx_ready`` low in 31 cycles, the count reads.
+     - ``make bench-extra`` (rate test with flushes of idle connections
+       waiting for room), which ``make bench-extra-full-hold`` requires to
+       fail on the RTL of commit dbfff04
+   * - N2
+     - The rate test with ten writers' flushes opens its window after the
+       one pause that those flushes cause, so it does not time a pause.
+     - risk
+     - Left as it is; the new rate test puts seven rounds of waiting
+       flushes inside its window.
+     - ``make bench-extra``
+   * - N3
+     - With ``inc_hold`` tied low in the mended RTL, the eight- and
+       ten-writer tests fail again, so the hold still bounds the wait.
+     -
+     -
+     - a probe run of the extra bench on a copy of the RTL
+   * - N4
+     - Findings M1, M3 and M5 stand, now only where a covered write has
+       started the hold: ``rx_ready`` then waits on ``flush_ack_ready``
+       (M3), and the hold may fall for a cycle between two waiting flushes
+       and rises again at the next covered write (M5).
+     - risk
+     - No change.
+     - as above
+   * - N5
+     - Lint: no new warning on the changed modules.
+     -
+     -
+     - ``verilator --lint-only -Wall`` on both RTL trees (21 warnings
+       each, as before)
+   * - N6
+     - Mutants that survive the sign-off's draws on commit 9fb79e9's RTL:
+       epoch partition 1, 15, 25, 94 and 106, top 1, 2, 21 and 103.
+     - risk
+     - A bench test for 15 (a flush of a closed epoch that waits for room
+       in the second entry of the input buffer while its connection's B
+       is held). The extra bench fails each of 15, 21, 94, 103 and 106
+       applied by hand to a copy of the RTL. 1 and 25 (count fields) and
+       the top's 1 and 2 stand as argued in the record "Mutants".
+     - ``make bench-extra``; the record "Write hold after a covered write"

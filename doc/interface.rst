@@ -265,8 +265,9 @@ Handshakes
   None of them waits for its ready before rising.
 * ``flush_ack_ready`` must not wait for ``rx_ready`` or
   ``flush_req_ready``. While a flush waits for one of the eight pending
-  entries, both stay low until the acknowledgements ahead of it have been
-  taken (see Flush).
+  entries, ``flush_req_ready`` stays low until the acknowledgements ahead of
+  it have been taken, and so does ``rx_ready`` once a write that a pending
+  flush covers has come meanwhile (see Flush).
 * The AW and W of one line enter the block's output buffers in the same
   cycle and may be accepted in different cycles, in either order. The block
   needs neither to be accepted first. Neither channel runs more than two lines
@@ -546,112 +547,23 @@ the order they were accepted. A further flush waits in the block's
 two-entry input buffer until one of the eight is acknowledged, and
 ``flush_req_ready`` falls when that buffer is full.
 
-While a flush waits there, the block accepts no write and no further flush.
-``rx_ready`` is low from the third cycle after a flush at the head of the
-input buffer finds every entry taken, which is the fourth cycle after its
-handshake when no flush is ahead of it, and ``flush_req_ready`` from the
-second. Both stay low until that flush has been filed and every
-acknowledgement that became ready meanwhile has been presented. Since a
-pending flush covers the writes of its connection accepted while it waits,
-the eight then complete on the writes accepted up to two cycles after the
-flush found them taken. A flush therefore waits for room at most until
-those writes have their B and the acknowledgements ahead of it have been
-taken, however long other connections would go on writing. A flush is
-read from the counts once, when it is filed, and is not checked again
-while it waits.
-
-Errors
-======
-
-* An error response (``m_axi_bresp[1] = 1``) makes its line durable all the
-  same, so flushes are released. The line is not sent again, and the ERRORS
-  register counts the response.
-* The block keeps an error flop for each connection and open epoch, set by an
-  error response to one of that connection's lines, and a closed-epoch error
-  flop per connection. When an epoch closes, its flops are ORed into the
-  closed-epoch flops and cleared.
-* Every acknowledgement of connection c returns in ``flush_ack_error`` the OR
-  of the closed-epoch flop of c and the flops of c for the open epochs that
-  the flush covers. A flush of a closed or unopened epoch returns the closed-
-  epoch flop alone. A flush released by an error response returns 1. An error
-  response whose B handshake was in ta-6 or earlier (ta as under Flush) is
-  always in the flops that the acknowledgement returns.
-* The closed-epoch flop of c is cleared by a core reset, or by writing c to
-  ERROR_CLEAR. The clear acts in the core cycle in which the request is
-  served. It does not clear the flops of open epochs, so an error in an epoch
-  that closes later is still reported. An epoch that closes with an error in
-  the same cycle as a clear leaves the flop set.
-* Protocol errors (an ``rx_epoch`` that is neither newest nor newest + 1, a B
-  with an ID that is not outstanding) have no effect beyond those described
-  above, and neither is reported.
-
-Shared resources
-================
-
-.. list-table::
-   :header-rows: 1
-
-   * - resource full
-     - outcome
-   * - a set of a bank (four ways in use)
-     - The write waits at its bank until a way is freed by a drain grant.
-       Every later write waits behind it, whatever its bank, and ``rx_ready``
-       falls once the ingress buffer is full.
-   * - the in-flight list of a bank
-     - That bank's lines wait until a B frees an entry. Other banks go on.
-   * - the 128 AXI IDs
-     - No line is offered on AXI until a B returns an ID.
-   * - the eight pending flushes
-     - See Flush.
-
-None of these loses or reorders a write.
-
-Resets
-======
-
-``core_rst_n`` and ``ring_rst_n`` are asynchronous at the pins and are
-synchronized in their own domains, so each takes effect two edges of its
-clock after it falls. Each must be held low for at least 3 cycles of its
-clock, with the clock running. Both must be asserted at power-up.
-
-Core reset alone
-   The cache is emptied. Lines not yet drained are lost, pending flushes are
-   dropped without acknowledgement, all IDs become free, and no B is owed
-   afterwards. The counts, the error flops, the registers and the epochs
-   (epoch 0 open) return to their reset values. ``core_rst_n`` is also the
-   reset of the AXI link, and the host interface's AXI slave must be reset
-   with it. While the core domain is in reset, ``rx_ready``,
-   ``flush_req_ready``, ``m_axi_awvalid``, ``m_axi_wvalid``,
-   ``flush_ack_valid`` and ``m_axi_bready`` are low. The ring keeps running
-   and forwarding, and a request for this node, at any offset, completes
-   with status 1. A request that meets the edge of a core reset within 3
-   ``ring_clk`` cycles may complete either way, and a write answered there
-   with status 1 may still take effect.
-
-Ring reset alone
-   Only the ring node is reset, and the cache keeps running with its
-   registers unchanged. ``ring_in_ready`` and ``ring_out_valid`` are low
-   while the ring domain is in reset. Words inside the node are lost, and a
-   register write in progress may or may not take effect, without a response.
-
-Transfers accepted in the two cycles between the pin falling and the
-synchronized reset are lost with the rest of the domain. No port accepts a
-transfer while the logic behind it is in reset.
-
-First access after a core reset
-   After ``core_rst_n`` rises, the count macros are zeroed over 128 cycles.
-   ``rx_ready``, ``flush_req_ready`` and ``m_axi_bready`` stay low until that
-   ends. ``rx_ready`` and ``flush_req_ready`` rise no later than 140
-   ``core_clk`` cycles after ``core_rst_n`` rises. ``flush_req_ready``
-   rises one cycle before ``rx_ready``. A write or flush presented from the
-   first cycle is accepted in the first cycle of ready and handled normally.
-   A flush of epoch 0 then is acknowledged without error. Register requests
-   are served as soon as the core domain is out of reset, and EPOCH bit 16
-   shows the zeroing.
-
-First access after a ring reset
-   ``ring_in_ready`` rises no later than 4 ``ring_clk`` cycles after
-   ``ring_rst_n`` rises, and the first word accepted is a header.
+While a flush waits there, the block accepts no further flush:
+``flush_req_ready`` is low from the second cycle after the flush at the
+head of the input buffer finds every entry taken. Writes of other
+connections go on, since only writes of the pending flushes' connections
+can keep an entry from completing. Once a write that a pending flush
+covers (a write of its connection to an epoch that it covers) reaches the
+epoch partition while the flush waits, the block accepts no write either:
+``rx_ready`` is low from the third cycle after that, which is the sixth
+cycle after the write's rx handshake when it leaves the ingress at once.
+Up to five writes of any connection may be accepted in between, and the
+writes behind them wait. Both stay low until that flush has been filed
+and every acknowledgement that became ready meanwhile has been presented.
+The eight then complete on the writes accepted up to then, so a flush
+waits for room at most until those writes have their B and the
+acknowledgements ahead of it have been taken, however long the pending
+flushes' connections would go on writing. A flush is read from the counts
+once, when it is filed, and is not checked again while it waits.
 
 Latency and throughput
 ======================
@@ -687,10 +599,9 @@ flush.
 The rates are measured by the testbench's workload run, which prints
 ``FIGURE ingress_gbps`` (64 bytes per rx handshake) and
 ``FIGURE drain_gbps`` (64 bytes per W handshake) over its timed window. The
-goal is 63.4 GB/s for each. No write is accepted while a flush waits for one
-of the eight pending entries (see Flush), so a host that keeps more than
-eight flushes waiting on connections that go on writing pauses its writes
-for about the B latency each time. The workload scatters its addresses over the
+goal is 63.4 GB/s for each. A flush that waits for one of the eight
+pending entries costs the writes nothing until a write that a pending
+flush covers comes (see Flush). The workload scatters its addresses over the
 banks, keeps ``m_axi_awready`` and ``m_axi_wready`` high, and answers every
 line 120 cycles after its W handshake. Because lines of the next epoch wait
 for every B of older epochs, each change of the drain epoch leaves AXI idle

@@ -270,18 +270,24 @@ use the next flush waits at the head of the flush input buffer, and
 
 While a flush waits at the head of the input buffer for an entry (the
 flush check's own condition, ``request_valid`` without ``flush_read``), the
-partition raises ``inc_hold``, and the ingress accepts no write until it
-falls: the ingress registers it and takes it into the enable of its skid
-buffer's registered ready, so ``rx_ready`` is low from the third cycle after
-the flush found no room. Writes already in the skid buffer still leave it.
-An entry covers the later writes of its connection (below), so without the
-hold eight entries of connections that keep writing would keep every
-further flush out for as long as they write; with it they complete on the
-writes accepted before. ``inc_hold`` stays high until no completed entry
-waits for the acknowledgement buffer and that buffer holds no
-acknowledgement behind another, and the flush input buffer accepts nothing
-while it is high, so that flushes of durable connections filed behind it
-cannot stretch it. A flush is read from the counts once, when it is filed.
+partition's ``room_wait`` closes the flush input buffer. An entry covers the
+later writes of its connection (below), so eight entries of connections
+that keep writing to the epochs that they flushed would keep every further
+flush out for as long as they write. The pending table therefore flags a
+write that an entry covers (its connection and a covered slot) as it
+arrives from the ingress, the last of the uncounted writes, and if one
+arrives while a flush waits for an entry, the partition raises
+``inc_hold``. The ingress registers it and takes it into the enable of its
+skid buffer's registered ready, so ``rx_ready`` is low from the third cycle
+after the write arrived, the sixth after its rx handshake when it left the
+ingress at once. Writes already in the skid buffer still leave it, and the
+entries complete on the writes accepted up to then. Writes of other
+connections, which no entry waits for, pass while no such write comes.
+Both holds stay high until no completed entry waits for the
+acknowledgement buffer and that buffer holds no acknowledgement behind
+another; since the flush input buffer accepts nothing for as long, flushes
+of durable connections filed behind the waiting one cannot stretch them. A
+flush is read from the counts once, when it is filed.
 
 The named epoch of a flush is settled two cycles after its handshake. That is
 the first cycle in which the partition sees exactly the writes accepted before
@@ -399,8 +405,8 @@ buffer. All pulses are one cycle per event.
      - ``inc_hold`` (1)
      - epoch, ingress
      - While the ingress sees it high, its skid buffer's ready stays low. High
-       while a flush waits for a pending entry (section Flush check and
-       pending table).
+       while a flush waits for a pending entry once a write that an entry
+       covers has arrived meanwhile (section Flush check and pending table).
    * - held writes
      - ``held_valid`` (2), ``held_conn`` (16)
      - ingress, epoch

@@ -169,7 +169,10 @@ own-checks-b0:
 # AN ECO THAT CHANGED NOTHING
 # Where B0's round finds nothing to mend, its final layout equals A0's, and
 # the sign-off's frozen check stops on a start that is the final layout
-# itself (the tool row of signoff/pending). This check stands in: B0's final
+# itself. This check stood in for it on the epoch partition's layouts of
+# commits 4450cf4 to 3a43ed6, whose B0 round changed nothing; the layout of
+# commit 9fb79e9's RTL takes B0 buffers and passes the frozen check, so the
+# check is outside make signoff and CI and runs at commit 3a43ed6. B0's final
 # DEF and netlist must equal A0's byte for byte, and its GDS must hold A0's
 # cells, instances and shapes (eco/gds_same.py; the writer stamps each
 # structure with its date). check-eco-unchanged-bad holds it to failing on
