@@ -798,7 +798,8 @@ The write hold of the mend above stopped every write while a flush waited
 for one of the eight pending entries, for about the B latency of the writes
 ahead of it, whoever wrote them. A case in the workload's conditions, with
 twelve connections that each write once and then flush in rounds of 3,000
-cycles, read 61.62 GB/s both ways against the 63.4 GB/s goal. Commit
+cycles, read 61.62 GB/s both ways against the 63.4 GB/s goal (the extra
+bench of commit 9fb79e9; record "Write hold after a covered write"). Commit
 9fb79e9 raises ``inc_hold`` only once a write that a pending entry covers
 arrives while a flush waits for room, and keeps the flush input buffer
 closed on its own hold (record "Write hold after a covered write").

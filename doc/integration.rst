@@ -12,8 +12,10 @@ and no power domains. Its ports, protocols and register map are specified in the
 Guanaco-PWC interface specification.
 
 The figures below were read from the routed layouts of one build of commit
-4450cf4, in which the epoch partition and the top were laid out from the
-RTL of commit dbfff04 and the bank is the release's, and from their B0 ECO.
+9fb79e9 (``make signoff`` from an empty build folder), in which every level
+was laid out from the RTL of that commit, the bank's layout equal to the
+release's, and from their B0 ECO (record "Write hold after a covered
+write").
 Each table names the report it came from, as a path in the build folder
 (``build/LEVEL`` for A0, ``build/b0/LEVEL`` for B0). Slack and static
 drop figures rest on the register files' typical-only Liberty view, derated by
@@ -72,34 +74,34 @@ pin (``build/LEVEL/reports/final_clock.rpt``).
      - FF early
      - FF late
    * - ``u_bank0/core_clk``
-     - 215.1
-     - 244.4
-     - 144.6
-     - 164.1
+     - 264.2
+     - 309.3
+     - 163.0
+     - 192.9
    * - ``u_bank1/core_clk``
-     - 216.1
-     - 245.4
-     - 145.1
-     - 164.5
+     - 257.0
+     - 300.2
+     - 154.2
+     - 181.3
    * - ``u_bank2/core_clk``
-     - 215.8
-     - 245.2
-     - 145.2
-     - 164.9
+     - 264.3
+     - 309.6
+     - 163.4
+     - 193.5
    * - ``u_bank3/core_clk``
-     - 214.3
-     - 243.3
-     - 136.7
-     - 154.7
+     - 256.9
+     - 300.2
+     - 154.2
+     - 181.4
    * - ``u_epoch/core_clk``
-     - 352.2
-     - 398.7
-     - 234.4
-     - 265.0
+     - 342.8
+     - 399.7
+     - 205.5
+     - 241.3
    * - top's own ``core_clk`` registers, mean of early and late (8,812)
-     - 481.3
+     - 530.7
      -
-     - 319.2
+     - 306.8
      -
 
 .. list-table:: Partition insertion delay and balance against the top, in ps
@@ -113,18 +115,18 @@ pin (``build/LEVEL/reports/final_clock.rpt``).
    * - ``pwc_bank`` (10,484 registers)
      - 279.9
      - 153.7
-     - +27.4 to +29.3
-     - -19.8 to -10.4
-   * - ``pwc_epoch`` (3,212 registers)
-     - 119.2
-     - 74.5
-     - +13.3
-     - +5.0
+     - +27.8 to +36.2
+     - +14.7 to +25.4
+   * - ``pwc_epoch`` (3,213 registers)
+     - 165.9
+     - 92.1
+     - +6.5
+     - +8.7
 
 The last two columns are the mean of the pin's early and late arrival plus
 the insertion delay, less the top's mean. ``ring_clk`` clocks only the top's
-245 ring node registers, whose mean arrivals lie at 82.1 to 84.4 ps at SS and
-49.6 to 53.8 ps at FF. The chip's tree sees the top's Liberty view, whose
+245 ring node registers, whose arrivals lie at 103.2 to 105.8 ps at SS and
+55.9 to 59.1 ps at FF. The chip's tree sees the top's Liberty view, whose
 arcs include this latency. These arrivals were read by ``make
 integration-figures`` on the top's final database and the router's
 extraction (``build/pwc/final.odb`` and ``build/pwc/final/final.spef``) with
@@ -249,40 +251,44 @@ as for the clock latency above (``make integration-figures``):
      - 450
      - 550, +15
      - 100
-     - 37.9 to 54.4
-     - 17.6 to 24.5
+     - 35.2 to 114.4
+     - 16.4 to 50.0
    * - ``flush_*`` outputs (13)
      - 450
      - 520, 0
      - 70
-     - 46.3 to 68.2
+     - 44.4 to 77.5
      -
    * - ``m_axi_b*`` inputs (10)
      - 500
      - 630, +15
      - 130
-     - 32.9 to 68.3
-     - 15.5 to 31.7
+     - 32.9 to 101.6
+     - 15.5 to 47.1
    * - ``m_axi_bready``
      - 550
      - 610, 0
      - 60
-     - 64.6
+     - 71.9
      -
 
 The +15 ps minimum is the least delay of the top's ``BUFx4_ASAP7_75t_R``
 port buffer at FF, and the top's part at FF is at least 15.5 ps
 (``m_axi_bresp[0]``). Hold on these inputs in B0 counts on that delay, so the
-port buffers are kept from resizing in the layout and in the ECO. The flush
-and B inputs stay within their allowance, with 61.7 ps left on the slowest
-B input (``m_axi_bid[3]``). The outputs ``flush_req_ready``,
-``flush_ack_valid`` and ``m_axi_bready`` pass an AND with the top's core
-reset flop after the partition's port register (interface specification,
-section Resets): the slowest flush output, ``flush_req_ready``, keeps
-1.8 ps of its allowance, and ``m_axi_bready`` exceeds its allowance by
-4.6 ps. The top's sign-off times these paths whole, from the partition's
-Liberty view to the port, and meets them (record "Handshakes at reset and
-flushes behind the pending entries"). The B0 top gives the same figures.
+port buffers are kept from resizing in the layout and in the ECO. The B
+inputs stay within their allowance, with 28.4 ps left on the slowest
+(``m_axi_bvalid``). Three flush inputs exceed theirs: ``flush_req_epoch[0]``
+by 14.4 ps, ``flush_req_conn[7]`` by 0.6 ps and ``flush_req_valid`` by
+0.1 ps. The outputs ``flush_req_ready``, ``flush_ack_valid`` and
+``m_axi_bready`` pass an AND with the top's core reset flop after the
+partition's port register (interface specification, section Resets), and
+all three exceed their allowance: ``flush_ack_valid`` by 7.5 ps,
+``flush_req_ready`` by 5.4 ps and ``m_axi_bready`` by 11.9 ps. The top's
+sign-off times these paths whole, from the partition's Liberty view to the
+port, and meets them, and so does flat timing of the whole block (record
+"Write hold after a covered write"). On B0's top ``flush_req_valid`` takes
+110.6 ps and ``flush_req_conn[7]`` 112.3 ps at SS (48.7 and 49.5 ps at FF),
+read the same way; every other figure is A0's to 0.1 ps.
 
 Scan
 ====
@@ -299,7 +305,7 @@ Scan
   synchronizer.
 * The kit's scan flop has only an inverted output, so a chain may invert.
 
-.. list-table:: Chains of A0's top (commit 4450cf4), from the chain trace that ``make scan-sim-pwc`` writes (``build/gls/pwc/scan/chains.txt``); pins from ``build/pwc/final/final.def``
+.. list-table:: Chains of A0's top (commit 9fb79e9), from the chain trace that ``make scan-sim-pwc`` writes (``build/gls/pwc/scan/chains.txt``); pins from ``build/pwc/final/final.def``
    :header-rows: 1
 
    * - chain
@@ -310,72 +316,72 @@ Scan
      - pins (x, um)
    * - 0
      - ``u_bank0`` chain 0, 5,242
-     - 978
-     - 6,220
+     - 968
+     - 6,210
      - true
      - in 177.8, out 178.0
    * - 1
      - ``u_bank0`` chain 1, 5,242
-     - 612
-     - 5,854
+     - 650
+     - 5,892
      - true
      - in 177.8, out 178.1
    * - 2
      - ``u_bank1`` chain 0, 5,242
-     - 2,473
-     - 7,715
+     - 2,337
+     - 7,579
      - inverted
      - in 358.8, out 359.1
    * - 3
      - ``u_bank1`` chain 1, 5,242
-     - 2,109
-     - 7,351
-     - inverted
+     - 2,144
+     - 7,386
+     - true
      - in 358.9, out 359.1
    * - 4
      - ``u_bank2`` chain 0, 5,242
-     - 930
-     - 6,172
+     - 990
+     - 6,232
      - true
      - in 177.9, out 178.1
    * - 5
      - ``u_bank2`` chain 1, 5,242
-     - 684
-     - 5,926
+     - 820
+     - 6,062
      - true
      - in 177.9, out 178.2
    * - 6
      - ``u_bank3`` chain 0, 5,242
-     - 586
-     - 5,828
-     - true
+     - 407
+     - 5,649
+     - inverted
      - in 358.9, out 359.1
    * - 7
      - ``u_bank3`` chain 1, 5,242
-     - 124
-     - 5,366
+     - 48
+     - 5,290
      - true
      - in 359.0, out 359.2
    * - 8
      - ``u_epoch`` chain 0, 1,606
-     - 94
-     - 1,700
-     - true
-     - in 362.9, out 401.0
+     - 91
+     - 1,697
+     - inverted
+     - in 362.9, out 404.9
    * - 9
-     - ``u_epoch`` chain 1, 1,606
-     - 222
-     - 1,828
+     - ``u_epoch`` chain 1, 1,607
+     - 357
+     - 1,964
      - true
-     - in 363.0, out 399.0
+     - in 363.0, out 404.8
    * - 10
      - none
      - 245 (``ring_clk``)
      - 245
      - inverted
-     - in 426.3, out 382.7
+     - in 426.3, out 385.4
 
-The longest chain takes 7,715 shift cycles, 77.2 us at 100 MHz. B0's ECO
+The longest chain takes 7,579 shift cycles, 75.8 us at 100 MHz. B0's ECO
 adds buffers only and keeps these chains. In shift the
 tester has 3 ns of the 10 ns cycle at every port. The whole
 sign-off runs of A0 (``build/signoff/LEVEL/report.json``) give these shift
@@ -391,11 +397,11 @@ slacks; the bank's run is the release's layout, run again on this build:
      - +6.746 ns
      - +7.7 ps
    * - ``pwc_epoch``
-     - +6.587 ns
-     - +10.2 ps
+     - +6.650 ns
+     - +8.9 ps
    * - ``pwc``
-     - +0.744 ns
-     - +9.7 ps
+     - +0.806 ns
+     - +7.6 ps
 
 The epoch partition's shift constraints keep a minimum input delay of 0 on the
 B and flush ports, so its worst hold there leaves out the top port buffer's
@@ -450,22 +456,22 @@ and 10 mW that the specification models for static drop.
      - ``build/signoff/pwc_bank/report.json``, PASS
    * - ``pwc_epoch``
      - 1%
-     - 0.61%, 4.26 mV
-     - 0.34%
+     - 0.62%, 4.34 mV
+     - 0.38%
      - ``build/signoff/pwc_epoch/report.json``, PASS
    * - ``pwc``
      - 2%
-     - 0.93%, 6.48 mV
+     - 0.92%, 6.47 mV
      - 0.70%
      - ``build/signoff/pwc/report.json``, PASS
    * - sum of the top and the worst partition
      - 3%
-     - 1.53%
+     - 1.54%
      - 1.15%
      - ``make check-targets-pwc``, PASS
 
 The figures are those of A0's whole runs on this build (the bank's layout
-is the release's), at 505 mW for the whole block; B0's runs give the same
+is the release's), at 504 mW for the whole block; B0's runs give the same
 drops to the digit shown. The top's analysis takes each partition's power from the
 partition's own run and draws it at the middle of each of the partition's
 supply pin shapes. The partitions' abstracts therefore give each M6 strap
@@ -615,31 +621,38 @@ repaired first and the top on their B0 views.
    * - setup WNS at SS (ps, estimate)
      - +26.3
      - +26.2
-     - +19.6
-     - +19.6
-     - +43.6
-     - +43.6
+     - +17.4
+     - +17.4
+     - +22.9
+     - +22.9
    * - hold WNS (ps, estimate)
      - +7.8
      - +5.1
-     - +7.3
-     - +2.3
-     - +9.6
-     - +4.6
-   * - worst transition under the B0 limit of 100 ps (ps)
+     - +9.5
+     - +5.8
+     - +6.8
+     - +1.8
+   * - worst transition (ps)
      - 119.9
      - 94.5
-     - 93.6
-     - 93.6
-     - 123.3
-     - 96.0
+     - 109.5
+     - 94.9
+     - 94.5
+     - 94.7
+   * - pins over their B0 transition limit
+     - 51
+     - 0
+     - 50
+     - 0
+     - 92
+     - 0
    * - cells added for slew / hold
      -
      - 6 / 55
      -
-     - 0 / 0
+     - 10 / 4
      -
-     - 99 / 0
+     - 39 / 1
    * - cells resized or moved
      -
      - 0
@@ -651,44 +664,43 @@ repaired first and the top on their B0 views.
      -
      - 0.15%
      -
-     - 0.00%
+     - 0.06%
      -
-     - 0.21%
+     - 0.09%
    * - hold buffers, share of cell area
      - 4,465, 5.0%
      - 4,520, 5.1%
-     - 107, 0.3%
-     - 107, 0.3%
-     - 7,857, 9.8%
-     - 7,857, 9.8%
+     - 120, 0.3%
+     - 124, 0.3%
+     - 6,738, 7.9%
+     - 6,739, 7.9%
 
-The worst transitions of A0 were read under the B0 constraints
-(``eco/figures.tcl`` on A0's routed database). The bank's 55 hold buffers
-mend scan shift hops into the input queue (the worst end was
+The transitions and misses of A0 were read under the B0 constraints
+(``eco/figures.tcl`` on A0's routed database, ``make eco-figures-LEVEL``);
+a pin's limit is 100 ps or its cell's own, where lower. The bank's 55 hold
+buffers mend scan shift hops into the input queue (the worst end was
 ``u_input_queue.g_slot[1].data[339]``'s scan input), which the 10 ps hold
-uncertainty of B0 brings under zero. The epoch partition meets B0's figures
-as laid out, since its hold repair already times the flush and B inputs
-from an input delay of 0 as shift mode does, so its round adds nothing and
-its B0 database equals A0's (``make check-eco-unchanged-pwc_epoch``). The
-top meets B0 hold without a new hold buffer, and its 99 new cells all mend
-slew.
+uncertainty of B0 brings under zero. The epoch partition's round adds 10
+slew and 4 hold buffers, and the top's 39 slew buffers and one hold buffer.
 
 Open items
 ==========
 
-* The top's part of ``m_axi_bready`` is 64.6 ps against the 60 ps allowance
-  (section Port budgets).
-* The top places 7,857 hold buffers, 9.8% of its cell area against the 10%
-  limit (4.1% in release 1.0). ``python3 scripts/hold_sources.py
-  build/pwc/final/final.v`` puts 5,139 of them on the ``cand_*`` outputs of
-  the east banks ``u_bank1`` and ``u_bank3`` (4,183 on ``cand_data``), and
-  1,345 behind the ``rx_*`` input ports; the west banks' outputs have none.
-  The banks' registers are clocked 10.4 to 19.8 ps ahead of the top's mean
-  at FF, against 2.6 ps ahead to 5.8 ps after it in the release (section
-  Clock latency). Why the east banks alone need them (shorter wires to the
-  registers that take the candidates, by the floorplan) was not measured.
-  A top tree that brings the banks' pins later at FF would need a new
-  layout of the top.
+* The top's part of six epoch partition ports exceeds the allowance of the
+  partition's budget: ``flush_req_epoch[0]`` by 14.4 ps, ``m_axi_bready`` by
+  11.9 ps, ``flush_ack_valid`` by 7.5 ps, ``flush_req_ready`` by 5.4 ps,
+  ``flush_req_conn[7]`` by 0.6 ps and ``flush_req_valid`` by 0.1 ps (section
+  Port budgets). The top's sign-off and flat timing meet these paths whole.
+  In the layout before commit 9fb79e9 only ``m_axi_bready`` exceeded its
+  allowance, by 4.6 ps; the top's port buffers were placed anew with the
+  rest of the top.
+* The top places 6,738 hold buffers, 7.9% of its cell area against the 10%
+  limit (4.1% in release 1.0, 9.8% in the layout before commit 9fb79e9).
+  ``python3 scripts/hold_sources.py build/pwc/final/final.v`` puts 2,309 of
+  them behind the ``rx_*`` input ports and 432 on the banks' ``cand_*``
+  outputs; most of the rest start at the top's own scan flops. The banks'
+  registers are now clocked 14.7 to 25.4 ps after the top's mean at FF
+  (section Clock latency).
 * Flat timing times the ports against the mean clock arrival of the top's own
   registers, as the top's sign-off does. Against the mean of every register
   of the hierarchy the top's inputs read about 15 ps tighter at SS.

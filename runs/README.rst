@@ -521,3 +521,13 @@ wires. Areas are the standard-cell and macro area that the stage reports.
      - 0
      - clean
      - epoch 3,052
+   * - `Write hold after a covered write <30_write_hold_covered.rst>`_
+     - 9fb79e9
+     - every level of A0 and B0
+     - every level laid out again on a new machine, B0 ECO; SIGNOFF PASS at all six levels, own checks pass, hand-off read back 35 of 36 figures in each stepping
+     - bank +59.3, epoch +25.8, top +52.4
+     - 0
+     - bank +7.7, epoch +8.9, top +7.6
+     - global route ends with 4 tracks over in the epoch partition and 3 at the top
+     - clean
+     - epoch 3,021, top 6,671

@@ -10,19 +10,19 @@ pwc,bench_short_epoch_drain_gbps,33.96
 pwc,bench_short_epoch_ingress_gbps,33.96
 pwc,bench_window_end_ns,8152
 pwc,bench_window_start_ns,3152
-pwc,cell_area_um2,6770.69
+pwc,cell_area_um2,6670.6
 pwc,core_area_um2,114088
 pwc,die_area_um2,114088
 pwc,excepted_endpoints,312
 pwc,exceptions,18
-pwc,hold_slack_ns,0.009657
+pwc,hold_slack_ns,0.00763
 pwc,max_delays_ns,1
 pwc,period_ns,1
-pwc,power_mw,504.877
-pwc,setup_slack_ns,0.067113
+pwc,power_mw,504.274
+pwc,setup_slack_ns,0.05241
 pwc,synth_cells,19529
 pwc,timed_endpoints,42978
-pwc,wire_length_um,831442
+pwc,wire_length_um,822108
 pwc_b0,bench_cycles,11295
 pwc_b0,bench_drain_any_order_gbps,63.84
 pwc_b0,bench_drain_gbps,63.97
@@ -34,20 +34,20 @@ pwc_b0,bench_short_epoch_drain_gbps,33.96
 pwc_b0,bench_short_epoch_ingress_gbps,33.96
 pwc_b0,bench_window_end_ns,8152
 pwc_b0,bench_window_start_ns,3152
-pwc_b0,cell_area_um2,6778.26
+pwc_b0,cell_area_um2,6673.63
 pwc_b0,core_area_um2,114088
 pwc_b0,die_area_um2,114088
-pwc_b0,eco_cells_pct,0.21398
+pwc_b0,eco_cells_pct,0.088877
 pwc_b0,excepted_endpoints,312
 pwc_b0,exceptions,18
-pwc_b0,hold_slack_ns,0.004657
+pwc_b0,hold_slack_ns,0.002634
 pwc_b0,max_delays_ns,1
 pwc_b0,period_ns,1
-pwc_b0,power_mw,504.896
-pwc_b0,setup_slack_ns,0.067158
-pwc_b0,synth_cells,46266
+pwc_b0,power_mw,504.285
+pwc_b0,setup_slack_ns,0.052324
+pwc_b0,synth_cells,45006
 pwc_b0,timed_endpoints,42978
-pwc_b0,wire_length_um,831634
+pwc_b0,wire_length_um,822181
 pwc_b1,bench_cycles,11475
 pwc_b1,bench_drain_any_order_gbps,63.84
 pwc_b1,bench_drain_gbps,63.97
@@ -211,18 +211,18 @@ pwc_epoch,bench_short_epoch_drain_gbps,33.96
 pwc_epoch,bench_short_epoch_ingress_gbps,33.96
 pwc_epoch,bench_window_end_ns,8152
 pwc_epoch,bench_window_start_ns,3152
-pwc_epoch,cell_area_um2,3051.51
+pwc_epoch,cell_area_um2,3020.57
 pwc_epoch,core_area_um2,7433.7
 pwc_epoch,die_area_um2,7433.7
 pwc_epoch,excepted_endpoints,0
 pwc_epoch,exceptions,2
-pwc_epoch,hold_slack_ns,0.010166
+pwc_epoch,hold_slack_ns,0.008868
 pwc_epoch,period_ns,1
-pwc_epoch,power_mw,44.6508
-pwc_epoch,setup_slack_ns,0.02563
-pwc_epoch,synth_cells,18485
-pwc_epoch,timed_endpoints,14156
-pwc_epoch,wire_length_um,145080
+pwc_epoch,power_mw,44.6147
+pwc_epoch,setup_slack_ns,0.025778
+pwc_epoch,synth_cells,18490
+pwc_epoch,timed_endpoints,14160
+pwc_epoch,wire_length_um,146721
 pwc_epoch_b0,bench_cycles,11295
 pwc_epoch_b0,bench_drain_any_order_gbps,63.84
 pwc_epoch_b0,bench_drain_gbps,63.97
@@ -234,18 +234,19 @@ pwc_epoch_b0,bench_short_epoch_drain_gbps,33.96
 pwc_epoch_b0,bench_short_epoch_ingress_gbps,33.96
 pwc_epoch_b0,bench_window_end_ns,8152
 pwc_epoch_b0,bench_window_start_ns,3152
-pwc_epoch_b0,cell_area_um2,3051.51
+pwc_epoch_b0,cell_area_um2,3021.85
 pwc_epoch_b0,core_area_um2,7433.7
 pwc_epoch_b0,die_area_um2,7433.7
+pwc_epoch_b0,eco_cells_pct,0.0648569
 pwc_epoch_b0,excepted_endpoints,0
 pwc_epoch_b0,exceptions,2
-pwc_epoch_b0,hold_slack_ns,0.005166
+pwc_epoch_b0,hold_slack_ns,0.005103
 pwc_epoch_b0,period_ns,1
-pwc_epoch_b0,power_mw,44.6508
-pwc_epoch_b0,setup_slack_ns,0.02563
-pwc_epoch_b0,synth_cells,21756
-pwc_epoch_b0,timed_endpoints,14156
-pwc_epoch_b0,wire_length_um,145080
+pwc_epoch_b0,power_mw,44.6152
+pwc_epoch_b0,setup_slack_ns,0.025815
+pwc_epoch_b0,synth_cells,21586
+pwc_epoch_b0,timed_endpoints,14160
+pwc_epoch_b0,wire_length_um,146762
 pwc_epoch_b2,bench_cycles,11475
 pwc_epoch_b2,bench_drain_any_order_gbps,63.84
 pwc_epoch_b2,bench_drain_gbps,63.97
