@@ -556,8 +556,8 @@ covers (a write of its connection to an epoch that it covers) reaches the
 epoch partition while the flush waits, the block accepts no write either:
 ``rx_ready`` is low from the third cycle after that, which is the sixth
 cycle after the write's rx handshake when it leaves the ingress at once.
-Up to five writes of any connection may be accepted in between, and the
-writes behind them wait. Both stay low until that flush has been filed
+Writes of any connection may be accepted in between (five when that write
+leaves the ingress at once), and the writes behind them wait. Both stay low until that flush has been filed
 and every acknowledgement that became ready meanwhile has been presented.
 The eight then complete on the writes accepted up to then, so a flush
 waits for room at most until those writes have their B and the
