@@ -108,10 +108,12 @@ The epoch partition's 1 and 25 (count fields), the bank's 5 and control
 Layout and sign-off
 -------------------
 
-``make signoff SIGNOFF_ARGS=--record`` ran from 17:38 to 19:09 UTC on the
-tree of commit 9fb79e9 with the changes of this record's later commit to
-the bench patch and ``signoff/pending`` (neither is read by a layout
-stage). The bank's layout and its B0 round, and the epoch partition's
+``make signoff SIGNOFF_ARGS=--record`` ran from 17:38 to 19:09 UTC. It
+started on a clean tree of commit 9fb79e9; during the run the three
+'tool:' rows of the epoch partition's B0 left ``signoff/pending`` (at
+18:10, after ``pwc_epoch_b0``'s run had passed and before ``pwc_b0``'s
+began), and the bench patch of commit a6f170d changed, which no sign-off
+run and no layout stage reads. The bank's layout and its B0 round, and the epoch partition's
 layout, had been built by the same make targets a few minutes before in
 the same build folder. The bank's whole runs recorded the same figures as
 before (its rows of ``runs/signoff.csv`` did not change). Verdicts::
@@ -192,6 +194,19 @@ The top's part of the epoch partition's flush and B paths was read again
 SDC_SUFFIX=_b0``): six ports exceed their allowance, ``flush_req_epoch[0]``
 by 14.4 ps the most, where the layout before had ``m_axi_bready`` alone, by
 4.6 ps. The integration notes give the figures.
+
+A clean clone of commit 6a63d89 then ran ``make signoff
+SIGNOFF_ARGS=--record`` with an empty build folder of its own (19:50 to
+21:07 UTC). Every level gave SIGNOFF PASS again (the lock check reads N/A
+there, with no locked limits beside that checkout), every A0 and B0 final
+DEF equals the one above byte for byte, ``runs/signoff.csv`` did not
+change, and the own checks ended with the same two read-back misses and
+nothing else::
+
+    failed: own-checks-b0 own-checks
+
+``.ci/run`` on a clean clone of commit 6a63d89 with an empty HOME passed
+(exit 0, 19:28 to 19:48 UTC).
 
 .. image:: img/pwc_epoch_a0_covered_hold_routed.png
    :width: 240
